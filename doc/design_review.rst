@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and received only the requirements and the plan. Each row is a fault shown by a
+worked case, with its fix and the test or run that covers it. Rows 1 to 7 come
+from the review of the plan. Rows 8 to 10 come from a second review of the plan
+against the requirements, made by reading only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The global hold reached every macro enable and clock gate. A slot
+       waiting for its first residue word held the engine, which closed the
+       enable of the emission macro that holds the ring, so the word was never
+       written. A full score buffer froze the output, so it never drained. A
+       beat offered while the registered ready was still 1 was lost in the
+       gated input register.
+     - high
+     - The hold stops the compute side only. The input registers with their
+       skid entry, the unpacker, packet queue, ring writes, flag registers and
+       score buffer stay live. The emission enable is the compute read without
+       the hold, or a ring access, and emission read data are captured in the
+       cycle after each read.
+     - bench runs ``stalls`` and ``hold_scope``; gatesim repeats them on the
+       netlists
+   * - 2
+     - The end-of-batch word was accepted only with both slots empty. When one
+       slot finished first and waited for a header under the hold, the other
+       never emptied and the batch hung, as did every one-sequence batch. With
+       both slots briefly empty the word could also overtake queued packets.
+     - high
+     - Headers and the end-of-batch word enter the packet queue in stream
+       order. A free slot that finds the end-of-batch word or a profile header
+       at the head stays empty without holding. Profile data wait until both
+       slots are empty and the queue has drained up to them.
+     - bench run ``batches``
+   * - 3
+     - A rescale decided after a sequence's last row either counted a step
+       that C(L) never received, or scaled the first row of the next sequence
+       while its total started at zero. Strong hits were off by 2^64.
+     - high
+     - No rescale is decided after the last row. A slot's special states,
+       scale total and pending scale are cleared when it starts a sequence.
+     - bench run ``rescale``
+   * - 4
+     - The registered ready outputs stayed high through the edge on which a
+       reset cleared their logic, and APB could complete in the first cycle
+       after ``presetn`` rose while the registers were still in reset.
+     - high
+     - The port handshake registers are cleared by the same synchronized
+       reset as the logic behind them (see row 10).
+     - bench run ``resets``
+   * - 5
+     - A residue code of 20 or more addressed emission words 160 and up, which
+       hold the residue ring, so the score depended on other packets and on
+       input timing. Codes of 32 and up wrapped to another residue's odds.
+     - high
+     - Codes of 20 or more score with an emission odds of one, never address
+       a macro, and are counted in ``CODE_COUNT``.
+     - bench run ``codes``
+   * - 6
+     - The lane products P(l) had no field in the transition words, which are
+       full at M = 256.
+     - low
+     - P(0) to P(2) are held in registers of the row unit, loaded by the
+       profile loader.
+     - bench run ``workload`` (non-trivial tDD at M = 256)
+   * - 7
+     - The macro columns were 33 um wide for 33.25 um macros, with no halo and
+       no room for the hold buffers that the macros' 50 ps hold needs at about
+       1,300 inputs.
+     - low
+     - A macro column is the macro width plus a 2 um halo and a 5 um buffer
+       strip at its pin edge, derived by query in the floorplan script.
+     - CI floorplan check and the placed run's area report
+   * - 8
+     - With the ring freed in packet order and each packet starting a new
+       word, a 3,072-residue sequence in slot A followed by 8-residue packets
+       for slot B fills the ring after about 1,024 rows. B then holds the
+       engine for a word that cannot be written, which freezes A, the only
+       slot that can free space.
+     - high
+     - Residues are packed contiguously across packets, and space is freed in
+       ring order behind the oldest live sequence. The live span then stays
+       within one maximum-length sequence.
+     - bench run ``ring``
+   * - 9
+     - A profile load could start once both slots counted as free, before
+       their final results had reached the score buffer. A full buffer then
+       raised the hold during the load, and the P registers and any write
+       gated by the compute-side enables lost data, so the next batch was
+       scored with a mixture of two profiles.
+     - high
+     - A load starts only when both slots are free and every earlier result
+       has entered the score buffer, buffer entries are reserved when a
+       sequence finishes, and the loader writes the macros and P registers
+       from the live side.
+     - bench run ``reload``
+   * - 10
+     - An asynchronously asserted reset that gated the handshake outputs
+       changed them in mid-cycle, inside the neighbours' setup window, and
+       could clear the engine on an edge on which the neighbour still saw a
+       transfer. Timing did not check it.
+     - high
+     - Each reset is synchronized for assertion as well as release, and the
+       synchronized reset clears the port handshake registers with the logic
+       behind them, timed as ordinary paths. The minimum reset length includes
+       the synchronizer's latency.
+     - bench run ``resets``; port timing of ``s_axis_tready``,
+       ``m_axis_tvalid`` and ``s_apb_pready`` from registers

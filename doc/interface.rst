@@ -1,0 +1,388 @@
+Bastrop-FWD engine interface
+============================
+
+The engine takes profiles and sequences on a 64-bit AXI4-Stream input on the
+west edge, returns one result word per sequence on a 64-bit AXI4-Stream output
+on the east edge, and has status and control registers on an APB port on the
+south edge. The recurrence and number format are given in the engine
+specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - engine clock, 800 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - engine reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - core_clk
+     - input stream data
+   * - ``s_axis_tkeep``
+     - in
+     - 8
+     - core_clk
+     - residue bytes of the last beat of a sequence packet
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - core_clk
+     - 1 on profile-class packets, 0 on sequence packets
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - core_clk
+     - last beat of a packet
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - core_clk
+     - input beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - core_clk
+     - input beat accepted
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - core_clk
+     - result word
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - core_clk
+     - 1 on the end-of-batch word
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - core_clk
+     - result word valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - core_clk
+     - result word accepted
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 200 MHz, asynchronous to ``core_clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``s_apb_psel``, ``s_apb_penable``, ``s_apb_pwrite``
+     - in
+     - 1
+     - pclk
+     - APB control
+   * - ``s_apb_paddr``
+     - in
+     - 12
+     - pclk
+     - byte address
+   * - ``s_apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - write data
+   * - ``s_apb_prdata``
+     - out
+     - 32
+     - pclk
+     - read data
+   * - ``s_apb_pready``
+     - out
+     - 1
+     - pclk
+     - transfer complete
+   * - ``s_apb_pslverr``
+     - out
+     - 1
+     - pclk
+     - transfer error
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs
+
+A beat is transferred on a rising edge of ``core_clk`` on which ``tvalid`` and
+``tready`` are both 1. Both streams follow AXI4-Stream: a source keeps a beat
+unchanged until it is transferred, and the engine can lower ``s_axis_tready``
+or hold ``m_axis_tvalid`` low on any cycle. Every port is registered next to
+its edge.
+
+Input stream
+------------
+
+The input carries packets of two classes. ``s_axis_tuser`` on the first beat of
+a packet sets its class, and ``s_axis_tlast`` ends it.
+
+Profile packet
+~~~~~~~~~~~~~~
+
+A profile packet (``tuser`` 1, opcode 0x01) loads a profile of ``M = 4W``
+nodes, ``W`` from 1 to 64. Its beats are, in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beats
+     - bits 15:0
+     - bits 31:16
+     - bits 47:32
+     - bits 63:48
+   * - header
+     - opcode 0x01 (bits 7:0), ``W - 1`` (bits 13:8)
+     - ignored
+     - ignored
+     - ignored
+   * - special 0
+     - tNN
+     - tNB
+     - tJJ
+     - tJB
+   * - special 1
+     - tEJ
+     - tEC
+     - tCC
+     - tBM
+   * - transitions, for ``j`` = 0 to W-1, for lane ``l`` = 0 to 3, beat 0
+     - tMM
+     - tMI
+     - tMD
+     - tIM
+   * - same, beat 1
+     - tII
+     - tDM
+     - tDD
+     - ignored
+   * - emissions, for residue ``x`` = 0 to 19, for ``w`` = 0 to ceil(W/8)-1,
+       for lane ``l`` = 0 to 3, beat 0
+     - node 8w
+     - node 8w+1
+     - node 8w+2
+     - node 8w+3
+   * - same, beat 1
+     - node 8w+4
+     - node 8w+5
+     - node 8w+6
+     - node 8w+7
+
+Node ``j`` of lane ``l`` is profile node ``lW + j``. Emission values of nodes at
+or past ``W`` within a lane are stored and never used. A profile packet has
+``3 + 8W + 160 x ceil(W/8)`` beats (1,795 at M = 256). A profile packet with
+another beat count sets the sticky ``PROFILE_ERROR`` status bit. Its beats
+past the expected count are discarded, a short packet leaves the words it did
+not reach unchanged, and scores stay undefined until the next complete load.
+
+A profile header waits in the packet queue until both slots are free and every
+earlier result has entered the score buffer. Until then the engine does not
+accept the profile's first data beat. The loaded profile stays in use until the
+next profile load or a core reset.
+
+End-of-batch word
+~~~~~~~~~~~~~~~~~
+
+A one-beat packet with ``tuser`` 1 and opcode 0x02 ends a batch. Bits 63:32 are
+a tag. Once every sequence before it has finished, the engine sends the
+end-of-batch word on the output with ``m_axis_tlast`` 1 and the tag in bits
+31:0. A batch must end with this word, because a free slot holds the engine
+until its next packet arrives. Beats after the first up to ``tlast`` are
+discarded.
+
+A profile-class packet with any other opcode is discarded up to its ``tlast``
+and sets the sticky ``OPCODE_ERROR`` status bit.
+
+Sequence packet
+~~~~~~~~~~~~~~~
+
+A sequence packet (``tuser`` 0) is an ID header followed by residue beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - contents
+   * - header
+     - sequence ID in bits 31:0; bits 63:32 ignored
+   * - residue beats
+     - eight residue codes, residue ``8b + n`` of the packet in bits ``8n + 7``
+       to ``8n``
+   * - last beat
+     - as a residue beat, holding as many residues (from byte 0 up) as
+       ``s_axis_tkeep`` has bits set
+
+``s_axis_tkeep`` is read only on the last beat of a sequence packet. A header
+beat with ``tlast`` 1 is a sequence of length 0. A last beat with ``tkeep``
+0x00 adds no residue.
+
+Residue codes 0 to 19 index the profile's emission table. A code from 20 to 255
+is scored with an emission odds of exactly one and is counted in
+``CODE_COUNT``.
+
+A sequence longer than 3,072 residues is scored on its first 3,072. The rest of
+its residues are discarded and the sequence is counted in ``LONG_COUNT``.
+
+Output stream
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits 31:0
+     - bits 47:32
+     - bits 63:48
+     - ``tlast``
+   * - result
+     - sequence ID
+     - scale total ``S``
+     - ``C(L)``
+     - 0
+   * - end of batch
+     - tag
+     - 0
+     - 0
+     - 1
+
+Results leave in the order in which the sequences finish. The slot rules of the
+engine specification fix that order from the input packet order alone. Two
+sequences that finish at the same row-pair boundary leave slot A's first. A
+sequence of length 0 gives ``S`` 0 and ``C`` 0x0000.
+
+APB registers
+-------------
+
+The APB port follows AMBA APB with wait states. Addresses are byte addresses and
+bits 1:0 are ignored. Registers marked "snapshot" live on ``core_clk``, so a
+read of one of them waits while the value crosses, typically 6 to 10 ``pclk``
+cycles. A write to ``CONTROL`` waits likewise. Other registers answer without a
+wait state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ``ID``
+     - read
+     - 0x46570100
+     - block identifier and version
+   * - 0x004
+     - ``STATUS``
+     - read, snapshot
+     - 0x00000000
+     - bit 0 busy (a slot running, a packet queued or a load in progress),
+       bit 1 ``PROFILE_ERROR``, bit 2 ``OPCODE_ERROR``, bits 22:16 ``W - 1``
+       of the loaded profile
+   * - 0x008
+     - ``CONTROL``
+     - write
+     -
+     - bit 0: 1 clears every counter and both sticky error bits; reads 0
+   * - 0x010
+     - ``SEQ_COUNT``
+     - read, snapshot
+     - 0
+     - results sent to the score buffer
+   * - 0x014
+     - ``RESIDUE_COUNT``
+     - read, snapshot
+     - 0
+     - residues written to the ring
+   * - 0x018
+     - ``CODE_COUNT``
+     - read, snapshot
+     - 0
+     - residues with a code of 20 or more written to the ring
+   * - 0x01C
+     - ``LONG_COUNT``
+     - read, snapshot
+     - 0
+     - sequences cut at 3,072 residues
+   * - 0x020
+     - ``RUN_COUNT``
+     - read, snapshot
+     - 0
+     - un-held ``core_clk`` cycles
+   * - 0x024
+     - ``HOLD_COUNT``
+     - read, snapshot
+     - 0
+     - held ``core_clk`` cycles
+   * - 0x028
+     - ``BATCH_COUNT``
+     - read, snapshot
+     - 0
+     - end-of-batch words sent
+
+Counters are 32 bits wide and wrap. Each snapshot read copies every
+core-domain value at one instant. A read of any other address returns 0 with
+``s_apb_pslverr`` 1, and so does a write to any register but ``CONTROL``,
+which then has no effect.
+
+Resets at the ports
+-------------------
+
+Each reset is synchronized in its own domain for assertion and release, and must
+be held low for at least four cycles of that domain's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - ``core_rst_n`` low
+     - ``presetn`` low
+   * - ``s_axis_tready``
+     - 0 from the third ``core_clk`` edge after the fall until the third edge
+       after the rise
+     - unchanged
+   * - ``m_axis_tvalid``
+     - 0 over the same edges; buffered results are lost
+     - unchanged
+   * - ``s_apb_pready``
+     - a snapshot read or ``CONTROL`` write waits until the core leaves reset,
+       then returns reset values
+     - 0 from the third ``pclk`` edge after the fall until the third edge after
+       the rise
+   * - ``s_apb_prdata``, ``s_apb_pslverr``
+     - unchanged
+     - 0
+
+A beat transferred before the reset takes effect is discarded with the rest of
+the engine's contents. After a core reset the profile size reads as ``W - 1``
+of 0 and a profile must be loaded before the next sequence. After an APB reset
+the first access may wait a few cycles while the handshake returns to idle.

@@ -1,0 +1,378 @@
+Bastrop-FWD engine specification
+================================
+
+The engine (``fwd_engine``) scores protein sequences against one loaded profile
+hidden Markov model with the Forward algorithm, in local mode with uniform
+entry, summing all paths in odds-ratio space. It is one flat ASAP7 block closed
+at 800 MHz at the slow corner (SS, 0.63 V, 100 C). Four lanes of floating-point
+datapath share seven SRAM macros. Two sequences occupy two slots, A and B, which
+alternate cycle by cycle, so each slot's delete-state recurrence has two cycles
+per step. The ports, stream formats and registers are specified in the
+interface specification. This document is the plan from which the RTL, the
+reference model and the physical design are built.
+
+Number format
+-------------
+
+Every value is an unsigned 16-bit float with an 8-bit biased exponent ``e``
+(bits 15 to 8, bias 127) above 8 fraction bits ``f`` (bits 7 to 0).
+
+* ``e = 0`` is zero, whatever ``f`` holds. Zero is written as 0x0000.
+* Otherwise the value is 2^(e-127) x (1 + f/256). One is 0x7F00.
+* The largest value is 0xFFFF, just under 2^129. There is no infinity or NaN.
+
+Two operators exist, ``fmul`` and ``fadd``. Each forms the exact product or sum
+of its operands and rounds it once to 9 significant bits, to nearest with ties
+to even, with an unbounded exponent. The rounded result then goes through these
+rules in order:
+
+1. A zero operand of ``fmul`` gives zero. ``fadd`` with a zero operand returns
+   the other operand unchanged.
+2. A rounded result whose biased exponent would exceed 255 saturates to 0xFFFF.
+3. A rounded result whose biased exponent would fall below 1 flushes to zero.
+
+A third operation, ``scale(x, r)``, multiplies by 2^-r exactly. It returns zero
+when ``x`` is zero or its exponent is ``r`` or less, and otherwise subtracts
+``r`` from the exponent and keeps the fraction. The engine uses ``r`` of 0 or
+64 only.
+
+Recurrence
+----------
+
+Notation
+~~~~~~~~
+
+The profile has ``M = 4W`` nodes, numbered 0 to M-1, with ``W`` (1 to 64) nodes
+per lane. Lane ``l`` owns nodes ``lW`` to ``lW + W - 1``. A sequence has residues
+``x_1`` to ``x_L``, and row ``i`` of the dynamic-programming matrix belongs to
+residue ``x_i``. Each node ``k`` has seven transitions, ``tMM(k)``, ``tMI(k)``,
+``tMD(k)``, ``tIM(k)``, ``tII(k)``, ``tDM(k)`` and ``tDD(k)``, which lead out of
+node ``k``, and 20 match emission odds ``e(k, x)``. A residue code of 20 or more
+has an emission odds of exactly one at every node. Insert-state emission odds
+are one and are not stored. The special states use ``tNN``, ``tNB``, ``tJJ``,
+``tJB``, ``tEJ``, ``tEC``, ``tCC`` and ``tBM``, the last being the uniform entry
+odds of every node.
+
+Lane products
+~~~~~~~~~~~~~
+
+The delete state is computed in each lane from a local start of zero, and
+corrected by one carry per lane and row. The profile loader computes, in node
+order within each lane, a running product ``Pi`` that starts at one at the
+lane's first node:
+
+.. code-block:: text
+
+   Pi = 1
+   for k in lane l, in node order:
+       Q(k) = fmul(Pi, tDM(k))
+       Pi   = fmul(Pi, tDD(k))
+   P(l) = Pi
+
+``Q(k)`` is stored with the transitions of node ``k``. ``P(0)`` to ``P(2)`` are
+held in registers of the row unit.
+
+Row 0
+~~~~~
+
+At the start of a sequence the slot's state is ``N(0) = 1``, ``J(0) = 0``,
+``C(0) = 0``, ``B(0) = tNB``, ``beta(0) = fmul(tNB, tBM)``, scale total 0, and
+every ``M``, ``I`` and ``Dl`` of row 0 and every carry of row 0 is zero.
+
+Row i (1 to L)
+~~~~~~~~~~~~~~
+
+Each term below is given in its exact order of evaluation. A term that names
+node -1 is zero. ``r_i`` is the rescale of row ``i`` (see below).
+
+Match state, for every node ``k``:
+
+.. code-block:: text
+
+   s1 = fadd(fmul(M(i-1,k-1), tMM(k-1)), fmul(I(i-1,k-1), tIM(k-1)))
+   s2 = fadd(s1, fmul(Dl(i-1,k-1), tDM(k-1)))
+   s3 = fadd(s2, fmul(c(o, i-1), Q(k-1)))
+   s4 = fadd(s3, beta(i-1))
+   M(i,k) = scale(fmul(e(k, x_i), s4), r_i)
+
+Here ``o`` is the lane that owns node ``k-1``, so for the first node of lanes 1
+to 3 the previous-row values and the carry come from the last node of the lane
+to the west. Node 0 has ``s4 = beta(i-1)``.
+
+Insert state, for every node ``k``:
+
+.. code-block:: text
+
+   I(i,k) = scale(fadd(fmul(M(i-1,k), tMI(k)), fmul(I(i-1,k), tII(k))), r_i)
+
+Local delete state, within lane ``l``:
+
+.. code-block:: text
+
+   Dl(i, lW) = 0
+   Dl(i,k)   = fadd(fmul(M(i,k-1), tMD(k-1)), fmul(Dl(i,k-1), tDD(k-1)))   for k > lW
+
+``M`` and ``Dl`` of row ``i`` are already rescaled, so ``Dl`` needs no rescale of
+its own.
+
+Lane carries, with ``last = lW + W - 1``:
+
+.. code-block:: text
+
+   A(l, i)   = fadd(fmul(M(i,last), tMD(last)), fmul(Dl(i,last), tDD(last)))
+   c(0, i)   = 0
+   c(l+1, i) = fadd(A(l, i), fmul(c(l, i), P(l)))      for l = 0, 1, 2
+
+The true delete state of node ``k`` in lane ``l`` is ``Dl(i,k) + c(l,i) x Pi(k)``
+in real arithmetic, which is why ``c x Q`` stands for ``D x tDM`` in the match
+sum.
+
+End state, with each lane's partial summed in node order:
+
+.. code-block:: text
+
+   E(l, i) = M(i,lW), then E(l, i) = fadd(E(l, i), M(i,k)) for k = lW+1 to last
+   E(i)    = fadd(fadd(E(0,i), E(1,i)), fadd(E(2,i), E(3,i)))
+
+Special states:
+
+.. code-block:: text
+
+   N(i)    = scale(fmul(N(i-1), tNN), r_i)
+   J(i)    = fadd(scale(fmul(J(i-1), tJJ), r_i), fmul(E(i), tEJ))
+   C(i)    = fadd(scale(fmul(C(i-1), tCC), r_i), fmul(E(i), tEC))
+   B(i)    = fadd(fmul(N(i), tNB), fmul(J(i), tJB))
+   beta(i) = fmul(B(i), tBM)
+
+Rescale
+~~~~~~~
+
+``r_1 = 0``. For ``i`` from 1 to L-1, ``r_(i+1) = 64`` when E(i) is 2^64 or more
+(biased exponent 191 or more), and 0 otherwise. The slot's scale total grows by
+``r_(i+1)`` when row ``i+1`` is computed, saturating at 65535. No rescale is
+decided after row L, because no row follows it in the same sequence.
+
+The threshold and step give headroom both ways. A row is rescaled only after a
+row sum of 2^64, and values of the rescaled row are then at least 2^-62 of the
+pre-scale magnitude before they flush, against a range of 2^-126 to 2^129. A
+row that grows by less than 2^64 over the one before cannot saturate, because
+the previous row stayed below 2^64 unless it was rescaled. Row growth is
+bounded by the largest emission odds times the sum of incoming transition odds,
+which stays far below 2^64 for any profile built from probabilities.
+
+Result
+~~~~~~
+
+The result of a sequence of length ``L`` is its ID, ``C(L)`` and the scale
+total ``S``. Its odds ratio is ``C(L) x 2^S``. A sequence of length 0 gives
+``C(0) = 0`` and ``S = 0``.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - stream unpacker
+     - ``fwd_unpack``
+     - input port registers and skid entry, packet queue, residue ring writes,
+       profile loader (Q, P, macro words)
+   * - sequencer
+     - ``fwd_seq``
+     - slot assignment, node stepping, macro addresses, residue fetch, the
+       global hold
+   * - lanes 0 to 3
+     - ``fwd_lane`` (``u_lane0`` to ``u_lane3``)
+     - match, insert and local delete of one slot per cycle, the lane's end
+       partial and ``A``
+   * - row unit
+     - ``fwd_row``
+     - lane carries, ``E``, ``N``, ``J``, ``C``, ``B``, ``beta``, rescale and
+       scale total per slot
+   * - score output
+     - ``fwd_score``
+     - two-entry result buffer and the output port
+   * - APB registers
+     - ``fwd_apb``
+     - registers on ``pclk`` and the handshake to ``core_clk``
+   * - operators
+     - ``fwd_fmul``, ``fwd_fadd``
+     - combinational ``fmul`` and ``fadd``, one per pipeline stage
+   * - wrappers
+     - ``fwd_sram_emit``, ``fwd_sram_trans``, ``fwd_sram_prev``,
+       ``fwd_icg``, ``fwd_sync``
+     - every macro, clock gate and synchronizer
+
+Stepping
+~~~~~~~~
+
+A row pair is one row of slot A and one row of slot B, computed together. It
+takes ``2W + 14`` un-held cycles. In the first ``2W`` cycles the sequencer
+issues one step per cycle, slot A on even cycles and slot B on odd ones, node
+``j`` (0 to W-1) of every lane at step pair ``j``. The last 14 cycles are the
+row turnaround, in which the last node of each lane reaches the first node of
+the next, the carries ripple from lane 0 to lane 3, and ``E``, ``J``, ``B`` and
+``beta`` are formed for the next row. At M = 256 a row pair takes 142 cycles for
+512 cells, which is 3.6 cells per cycle.
+
+Each lane pipeline has one ``fmul`` or ``fadd`` level per stage. The carry term
+and ``beta`` enter as the last two adds before the emission multiply, so a row
+can start before the previous row's special states are known.
+
+Slots and the packet queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Packet headers (sequence headers, profile headers and end-of-batch words) enter
+a packet queue in stream order whenever it has room. Slot decisions are taken
+at each row-pair boundary, in this order:
+
+1. A running slot whose rows done equal its sequence length finishes. Its result
+   enters the score buffer, slot A's before slot B's.
+2. While both slots are free and the queue head is an end-of-batch word or a
+   profile header, the head is served: the end-of-batch word is sent to the
+   output after every earlier result, and a profile header starts a profile
+   load (see below).
+3. Each free slot, A first, takes the queue head if it is a sequence header.
+   A slot takes at most one packet per boundary.
+4. A slot that found an end-of-batch word or a profile header at the head stays
+   empty without holding. A free slot that finds the queue empty raises the
+   global hold until a packet arrives, and the boundary is then decided again.
+
+A sequence of length 0 occupies its slot for one row pair and then finishes at
+the next boundary. Because a free slot waits only for its input, never for its
+own engine, every wait is a hold, and the count of un-held cycles of a workload
+does not depend on input gaps or output backpressure.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+     - word
+     - address
+   * - ``u_emit0``, ``u_emit1``
+     - fakeram7_256x256
+     - match emission odds, lanes 0 and 1 (``u_emit0``), lanes 2 and 3
+       (``u_emit1``)
+     - 8 nodes of each of 2 lanes
+     - ``x * 8 + j / 8`` for residues 0 to 19 (words 0 to 159)
+   * - same
+     - same
+     - residue ring
+     - 32 residues
+     - words 160 to 255
+   * - ``u_trans0``, ``u_trans1``
+     - fakeram7_64x256
+     - tMM, tMI, tMD, tIM, tII, tDM, tDD and Q, lanes 0 and 1, lanes 2 and 3
+     - 8 values of each of 2 lanes
+     - node within lane ``j``
+   * - ``u_prev_m``, ``u_prev_i``, ``u_prev_d``
+     - fakeregfile_128x64
+     - previous-row M, I and Dl
+     - 16 bits of each of 4 lanes
+     - ``slot * 64 + j`` (slot A is 0)
+
+Word maps
+~~~~~~~~~
+
+In an emission word the lower lane of the pair fills bits 127 to 0 and the upper
+lane bits 255 to 128. Node ``8w + n`` of a lane occupies the 16 bits starting at
+``16n`` of its half. In a transition word the same halves hold, and value ``v``
+of a node occupies bits starting at ``16v``, in the order tMM, tMI, tMD, tIM,
+tII, tDM, tDD, Q. In a previous-row word lane ``l`` occupies bits
+``16l + 15`` to ``16l``.
+
+Residue ring
+~~~~~~~~~~~~
+
+The ring holds 192 words of 32 residues (6,144 residues). Ring word ``w`` lies in
+``u_emit0`` for even ``w`` and ``u_emit1`` for odd ``w``, at address
+``160 + w/2``, and residue ``n`` of a word occupies bits ``8n + 7`` to ``8n``.
+Residues are packed contiguously across packets, so a packet that ends inside a
+word is continued by the next one, which rewrites the shared word. Every
+accepted beat rewrites the word that it extends, so a residue can be read as
+soon as its beat is written. Space is freed in ring order as the oldest live
+sequence advances. The longest accepted sequence is 3,072 residues (longer ones
+are cut, see the interface specification), so two sequences always fit
+together, and a running slot waits only for residues that have not yet arrived.
+
+The free cycles of the emission macros carry the ring. A compute read uses each
+emission macro once per eight steps of a slot. Ring writes and the residue
+fetch use any cycle in which the compute side does not read that macro, and
+every held cycle. Compute read data of an emission macro are captured in a
+register that loads in the cycle after every compute read, held or not, because
+a ring access in the next cycle changes the macro's read output.
+
+Residue codes of 20 or more never address an emission macro. The lanes use one
+for their emission odds.
+
+Flow control and the global hold
+--------------------------------
+
+The engine has a live side and a compute side. The live side is the input port
+registers with their skid entry, the unpacker and profile loader, the packet
+queue, the ring writes and residue fetch, the hold's flag registers, the score
+buffer and the output port. It never stops. The compute side is the
+sequencer's stepping state, the lanes, the row unit, and the compute reads and
+writes of all seven macros.
+
+The global hold stops the compute side for one cycle at a time. It is raised
+when a running slot needs a residue that is not yet in the ring (or the end of
+its packet has not yet arrived), when a free slot finds the packet queue empty,
+when a finished sequence finds no free entry in the score buffer, and during a
+profile load. It is the OR of registered flags and reaches every compute-side
+clock-gate enable and macro enable in that same cycle, so a held cycle costs
+exactly one cycle. Score buffer entries are reserved at the boundary at which a
+sequence finishes, so a result in flight never meets a full buffer.
+
+A profile load starts only when both slots are free, the queue head is the
+profile header, and every earlier result has entered the score buffer. No hold
+other than the load's own can then occur, and the compute side reads no macro
+during the load. The profile loader writes the macros and the row unit's
+P registers from the live side.
+
+Clocks, resets, modes and scan
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 1.25 ns (10 ns in shift)
+     - everything but the APB registers
+   * - ``pclk``
+     - 5 ns (10 ns in shift)
+     - APB registers, asynchronous to ``core_clk``
+
+``core_rst_n`` and ``presetn`` are synchronized in their own domain by two
+flip-flops, for assertion as well as release. The synchronized reset clears the
+domain's registers synchronously, the port handshake registers among them, so
+no port changes between clock edges and no port completes a transfer while
+the logic behind it is in reset. A reset must be held for at least four cycles
+of its domain's clock: two to pass the synchronizer, one for the registers to
+take it, and one for the asynchronous input's sampling uncertainty.
+
+A core reset alone empties the engine (input registers, queue, ring, slots,
+score buffer and counters) and discards the loaded profile. An APB reset alone
+clears the APB registers and any read in progress, and leaves the core running.
+The APB-to-core handshake is a four-phase handshake, which recovers from a reset
+of either side.
+
+Registers have a synchronous reset or none, because the ASAP7 scan flip-flop has
+no asynchronous reset. The modes are ``func`` and ``shift``. In ``shift`` the
+tester drives both clock ports at 100 MHz, ``scan_en`` is 1, and eight chains
+run from ``scan_in[7:0]`` to ``scan_out[7:0]``. Clock gates are ICGx1 cells with
+their test enable on ``scan_en``. Synchronizer flip-flops stay off the chains,
+and a chain that changes clock domain does so through a lockup latch. LVT is
+the primary threshold for flip-flops, clock buffers and logic, and SLVT is used
+only where timing needs it, at most 28% of cells.

@@ -26,8 +26,8 @@ of its operands and rounds it once to 9 significant bits, to nearest with ties
 to even, with an unbounded exponent. The rounded result then goes through these
 rules in order:
 
-1. A zero operand of ``fmul`` gives zero. ``fadd`` with a zero operand returns
-   the other operand unchanged.
+1. A zero operand of ``fmul`` gives zero. ``fadd`` with one zero operand
+   returns the other operand unchanged. Every zero result is 0x0000.
 2. A rounded result whose biased exponent would exceed 255 saturates to 0xFFFF.
 3. A rounded result whose biased exponent would fall below 1 flushes to zero.
 
@@ -242,7 +242,8 @@ at each row-pair boundary, in this order:
    global hold until a packet arrives, and the boundary is then decided again.
 
 A sequence of length 0 occupies its slot for one row pair and then finishes at
-the next boundary. Because a free slot waits only for its input, never for its
+the next boundary. A row pair takes its full ``2W + 14`` cycles even when one
+slot is empty. Because a free slot waits only for its input, never for its
 own engine, every wait is a hold, and the count of un-held cycles of a workload
 does not depend on input gaps or output backpressure.
 

@@ -312,7 +312,8 @@ wait state.
      - ``CONTROL``
      - write
      -
-     - bit 0: 1 clears every counter and both sticky error bits; reads 0
+     - bit 0: 1 clears every counter and both sticky error bits; a read
+       returns 0 without error
    * - 0x010
      - ``SEQ_COUNT``
      - read, snapshot

@@ -69,8 +69,9 @@ lane's first node:
        Pi   = fmul(Pi, tDD(k))
    P(l) = Pi
 
-``Q(k)`` is stored with the transitions of node ``k``. ``P(0)`` to ``P(2)`` are
-held in registers of the row unit.
+``Q(k)`` is stored with the transitions of node ``k``. ``P(1)`` and ``P(2)`` are
+held in registers of the row unit. ``P(0)`` is not stored, because it only
+multiplies the carry of lane 0, which is always zero.
 
 Row 0
 ~~~~~
@@ -245,7 +246,10 @@ A sequence of length 0 occupies its slot for one row pair and then finishes at
 the next boundary. A row pair takes its full ``2W + 14`` cycles even when one
 slot is empty. Because a free slot waits only for its input, never for its
 own engine, every wait is a hold, and the count of un-held cycles of a workload
-does not depend on input gaps or output backpressure.
+does not depend on input gaps or output backpressure. It equals the number of
+row pairs in which at least one slot is occupied, times ``2W + 14``. Boundary
+decisions, the pipeline drain ahead of a profile load and the load itself add
+no un-held cycles.
 
 Memories
 --------
@@ -325,16 +329,20 @@ sequencer's stepping state, the lanes, the row unit, and the compute reads and
 writes of all seven macros.
 
 The global hold stops the compute side for one cycle at a time. It is raised
-when a running slot needs a residue that is not yet in the ring (or the end of
-its packet has not yet arrived), when a free slot finds the packet queue empty,
-when a finished sequence finds no free entry in the score buffer, and during a
-profile load. It is the OR of registered flags and reaches every compute-side
+only in the first cycle of a row pair, while the decisions for that row pair
+are not complete: when a running slot has not yet received both the residue of
+its next row and either the residue after it or the end of its packet (so that
+the sequencer knows in advance which row is the last), when a free slot finds
+the packet queue empty, when a sequence about to start its last row finds no
+score buffer entry to reserve, and during a profile load. It is the OR of registered flags and reaches every compute-side
 clock-gate enable and macro enable in that same cycle, so a held cycle costs
-exactly one cycle. Score buffer entries are reserved at the boundary at which a
-sequence finishes, so a result in flight never meets a full buffer.
+exactly one cycle. A score buffer entry is reserved at the boundary before a
+sequence's last row, so a result in flight never meets a full buffer.
 
 A profile load starts only when both slots are free, the queue head is the
-profile header, and every earlier result has entered the score buffer. No hold
+profile header, and every earlier result has entered the score buffer. The
+results of a row pair leave the row unit in turnaround cycles 11 (slot A) and
+12 (slot B), so no drain cycles are needed before the load. No hold
 other than the load's own can then occur, and the compute side reads no macro
 during the load. The profile loader writes the macros and the row unit's
 P registers from the live side.

@@ -1,0 +1,333 @@
+Bastrop-FWD verification
+========================
+
+The engine is verified at its ports by one self-checking testbench,
+``fwd_engine_tb``, which instantiates ``fwd_engine`` as ``dut`` and never
+looks inside it. Input streams and the expected result words come from case
+files that a generator writes with the reference model, so the testbench
+itself never computes a score. Every run ends with ``BENCH PASS`` only when no
+check has failed, and otherwise prints a ``BENCH FAIL`` line for each of the
+first 60 failures and a count at the end.
+
+Testbench
+---------
+
+``core_clk`` runs at the period given by ``+period_ns`` (1.25 ns by default)
+and ``pclk`` at 5.018 ns. The APB clock is set slightly off four core periods
+so that the phase between the two clocks moves through every value during a
+run. Both resets are low from time zero. ``core_rst_n`` rises after about seven
+core cycles and ``presetn`` about two ``pclk`` cycles later.
+
+The stream driver offers the beats of a case in order and keeps each beat
+stable until it is accepted. It can insert idle cycles before a beat, either
+at random (a chance per offered beat and a largest gap) or at fixed places in
+the packet structure. While ``s_axis_tvalid`` is low the data, ``tkeep``,
+``tuser`` and ``tlast`` lines carry random values. The output side drives
+``m_axis_tready`` low at random (a chance per cycle and a longest stall) or for
+fixed stalls placed by result index. All inputs change on the falling edge of
+their clock. The APB master issues one transfer at a time with a setup phase
+and waits up to 1,000 ``pclk`` cycles for ``s_apb_pready``.
+
+The following checks are active in every run from the first core reset on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - rule
+   * - result words
+     - Every accepted output word equals the next expected word of the case,
+       ``tlast`` included, and no word arrives beyond the expected list.
+   * - output stability
+     - A word offered and not accepted is offered again unchanged on the next
+       cycle, except across a core reset.
+   * - core reset window
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are 0 at every ``core_clk``
+       edge after the third edge that sees ``core_rst_n`` low, up to and
+       including the third edge that sees it high again.
+   * - APB reset window
+     - ``s_apb_pready``, ``s_apb_prdata`` and ``s_apb_pslverr`` are 0 over the
+       same edges of ``pclk`` and ``presetn``.
+   * - port timing
+     - ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and
+       ``m_axis_tdata`` change only at the time of a ``core_clk`` rising edge,
+       and the three APB outputs only at the time of a ``pclk`` rising edge.
+       Because inputs and resets change between edges, a combinational path
+       from an input or an asynchronous reset to an output is reported.
+   * - registers
+     - After a case has drained, ``SEQ_COUNT``, ``RESIDUE_COUNT``,
+       ``CODE_COUNT``, ``LONG_COUNT``, ``BATCH_COUNT``, ``STATUS`` and
+       ``RUN_COUNT`` are read over APB and compared with the model's values.
+       ``RUN_COUNT`` must equal the model's row pairs times ``2W + 14``.
+   * - watchdog
+     - A run fails after 100,000 core cycles without an accepted beat, an
+       accepted word or a completed APB transfer.
+
+Resets are applied between clock edges, at least a tenth of a period away
+from the nearest edge of the clock they belong to, so that the testbench and
+the synchronizer agree on the edge that first sees them.
+
+Case files
+----------
+
+``tests/cases/gen_cases.py`` writes every case from fixed seeds and calls the
+reference model, so running it again reproduces the committed files exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - file
+     - contents
+   * - ``NAME.in``
+     - Input beats. The first line holds the beat count in hex. Each following
+       line is one 74-bit beat in 19 hex digits: ``tuser`` (bit 73), ``tlast``
+       (bit 72), ``tkeep`` (bits 71 to 64) and ``tdata``.
+   * - ``NAME.out``
+     - Expected output words from the model's ``run_stream``. The first line
+       holds the word count. Each following line is ``tlast`` (bit 64) above
+       ``tdata`` in 17 hex digits.
+   * - ``NAME.reg``
+     - Eight 32-bit values after a count line: ``SEQ_COUNT``,
+       ``RESIDUE_COUNT``, ``CODE_COUNT``, ``LONG_COUNT``, ``BATCH_COUNT`` and
+       ``STATUS`` of an idle engine, the model's un-held cycle count, and the
+       number of cells (sum of ``L x M``) of the case.
+
+Register values hold for a case that starts from a core reset or a
+``CONTROL`` clear. Profiles are drawn from probability-like values unless a
+case needs otherwise. Ignored fields of the profile header, the unused
+sixteen bits of each second transition beat, emission slots past ``W`` and
+unused bytes of a last residue beat carry random values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - case
+     - stream
+   * - ``workload``
+     - One profile at ``W = 64`` (M = 256) with ``tDD`` from 0.95 to 1.0, then
+       16 sequences of 100 to 200 residues whose lengths let both slots finish
+       together, and an end-of-batch word. The lane products change 16 of the
+       17 words, so carries cross all four lanes.
+   * - ``stalls``
+     - Profiles at ``W`` of 16, 8 and 1. Sequences of 0 to 95 residues, with
+       codes 20, 77, 200 and 255, end-of-batch words after some of them, and 60
+       packets of 0 to 10 residues on the smallest profile, where input and
+       collector set the pace.
+   * - ``hold_scope``
+     - ``W = 4``, 40 sequences of 1 to 40 residues in four batches.
+   * - ``codes``
+     - ``W = 2``, 30 sequences of 1 to 40 residues, half of them codes 19, 20,
+       31, 32 or 255 and a tenth other codes from 20 to 255.
+   * - ``batches``
+     - ``W = 8``: batches of one, two and three sequences of unequal length,
+       then five sequences followed directly by a reload at ``W = 5`` and two
+       more sequences.
+   * - ``reload``
+     - ``W = 6``, 3, 7 and 2. Each batch or run of sequences is followed by a
+       reload, once without an end-of-batch word in between.
+   * - ``rescale``
+     - ``W = 2`` with an emission odds of about 2^6 for code 5 and 2^100 for
+       code 7. The model places the first row whose ``E(i)`` reaches 2^64 at
+       row 25, so sequences of 25 and 26 residues cross at row ``L`` and at
+       row ``L - 1``, each followed by another sequence in the same slot,
+       first in slot A and then in slot B. A sequence of 1,030 codes 7
+       rescales in every row until the scale total saturates at 65,535.
+   * - ``resets_small``
+     - ``W = 2`` and five sequences of 5 to 30 residues.
+   * - ``resets_traffic``
+     - ``W = 4`` and 30 sequences of 10 to 60 residues in five batches.
+   * - ``ring``
+     - ``W = 1``, one sequence of 3,072 residues, then 700 packets of
+       alternately 1 and 8 residues, 3,150 rows of short packets in all.
+   * - ``edges_a``
+     - ``W = 1`` with zero-exponent values that have a non-zero fraction.
+       Sequences of length 0 (header with ``tlast``, and a header followed by
+       a last beat with ``tkeep`` 0x00), of length 1, and with last-beat
+       ``tkeep`` of 0x01 to 0xFF, 0x00, 0x80, 0xA5, 0x5A and 0x10. These
+       packets carry random ``tkeep`` on other beats and random ``tuser``
+       after the first beat. Profile-class packets with opcodes 0x00, 0x03 and
+       0xFF, and an end-of-batch packet of three beats.
+   * - ``edges_b``
+     - A profile packet cut to 100 beats, one 5 beats too long, then a
+       complete one at ``W = 9`` (M = 36) and sequences of 0 to 100 residues.
+   * - ``edges_c``
+     - ``W = 1``, a sequence of 3,100 residues beside one of exactly 3,072,
+       then one of a single residue.
+
+Runs
+----
+
+The sign-off runs are the twelve below, and each run is named after its
+plusargs. The seed sets ``$urandom`` for gaps, stalls and reset times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 35 30 18
+
+   * - run
+     - drives
+     - checks
+     - covers
+   * - ``+test=workload``
+     - ``workload`` with no gaps and no backpressure.
+     - Results, registers, and ``FIGURE cells_per_cycle`` from the first
+       sequence beat accepted to the last result accepted (goal at least
+       3.5). The run also gives the switching activity for power.
+     - throughput, lane carries (design review, row 6)
+   * - ``+test=stalls +seed=1``, ``+test=stalls +seed=2``
+     - ``stalls`` without stalls, a core reset, then ``stalls`` with a 30%
+       chance of a gap of 1 to 64 cycles before a beat and a 30% chance per
+       cycle of a stall of 1 to 64 cycles.
+     - Results and registers of both passes. ``RUN_COUNT`` is equal in both,
+       and ``HOLD_COUNT`` grows under stalls.
+     - hold scope (design review, row 1), un-held cycle count
+   * - ``+test=hold_scope +seed=3``
+     - ``hold_scope`` with gaps inside sequence packets: 300 cycles after
+       every tenth header, up to 100 after other headers, and up to 40 before
+       half of the other beats. ``m_axis_tready`` is low for 1,500 cycles
+       before words 4, 14, 24 and 34.
+     - Results and registers.
+     - hold scope (design review, row 1)
+   * - ``+test=codes +seed=4``
+     - ``codes`` with a 30% chance of a gap of 1 to 16 cycles before a beat.
+     - Results and ``CODE_COUNT``.
+     - residue codes (design review, row 5)
+   * - ``+test=batches +seed=5``
+     - ``batches`` with 400 idle cycles before every end-of-batch word and 10%
+       backpressure.
+     - Results, end-of-batch words in order, registers.
+     - batch end and reload order (design review, row 2)
+   * - ``+test=reload +seed=6``
+     - ``reload``. ``m_axis_tready`` is low for 800 cycles before the last
+       two results ahead of every end-of-batch word and every reload.
+     - Results, so that each batch is scored with its own profile only.
+     - reload with a stalled collector (design review, row 9)
+   * - ``+test=rescale``
+     - ``rescale``.
+     - Results and scale totals.
+     - rescale at the last rows (design review, row 3)
+   * - ``+test=resets +seed=1``, ``+test=resets +seed=3``
+     - ``resets_traffic`` with 10% gaps and stalls while ``presetn`` is low
+       for four ``pclk`` cycles from each of the first twelve cycles of a
+       transfer, alternately a ``SEQ_COUNT`` read and a ``CONTROL`` write of 0.
+       ``resets_small`` while ``core_rst_n`` is low for four core cycles from
+       each of the first twelve ``pclk`` cycles of a ``SEQ_COUNT`` read. A
+       core reset of an idle engine. Four core resets of 4 to 9 cycles at
+       random points of ``resets_traffic`` with 20% gaps and stalls. Three
+       resets of both ports together during a snapshot read. After every
+       core reset the case restarts with its profile, offered in the first
+       cycle after ``core_rst_n`` rises. After every APB reset a read starts
+       in the first cycle after ``presetn`` rises.
+     - Both reset windows and port timing. Results up to a core reset match
+       the start of the case and results after it match the whole case. The
+       core keeps its results and counters through APB resets. A read that
+       spans a core reset completes without error and returns at most the
+       case's result count. The first read after an APB reset completes, and
+       ``ID`` reads 0x46570100. After the idle core reset ``STATUS``,
+       ``SEQ_COUNT``, ``RESIDUE_COUNT`` and ``BATCH_COUNT`` read 0.
+     - resets and port timing (design review, rows 4 and 10)
+   * - ``+test=ring``
+     - ``ring``.
+     - Results. The watchdog reports a ring that cannot free space.
+     - ring release (design review, row 8)
+   * - ``+test=edges +seed=9``
+     - ``edges_a``, ``edges_b`` with 20% backpressure and ``edges_c``, with a
+       ``CONTROL`` clear before each and a register check after each. Between
+       ``edges_b`` and ``edges_c`` the APB accesses listed below.
+     - Results, ``OPCODE_ERROR``, ``PROFILE_ERROR``, ``LONG_COUNT``, ``W - 1``
+       in ``STATUS``, ``CONTROL`` clear, APB responses.
+     - W of 1 and 9, length 0 and 1, long sequences, ``tkeep``, opcodes,
+       profile length, APB errors
+
+The APB accesses of the ``edges`` run are: ``ID`` at 0x000 and 0x003 with no
+wait state; reads of 0x00C, 0x02C, 0x100 and 0xFFC, which must return 0 with
+``s_apb_pslverr``; writes to ``ID``, ``SEQ_COUNT``, ``STATUS`` and 0x030, which
+must return ``s_apb_pslverr`` and change nothing; a ``CONTROL`` write with
+bit 0 clear, which must change nothing; and a ``CONTROL`` read, which must
+return 0. After the ``CONTROL`` clear of the ``edges`` run, every counter reads
+0, both error bits are clear and ``W - 1`` is kept.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - figure
+     - meaning
+   * - ``cells_per_cycle``
+     - ``workload`` cells over the core cycles from the first sequence beat
+       accepted to the last result accepted.
+   * - ``workload_start_ns``, ``workload_end_ns``
+     - Simulated times of those two events, for a power window.
+   * - ``cycles``
+     - Core cycles of the whole run.
+
+Run times
+---------
+
+The runs were built with Verilator 5.046 (``--binary --timing``, ``-O1``) and
+a behavioural model of the ICGx1 clock-gate cell, and run on one thread. All
+twelve pass on the current RTL and take about 12 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - core cycles
+     - wall time
+   * - ``test=workload``
+     - 173,877
+     - 3.2 s
+   * - ``test=stalls,seed=1``
+     - 65,187
+     - 0.9 s
+   * - ``test=stalls,seed=2``
+     - 66,781
+     - 1.0 s
+   * - ``test=hold_scope,seed=3``
+     - 12,779
+     - 0.2 s
+   * - ``test=codes,seed=4``
+     - 6,344
+     - 0.1 s
+   * - ``test=batches,seed=5``
+     - 7,083
+     - 0.1 s
+   * - ``test=reload,seed=6``
+     - 6,553
+     - 0.1 s
+   * - ``test=rescale``
+     - 25,216
+     - 0.4 s
+   * - ``test=resets,seed=1``
+     - 64,296
+     - 1.0 s
+   * - ``test=resets,seed=3``
+     - 64,127
+     - 1.2 s
+   * - ``test=ring``
+     - 51,133
+     - 0.9 s
+   * - ``test=edges,seed=9``
+     - 58,961
+     - 1.3 s
+
+The ``workload`` run reaches 3.58 cells per cycle, and ``RUN_COUNT`` equals
+the model's row-pair cycles in every case.
+
+Limits
+------
+
+A snapshot read that spans a core reset is only checked to complete without
+error and to return no more than the case's result count, because the instant
+of the snapshot is not visible at the ports. The value of ``s_apb_pslverr`` on
+a ``CONTROL`` read is not checked, because the interface specification lists
+``CONTROL`` as write-only yet says that it reads 0. Scan shift mode is not
+exercised, and ``scan_out`` is not checked. The runs start from registers at
+zero, and only gate-level simulation repeats them from random values.

@@ -26,7 +26,9 @@ the packet structure. While ``s_axis_tvalid`` is low the data, ``tkeep``,
 ``m_axis_tready`` low at random (a chance per cycle and a longest stall) or for
 fixed stalls placed by result index. All inputs change on the falling edge of
 their clock. The APB master issues one transfer at a time with a setup phase
-and waits up to 1,000 ``pclk`` cycles for ``s_apb_pready``.
+and waits up to 1,000 ``pclk`` cycles for ``s_apb_pready``. It normally leaves
+``s_apb_psel`` low for one cycle between transfers, and in a burst starts the
+next setup phase in the cycle after the previous access phase.
 
 The following checks are active in every run from the first core reset on.
 
@@ -73,6 +75,7 @@ Case files
 
 ``tests/cases/gen_cases.py`` writes every case from fixed seeds and calls the
 reference model, so running it again reproduces the committed files exactly.
+Each file starts with a comment line that names the generator.
 
 .. list-table::
    :header-rows: 1
@@ -81,13 +84,14 @@ reference model, so running it again reproduces the committed files exactly.
    * - file
      - contents
    * - ``NAME.in``
-     - Input beats. The first line holds the beat count in hex. Each following
-       line is one 74-bit beat in 19 hex digits: ``tuser`` (bit 73), ``tlast``
-       (bit 72), ``tkeep`` (bits 71 to 64) and ``tdata``.
+     - Input beats. The first line after the comment holds the beat count in
+       hex. Each following line is one 74-bit beat in 19 hex digits:
+       ``tuser`` (bit 73), ``tlast`` (bit 72), ``tkeep`` (bits 71 to 64) and
+       ``tdata``.
    * - ``NAME.out``
      - Expected output words from the model's ``run_stream``. The first line
-       holds the word count. Each following line is ``tlast`` (bit 64) above
-       ``tdata`` in 17 hex digits.
+       after the comment holds the word count. Each following line is
+       ``tlast`` (bit 64) above ``tdata`` in 17 hex digits.
    * - ``NAME.reg``
      - Eight 32-bit values after a count line: ``SEQ_COUNT``,
        ``RESIDUE_COUNT``, ``CODE_COUNT``, ``LONG_COUNT``, ``BATCH_COUNT`` and
@@ -121,6 +125,17 @@ unused bytes of a last residue beat carry random values.
    * - ``codes``
      - ``W = 2``, 30 sequences of 1 to 40 residues, half of them codes 19, 20,
        31, 32 or 255 and a tenth other codes from 20 to 255.
+   * - ``operands``
+     - Sixteen profiles at ``W = 3`` with ``tNN``, ``tEJ`` and ``tCC`` of 0 and
+       ``tNB``, ``tBM`` and ``tEC`` of 1, so that ``beta`` is 0 after row 0 and
+       ``C(L)`` equals ``E(L)``. Emissions are 0 except at one node per code,
+       so each sequence carries one value along a single path and ends with
+       one exact product in ``C(L)``: ``I x tII`` of node 3 (lane 1), read at
+       node 4 after two rows of an all-zero code, ``Dl x tDM`` of node 10 and
+       ``c(3) x Q`` of node 9 (lane 3), each read one row later. Every operand
+       pair has an exact significand product within 4 units of a rounding
+       half-way point, with operands between 2^-6 and 2^7, and each profile is
+       followed by five sequences per path and an end-of-batch word.
    * - ``batches``
      - ``W = 8``: batches of one, two and three sequences of unequal length,
        then five sequences followed directly by a reload at ``W = 5`` and two
@@ -155,7 +170,8 @@ unused bytes of a last residue beat carry random values.
        complete one at ``W = 9`` (M = 36) and sequences of 0 to 100 residues.
    * - ``edges_c``
      - ``W = 1``, a sequence of 3,100 residues beside one of exactly 3,072,
-       then one of a single residue.
+       then one of 600 residues, which fills the ring space that the older
+       sequence frees, and one of a single residue.
 
 Runs
 ----
@@ -192,9 +208,10 @@ plusargs. The seed sets ``$urandom`` for gaps, stalls and reset times.
      - Results and registers.
      - hold scope (design review, row 1)
    * - ``+test=codes +seed=4``
-     - ``codes`` with a 30% chance of a gap of 1 to 16 cycles before a beat.
-     - Results and ``CODE_COUNT``.
-     - residue codes (design review, row 5)
+     - ``codes`` with a 30% chance of a gap of 1 to 16 cycles before a beat,
+       then a ``CONTROL`` clear and ``operands``.
+     - Results, ``CODE_COUNT`` and registers.
+     - residue codes (design review, row 5), rounding of the lane products
    * - ``+test=batches +seed=5``
      - ``batches`` with 400 idle cycles before every end-of-batch word and 10%
        backpressure.
@@ -239,16 +256,22 @@ plusargs. The seed sets ``$urandom`` for gaps, stalls and reset times.
        ``edges_b`` and ``edges_c`` the APB accesses listed below.
      - Results, ``OPCODE_ERROR``, ``PROFILE_ERROR``, ``LONG_COUNT``, ``W - 1``
        in ``STATUS``, ``CONTROL`` clear, APB responses.
-     - W of 1 and 9, length 0 and 1, long sequences, ``tkeep``, opcodes,
-       profile length, APB errors
+     - W of 1 and 9, length 0 and 1, long sequences, ring space of the older
+       slot, ``tkeep``, opcodes, profile length, APB errors, back-to-back
+       transfers
 
 The APB accesses of the ``edges`` run are: ``ID`` at 0x000 and 0x003 with no
 wait state; reads of 0x00C, 0x02C, 0x100 and 0xFFC, which must return 0 with
 ``s_apb_pslverr``; writes to ``ID``, ``SEQ_COUNT``, ``STATUS`` and 0x030, which
 must return ``s_apb_pslverr`` and change nothing; a ``CONTROL`` write with
 bit 0 clear, which must change nothing; and a ``CONTROL`` read, which must
-return 0. After the ``CONTROL`` clear of the ``edges`` run, every counter reads
-0, both error bits are clear and ``W - 1`` is kept.
+return 0. Then twelve reads of ``ID`` and the snapshot registers follow as one
+burst, with neighbouring values that differ, first at the rated clocks and then
+with ``core_clk`` at half rate (2.5 ns). At half rate the acknowledge of one
+read is still falling when the next read starts, which checks that the
+handshake waits for it. Each read must return the register's value without
+``s_apb_pslverr``. After the ``CONTROL`` clear of the ``edges`` run, every
+counter reads 0, both error bits are clear and ``W - 1`` is kept.
 
 Figures
 -------
@@ -272,7 +295,7 @@ Run times
 
 The runs were built with Verilator 5.046 (``--binary --timing``, ``-O1``) and
 a behavioural model of the ICGx1 clock-gate cell, and run on one thread. All
-twelve pass on the current RTL and take about 12 s together.
+twelve pass on the current RTL and take about 11 s together.
 
 .. list-table::
    :header-rows: 1
@@ -283,19 +306,19 @@ twelve pass on the current RTL and take about 12 s together.
      - wall time
    * - ``test=workload``
      - 173,877
-     - 3.2 s
+     - 2.6 s
    * - ``test=stalls,seed=1``
      - 65,187
-     - 0.9 s
+     - 0.8 s
    * - ``test=stalls,seed=2``
      - 66,781
-     - 1.0 s
+     - 1.1 s
    * - ``test=hold_scope,seed=3``
      - 12,779
      - 0.2 s
    * - ``test=codes,seed=4``
-     - 6,344
-     - 0.1 s
+     - 16,247
+     - 0.3 s
    * - ``test=batches,seed=5``
      - 7,083
      - 0.1 s
@@ -304,19 +327,19 @@ twelve pass on the current RTL and take about 12 s together.
      - 0.1 s
    * - ``test=rescale``
      - 25,216
-     - 0.4 s
+     - 0.6 s
    * - ``test=resets,seed=1``
      - 64,296
-     - 1.0 s
+     - 1.4 s
    * - ``test=resets,seed=3``
      - 64,127
-     - 1.2 s
+     - 1.1 s
    * - ``test=ring``
      - 51,133
-     - 0.9 s
+     - 1.0 s
    * - ``test=edges,seed=9``
-     - 58,961
-     - 1.3 s
+     - 69,034
+     - 1.2 s
 
 The ``workload`` run reaches 3.58 cells per cycle, and ``RUN_COUNT`` equals
 the model's row-pair cycles in every case.
@@ -331,3 +354,13 @@ a ``CONTROL`` read is not checked, because the interface specification lists
 ``CONTROL`` as write-only yet says that it reads 0. Scan shift mode is not
 exercised, and ``scan_out`` is not checked. The runs start from registers at
 zero, and only gate-level simulation repeats them from random values.
+
+Two pieces of logic change no port at the rated clocks, so the mutation check
+of the sign-off keeps one survivor in each. The two-entry result store of the
+score output never holds a result, because the sequencer pushes a sequence's
+tag a row pair before its result arrives and an end-of-batch tag never stands
+ahead of an unfinished result, so every result leaves in the cycle it arrives.
+The three-cycle settle wait after an APB reset only delays the first snapshot
+access, because the core side drops its acknowledge within the four ``pclk``
+cycles of the reset itself. Its effect is one of latency, which the testbench
+does not check.

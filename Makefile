@@ -1,0 +1,40 @@
+BUILD ?= build/flow
+RTL ?= $(sort $(wildcard rtl/*.sv))
+export BUILD_DIR = $(BUILD)
+export RTL_FILES = $(RTL)
+export TMPDIR = /tmp
+
+SETTINGS = flow/settings.tcl
+OPENROAD = openroad -no_init -no_splash -exit
+
+# A stage runs again only when the content of one of its inputs, or of its own and earlier
+# stages' settings, has changed. Dates are useless here because every checkout is new.
+define stage
+	@mkdir -p $(BUILD)
+	@sum=$$({ sha256sum $(3); grep -E '^set (kit|$(subst $(eval) ,|,$(4)))\(' $(SETTINGS); } | sha256sum | cut -d' ' -f1); \
+	if [ -f $(BUILD)/$(2) ] && [ "$$sum" = "$$(cat $(BUILD)/$(1).sha256 2>/dev/null)" ]; then \
+		echo "$(1): unchanged"; \
+	else \
+		rm -f $(BUILD)/$(1).sha256 $(BUILD)/$(2); \
+		echo "$(1): running, log in $(BUILD)/$(1).log"; \
+		$(5) > $(BUILD)/$(1).log 2>&1 || { tail -n 30 $(BUILD)/$(1).log; exit 1; }; \
+		echo $$sum > $(BUILD)/$(1).sha256; \
+	fi
+endef
+
+.PHONY: synth floorplan pdn place check-floorplan
+
+synth:
+	$(call stage,synth,1_synth.v,$(RTL) flow/scripts/synth.tcl,synth,yosys -c flow/scripts/synth.tcl)
+
+floorplan: synth
+	$(call stage,floorplan,2_1_floorplan.odb,$(BUILD)/1_synth.v flow/scripts/floorplan.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan,$(OPENROAD) flow/scripts/floorplan.tcl)
+
+pdn: floorplan
+	$(call stage,pdn,2_2_pdn.odb,$(BUILD)/2_1_floorplan.odb flow/scripts/pdn.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn,$(OPENROAD) flow/scripts/pdn.tcl)
+
+place: pdn
+	$(call stage,place,3_place.odb,$(BUILD)/2_2_pdn.odb flow/scripts/place.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place,$(OPENROAD) flow/scripts/place.tcl)
+
+check-floorplan: place
+	CHECK_DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl

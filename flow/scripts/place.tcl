@@ -1,0 +1,132 @@
+set input $::env(BUILD_DIR)/2_2_pdn.odb
+source flow/scripts/load.tcl
+set block [ord::get_db_block]
+
+# global placement
+set_routing_layers -signal $place(route_min_layer)-$place(route_max_layer) -clock $place(clock_min_layer)-$place(route_max_layer)
+set_global_routing_layer_adjustment $place(route_min_layer)-$place(route_max_layer) $place(layer_adjustment)
+global_placement -timing_driven -density $place(density)
+
+# scan chains
+# chain 7 holds the pclk flops, and the core_clk flops are cut into seven bands from south to north; each band is walked
+# from west to east in narrow columns, up one column and down the next, so that every hop stays short
+proc clock_source {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "clock net [$net getName] has no driver"
+    }
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+proc serpentine {flops column_width} {
+  set keyed {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set column [expr {int($x / [ord::microns_to_dbu $column_width])}]
+    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $flop]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+proc stitch {index flops} {
+  set block [ord::get_db_block]
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  if {[$scan_in getNet] eq "NULL"} {
+    $scan_in connect [odb::dbNet_create $block "scan_in\[$index\]"]
+  }
+  set previous [$scan_in getNet]
+  foreach flop $flops {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set old [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  # the tied-off output and its buffer lose their last load
+  while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
+    set inst [[lindex [$old getITerms] 0] getInst]
+    set next NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $old
+    set old $next
+  }
+}
+set core_flops {}
+set apb_flops {}
+foreach inst [$block getInsts] {
+  if {![string match $floorplan(scan_flop)* [[$inst getMaster] getName]]} continue
+  switch [clock_source [[$inst findITerm CLK] getNet]] {
+    core_clk {lappend core_flops $inst}
+    pclk {lappend apb_flops $inst}
+    default {error "[$inst getName] is on no known clock"}
+  }
+}
+set core_chains [expr {$floorplan(scan_chains) - 1}]
+set by_height [lmap item [lsort -integer -index 0 [lmap flop $core_flops {list [lindex [$flop getLocation] 1] $flop}]] {lindex $item 1}]
+set length [expr {int(ceil([llength $by_height] / double($core_chains)))}]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set band [lrange $by_height [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  stitch $chain [serpentine $band $place(scan_column)]
+  puts "scan chain $chain: [llength $band] flops"
+}
+stitch $core_chains [serpentine $apb_flops $place(scan_column)]
+puts "scan chain $core_chains: [llength $apb_flops] flops"
+
+# ports
+buffer_ports
+
+# repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $place(setup_margin)
+detailed_placement
+global_connect
+check_placement -verbose
+check_macros
+check_constraints
+check_supplies
+
+write_db $build/3_place.odb
+
+# reports in functional mode
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+set reports $build/reports
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap input_pins fanout} -digits 1 > $reports/place_setup.txt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $reports/place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+report_worst_slack -max -digits 1 > $reports/place_summary.txt
+report_tns -digits 1 >> $reports/place_summary.txt
+report_design_area >> $reports/place_summary.txt
+set summary [open $reports/place_summary.txt a]
+puts $summary "slack ps, stages, startpoint, endpoint"
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -sort_by_slack] {
+  set stages 0
+  foreach point [lrange [get_property $path points] 1 end] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      incr stages
+    }
+  }
+  puts $summary [format "%.1f %d %s %s" [get_property $path slack] $stages \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $summary
+puts [exec cat $reports/place_summary.txt]
+
+# picture
+write_def $build/3_place.def
+set lefs [concat $kit(cell_lefs) [lmap macro $kit(macros) {string cat $kit(platform)/lef/$macro.lef}]]
+exec klayout -zz -r flow/scripts/picture.py -rd layout=$build/3_place.def -rd picture=$build/3_place.png -rd lefs=$lefs
+
+# congestion
+global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt -verbose

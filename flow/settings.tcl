@@ -1,0 +1,54 @@
+# kit
+set kit(platform) $::env(FLOW_HOME)/platforms/asap7
+set kit(tech_lef) $kit(platform)/lef/asap7_tech_1x_201209.lef
+set kit(cell_lefs) [list $kit(platform)/lef/asap7sc7p5t_28_L_1x_220121a.lef $kit(platform)/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set kit(macros) {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64}
+set kit(slow_libs) [lsort [glob $kit(platform)/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,SLVT}_SS_nldm_2*.lib*]]
+set kit(fast_libs) [lsort [glob $kit(platform)/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,SLVT}_FF_nldm_2*.lib*]]
+set kit(flop_lib) $kit(platform)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set kit(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set kit(site) asap7sc7p5t
+set kit(tap) TAPCELL_ASAP7_75t_L
+set kit(threads) 8
+set kit(m8_rc) {-resistance 8.4e-3 -capacitance 1e-10}
+set kit(m9_rc) {-resistance 8.9e-3 -capacitance 1e-10}
+
+# synth
+set synth(top) fwd_engine
+set synth(abc_script) $::env(FLOW_HOME)/scripts/abc_speed.script
+set synth(abc_period) 1250
+set synth(abc_driver) BUFx2_ASAP7_75t_L
+set synth(abc_load) 3.898
+set synth(tie_high) {TIEHIx1_ASAP7_75t_L H}
+set synth(tie_low) {TIELOx1_ASAP7_75t_L L}
+set synth(buffer) {BUFx2_ASAP7_75t_L A Y}
+set synth(units) {u_unpack u_seq u_lane0 u_lane1 u_lane2 u_lane3 u_row u_score u_apb u_emit0 u_emit1 u_trans0 u_trans1 u_prev_m u_prev_i u_prev_d u_core_reset_sync u_apb_reset_sync}
+
+# floorplan
+set floorplan(utilization) 0.53
+set floorplan(aspect) 1.4
+set floorplan(core_margin) 1.08
+set floorplan(west_column) 18.0
+set floorplan(east_column) 18.0
+set floorplan(macro_halo) 2.0
+set floorplan(pin_strip) 5.0
+set floorplan(tap_distance) 25
+set floorplan(keepout_size) 15.0
+set floorplan(keepout_from_west) 0.4
+set floorplan(keepout_layers) {M1 M2 M3 M4}
+set floorplan(pin_layer_horizontal) M4
+set floorplan(pin_layer_vertical) M5
+set floorplan(scan_chains) 8
+set floorplan(scan_flop) SDFH
+
+# pdn
+set pdn(supply_layer) M9
+
+# place
+set place(density) 0.62
+set place(route_min_layer) M2
+set place(route_max_layer) M7
+set place(clock_min_layer) M4
+set place(layer_adjustment) 0.25
+set place(setup_margin) 0
+set place(scan_column) 10.0

@@ -22,7 +22,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place check-floorplan
+.PHONY: synth floorplan pdn place check-floorplan check
 
 synth:
 	$(call stage,synth,1_synth.v,$(RTL) flow/scripts/synth.tcl,synth,yosys -c flow/scripts/synth.tcl)
@@ -38,3 +38,7 @@ place: pdn
 
 check-floorplan: place
 	CHECK_DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# the project's test command, run by continuous integration
+check:
+	scripts/check.sh

@@ -385,3 +385,78 @@ their test enable on ``scan_en``. Synchronizer flip-flops stay off the chains,
 and a chain that changes clock domain does so through a lockup latch. LVT is
 the primary threshold for flip-flops, clock buffers and logic, and SLVT is used
 only where timing needs it, at most 28% of cells.
+
+Size
+----
+
+The first synthesis of the full design (run ``place-2`` in the run records)
+gives 80,851 cells, against a plan of about 50,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - ``u_lane0``
+     - 12,801
+   * - ``u_lane1``, ``u_lane2``, ``u_lane3``
+     - 14,602, 14,583, 14,449
+   * - ``u_row``
+     - 9,244
+   * - ``u_unpack``
+     - 8,500
+   * - ``u_seq``
+     - 3,268
+   * - ``u_apb``, ``u_score``
+     - 1,896, 1,385
+   * - macros, synchronizers and top
+     - 123
+
+The 43 ``fmul`` and 30 ``fadd`` operators make up about 54,000 of the cells, at
+about 740 cells each as mapped for speed. A lane averages 14,100 cells and the
+rest of the engine 24,400. Three lanes would give about 66,700 cells, four give
+80,900, five 95,000 and six 109,100, so three lanes would come nearest 50,000.
+The engine keeps four lanes. The seven macros are the four-lane geometry, and
+a lane advances at most one node per cycle, so three lanes would give at most
+3 x 128 / 142 = 2.7 cells per cycle at M = 256, below the required 3.5. The
+planned size of the engine is therefore about 81,000 cells, within the
+specification's ceiling of 100,000.
+
+Floorplan
+---------
+
+The core is sized from the synthesized cell area and the macro area at 53%
+utilization and an aspect of 1.4. The seven macros take 9,541 um2 (two
+33.25 x 84 um, two 33.25 x 46.8 um and three 8.36 x 33.6 um), so with 9,920
+um2 of placed cells the core is 227.4 by 162.5 um. The floorplan script finds
+the macros by their masters and derives every position from their sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region (x from the core's west edge)
+     - contents
+   * - 0 to 18 um
+     - input registers, unpacker and sequencer
+   * - 20 to 53 um
+     - ``u_emit0`` flush with the north edge and ``u_trans0`` flush with the
+       south edge, mirrored so that their pins face east
+   * - 53 to 111 um
+     - lanes 0 and 1, around the monitor keep-out
+   * - 111 to 119 um
+     - ``u_prev_m``, ``u_prev_i`` and ``u_prev_d`` stacked on the centre line,
+       the row unit around them
+   * - 119 to 174 um
+     - lanes 2 and 3
+   * - 174 to 207 um
+     - ``u_emit1`` and ``u_trans1``, pins facing west
+   * - 207 to 227 um
+     - score output and its registers
+
+A macro column is the macro's width plus a 2 um halo at its back and a 5 um
+strip at its pin edge for the hold buffers that its 50 ps hold needs. The
+west column is 18 um, so ``u_emit0`` starts 20 um in. The monitor keep-out is
+15 by 15 um, centred 40% in from the west edge (x = 91.0 um) on the horizontal
+centre line, and blocks placement and routing on M1 to M4. Signals use M1 to
+M7. The grid has M1 and M2 rails and straps on M5 to M9, with the supply pins
+on M9, and each macro's M4 supply pins are joined to M5.

@@ -1,0 +1,42 @@
+Runs
+====
+
+Each run that decided something, in order. Slack and hold are at SS
+(0.63 V, 100 C) with ideal clocks before the clock tree, in ps. Area is cells
+and macros over the core. A stage not reached is marked with a dash.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (utilization)
+   * - ``place-1``
+     - d45d37a
+     - placement, floorplan check failed
+     - +70.6
+     - 0
+     - -
+     - -
+     - -
+     - 53%
+   * - ``place-2``
+     - e7d0325
+     - placement and global route
+     - +83.1
+     - 0
+     - +25.6
+     - 0
+     - -
+     - 19,622 um2 (53.1%)
+
+Function runs of the sign-off command are recorded in
+``function-1``. The picture ``placed.png`` is the placed database of
+``place-2``, written by ``flow/scripts/picture.py`` and reduced to 800 pixels
+with ImageMagick's ``convert -resize 800x -colors 64``.

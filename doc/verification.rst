@@ -350,8 +350,8 @@ Limits
 A snapshot read that spans a core reset is only checked to complete without
 error and to return no more than the case's result count, because the instant
 of the snapshot is not visible at the ports. The value of ``s_apb_pslverr`` on
-a ``CONTROL`` read is not checked, because the interface specification lists
-``CONTROL`` as write-only yet says that it reads 0. Scan shift mode is not
+a ``CONTROL`` read is not checked yet, although the interface specification now
+states that the read returns 0 without error. Scan shift mode is not
 exercised, and ``scan_out`` is not checked. The runs start from registers at
 zero, and only gate-level simulation repeats them from random values.
 
@@ -364,3 +364,29 @@ The three-cycle settle wait after an APB reset only delays the first snapshot
 access, because the core side drops its acknowledge within the four ``pclk``
 cycles of the reset itself. Its effect is one of latency, which the testbench
 does not check.
+
+Own checks
+----------
+
+Beside the testbench, the project keeps three checks of its own. Each was run
+once on a deliberately broken input and failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+     - broken input that made it fail
+   * - ``model/check_model.py``
+     - the model's operators against exact rounding, its lane-split
+       recurrence against a plain Forward pass in exact arithmetic, and a
+       worked stream for result order
+     - ``fadd`` rounding ties up, the carry taken from the wrong lane, and Q
+       formed after the tDD step (each exits 1)
+   * - ``make -C tests/arith``
+     - ``fwd_fmul`` and ``fwd_fadd`` against a C++ reference on all 2^32 pairs
+     - ``FAULT=1``, a rounding tie sent to odd (13,995,555 mismatches)
+   * - ``scripts/check_floorplan.tcl``
+     - the placed design and the flow settings against the floorplan and scan
+       targets
+     - the keep-out moved by 10 um, and a missing database (each exits 1)

@@ -50,3 +50,10 @@ Not run here: clock tree, routing and every check after placement. Hold is
 not repaired yet. Scan chains 0 to 6 hold about 1,009 flip-flops each and
 chain 7, on ``pclk``, 45, with no lockup latch, so the chains are not yet
 balanced. The SLVT share comes from the flow's own count.
+
+The same flow, rerun by ``make check`` from a clean checkout of commit
+71f7c6b (run ``place-3``), gave the same synthesis of 80,851 cells and a
+placement of 78,651 cells with WNS +85.0 ps, TNS 0, worst hold +24.4 ps, 0
+overflow and an SLVT share of 21.1%. ``place-2`` was made from the working
+tree while the scripts were still being edited, so ``place-3`` is the figure of
+record for the committed flow.

@@ -35,6 +35,15 @@ and macros over the core. A stage not reached is marked with a dash.
      - 0
      - -
      - 19,622 um2 (53.1%)
+   * - ``place-3``
+     - 71f7c6b
+     - placement and global route, clean checkout in CI
+     - +85.0
+     - 0
+     - +24.4
+     - 0
+     - -
+     - 19,619 um2 (53%)
 
 Function runs of the sign-off command are recorded in
 ``function-1``. The picture ``placed.png`` is the placed database of

@@ -18,18 +18,18 @@ edge. Cells are coloured by unit.
 
 ## Targets and results
 
-Figures come from commit e7d0325 (flow) and b0cd65a (bench), as named in each
-row. The block is not signed off: no routed layout exists yet.
+Figures come from commit 71f7c6b (flow, run `place-3`, a clean checkout in
+CI) and b0cd65a (bench), as named in each row. The block is not signed off: no routed layout exists yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput at M = 256 | at least 3.5 cells per cycle | 3.5795 | `signoff --only bench`, workload run, b0cd65a |
-| clock at SS | 1.25 ns, 40 ps uncertainty, 5% OCV | WNS +83.1 ps, TNS 0 after placement, ideal clocks | `place-2`, e7d0325 |
-| size | about 50,000 cells planned, ceiling 100,000 | 80,851 synthesized, 78,677 placed; planned size corrected to about 81,000 | `place-2` |
-| outline | near 1.4:1 at 53% starting utilization | 227.4 x 162.5 um (1.40), 53.1% | `place-2` |
-| monitor keep-out | 15 x 15 um, 40% from west, centre line, placement and M1-M4 | in place, held by the floorplan check | `place-2` |
-| Vt mix | SLVT at most 28% of cells | 21.1% (flow count after placement) | `place-2` |
-| scan | eight chains | eight stitched, not balanced (seven of about 1,009 flip-flops, one of 45) | `place-2` |
+| clock at SS | 1.25 ns, 40 ps uncertainty, 5% OCV | WNS +85.0 ps, TNS 0 after placement, ideal clocks | `place-3`, 71f7c6b |
+| size | about 50,000 cells planned, ceiling 100,000 | 80,851 synthesized, 78,651 placed; planned size corrected to about 81,000 | `place-3` |
+| outline | near 1.4:1 at 53% starting utilization | 227.4 x 162.5 um (1.40), 53% | `place-3` |
+| monitor keep-out | 15 x 15 um, 40% from west, centre line, placement and M1-M4 | in place, held by the floorplan check | `place-3` |
+| Vt mix | SLVT at most 28% of cells | 21.1% (16,568 of 78,651 placed cells) | `place-3` |
+| scan | eight chains | eight stitched, not balanced (seven of about 1,009 flip-flops, one of 45) | `place-3` |
 | coverage | 90% of lines and branches | 98.8% and 98.7% | `signoff --only coverage` |
 | mutants | 85% of all, 70% of control | 96.7% and 95% | `signoff --only mutants`, b0cd65a |
 | operators | bit-exact to the specification | all 2^32 pairs of each operator pass | `make -C tests/arith` |

@@ -47,5 +47,5 @@ and macros over the core. A stage not reached is marked with a dash.
 
 Function runs of the sign-off command are recorded in
 ``function-1``. The picture ``placed.png`` is the placed database of
-``place-2``, written by ``flow/scripts/picture.py`` and reduced to 800 pixels
+``place-3``, written by ``flow/scripts/picture.py`` and reduced to 800 pixels
 with ImageMagick's ``convert -resize 800x -colors 64``.

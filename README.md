@@ -11,7 +11,7 @@ on its own clock. It is a flat ASAP7 block closed at 800 MHz at SS (0.63 V,
 
 ![placed engine](runs/placed.png)
 
-The picture is the placed database of run `place-2`: emission macros north
+The picture is the placed database of run `place-3`: emission macros north
 and transition macros south at both ends, the previous-row register files in
 the centre, and the monitor keep-out (the white square) 40% in from the west
 edge. Cells are coloured by unit.

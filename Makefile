@@ -22,7 +22,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place check-floorplan check
+.PHONY: synth floorplan pdn place cts route finish check-floorplan check
 
 synth:
 	$(call stage,synth,1_synth.v,$(RTL) flow/scripts/synth.tcl,synth,yosys -c flow/scripts/synth.tcl)
@@ -35,6 +35,15 @@ pdn: floorplan
 
 place: pdn
 	$(call stage,place,3_place.odb,$(BUILD)/2_2_pdn.odb flow/scripts/place.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place,$(OPENROAD) flow/scripts/place.tcl)
+
+cts: place
+	$(call stage,cts,4_cts.odb,$(BUILD)/3_place.odb flow/scripts/cts.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts,$(OPENROAD) flow/scripts/cts.tcl)
+
+route: cts
+	$(call stage,route,5_route.odb,$(BUILD)/4_cts.odb flow/scripts/route.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts route,$(OPENROAD) flow/scripts/route.tcl)
+
+finish: route
+	$(call stage,finish,6_final.gds,$(BUILD)/5_route.odb flow/scripts/finish.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts route finish,$(OPENROAD) flow/scripts/finish.tcl)
 
 check-floorplan: place
 	CHECK_DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -52,3 +52,25 @@ set place(clock_min_layer) M4
 set place(layer_adjustment) 0.25
 set place(setup_margin) 0
 set place(scan_column) 10.0
+
+# cts
+set cts(threads) 6
+set cts(clock_layer) M5
+set cts(root_buffer) BUFx12_ASAP7_75t_L
+set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts(setup_margin) 0
+set cts(hold_margin) 10
+set cts(slvt_limit) 0.28
+
+# route
+set route(threads) 6
+set route(setup_margin) 20
+set route(setup_floor) -20
+set route(hold_floor) -5
+set route(ndr_scale) 2
+set route(fill) {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# finish
+set finish(threads) 6
+set finish(cell_gds) [list $kit(platform)/gds/asap7sc7p5t_28_L_220121a.gds $kit(platform)/gds/asap7sc7p5t_28_SL_220121a.gds]
+set finish(empty_cells) {fake.*}

@@ -1,0 +1,20 @@
+# load.tcl reads one view of each library, so every read here also gives the fast corner its view
+define_corners slow fast
+rename read_liberty read_liberty_corner
+proc read_liberty {file} {
+  set fast [string map {_SS_nldm _FF_nldm} $file]
+  if {$fast ne $file && $fast ni $::kit(fast_libs)} {
+    error "no fast view of $file in the settings"
+  }
+  read_liberty_corner -corner slow $file
+  read_liberty_corner -corner fast $fast
+}
+source flow/scripts/load.tcl
+rename read_liberty {}
+rename read_liberty_corner read_liberty
+
+# once the tree is built, scan_en counts from the registers' mean clock arrival like the other ports,
+# or every scan enable pin shows a false hold miss of a whole insertion delay
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_input_delay 0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
+}

@@ -1,0 +1,69 @@
+set ::clock_tree_built 1
+set input $::env(BUILD_DIR)/4_cts.odb
+source flow/scripts/open.tcl
+set_thread_count $route(threads)
+set block [ord::get_db_block]
+set reports $build/reports
+
+# clock rule
+set layers $place(route_min_layer):$place(route_max_layer)
+create_ndr -name clock_double -width [list $layers *$route(ndr_scale)] -spacing [list $layers *$route(ndr_scale)]
+assign_ndr -ndr clock_double -all_clocks
+
+# global route
+# without -allow_congestion the router stops on overflow, so no detailed route starts from a congested plan
+set_routing_layers -signal $place(route_min_layer)-$place(route_max_layer) -clock $place(clock_min_layer)-$place(route_max_layer)
+set_global_routing_layer_adjustment $place(route_min_layer)-$place(route_max_layer) $place(layer_adjustment)
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+
+# repair against the global routes
+# placement estimates read the row unit's adder paths about 150 ps faster than the routes do
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $route(setup_margin)
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+repair_timing -hold -hold_margin $cts(hold_margin)
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $kit(dont_use)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
+
+# timing at global route
+estimate_parasitics -global_routing
+set setup_slack [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+set hold_slack [expr {1e12 * min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
+set summary [open $reports/route_summary.txt w]
+puts $summary [format "global route: setup wns %.1f ps (slow), hold wns %.1f ps" $setup_slack $hold_slack]
+close $summary
+report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -digits 1 > $reports/route_setup_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -digits 1 > $reports/route_hold_fast.txt
+if {$setup_slack < $route(setup_floor) || $hold_slack < $route(hold_floor)} {
+  error [format "timing at global route is not close enough to start detailed routing: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+}
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+  set violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $reports/route_drc.rpt]]]
+}
+set antennas [check_antennas -report_file $reports/route_antenna.txt]
+if {![string is integer -strict $antennas]} {
+  error "check_antennas gave no count"
+}
+
+# fill
+filler_placement $route(fill)
+global_connect
+check_placement -verbose
+check_supplies
+
+write_db $build/5_route.odb
+
+set summary [open $reports/route_summary.txt a]
+puts $summary "detailed route: $violations violations, $antennas antenna nets"
+close $summary
+puts [exec cat $reports/route_summary.txt]
+if {$violations > 0 || $antennas > 0} {
+  error "routing is not clean: $violations violations, $antennas antenna nets"
+}

@@ -44,6 +44,15 @@ and macros over the core. A stage not reached is marked with a dash.
      - 0
      - -
      - 19,619 um2 (53%)
+   * - ``cts-1``
+     - 3aa30d7
+     - clock tree; detailed routing started, not finished
+     - +25.7
+     - 0
+     - +9.5
+     - 0
+     - not counted
+     - 55% after the tree
 
 Function runs of the sign-off command are recorded in
 ``function-1``. The picture ``placed.png`` is the placed database of

@@ -33,7 +33,8 @@ CI) and b0cd65a (bench), as named in each row. The block is not signed off: no r
 | coverage | 90% of lines and branches | 98.8% and 98.7% | `signoff --only coverage` |
 | mutants | 85% of all, 70% of control | 96.7% and 95% | `signoff --only mutants`, b0cd65a |
 | operators | bit-exact to the specification | all 2^32 pairs of each operator pass | `make -C tests/arith` |
-| layers, IR drop, hold, DRC, LVS | M1-M7 signals, 2% drop per rail, sign-off at SS and FF | not run | none |
+| after the clock tree | setup and hold at SS and FF | SS setup +33.4 ps, FF hold +8.6 ps, SLVT 19.0%; +25.7 ps after repair at global route, 0 overflow | `cts-1`, 3aa30d7 |
+| layers, IR drop, DRC, LVS | M1-M7 signals, 2% drop per rail, sign-off at SS and FF | not run: detailed routing had not finished | none |
 
 ## What is closed and what is open
 
@@ -45,8 +46,10 @@ Closed:
   with the floorplan check and the early sign-off.
 
 Open:
-- Clock tree, routing, fill and GDS; the hand-off views (LEF, Liberty at SS and
-  FF, netlist, SPEF, SDC) are not built yet.
+- Detailed routing, fill and GDS: the stages exist (`make cts route finish`)
+  and the clock tree is built, but no routed database has been completed. The
+  hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, SDC) are not built
+  yet.
 - A whole `signoff run` in both modes at SS, TT and FF (gate-level simulation,
   equivalence, crossings, timing with extracted parasitics, power, IR drop,
   DRC and LVS) has not been made.
@@ -71,6 +74,7 @@ signs the block off.
 |---|---|
 | `make check` | the test command: model self-check, `signoff` on bench, coverage and mutants, the flow through placement, the floorplan check and the early sign-off |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
+| `make cts route finish` | clock trees, routing, final database and GDS |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make -C tests/arith` | exhaustive operator check (about 20 minutes on four threads) |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the reference model |

@@ -79,6 +79,6 @@ signs the block off.
 | `make -C tests/arith` | exhaustive operator check (about 20 minutes on four threads) |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the reference model |
 
-Documents: `doc/specification.rst` (the plan), `doc/interface.rst` (ports,
-streams and registers), `doc/design_review.rst`, `doc/verification.rst` (test
-plan) and `doc/integration.rst`. Run records are in `runs/`.
+The engine specification (the plan), the interface specification, the design
+review, the test plan and the integration notes are in `doc/`. Run records are
+in `runs/`.

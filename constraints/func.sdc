@@ -52,17 +52,14 @@ set_output_delay {*}$apb_outside -min 0 $apb_out
 set_output_delay {*}$apb_outside -max 2250 $apb_out
 
 # scan ports
-# chains 0 to 6 hold core_clk flip-flops and chain 7 the pclk ones, so each scan port is timed on its chain's clock
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# chain 0 starts with the pclk flip-flops and hands over to core_clk through a lockup latch, so scan_in[0] is timed on pclk
+set core_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_input_delay {*}$core_outside -max 625 $core_scan_in
-set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_output_delay {*}$core_outside -max 625 $core_scan_out
-set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
-set_input_delay {*}$apb_outside -max 2500 [get_ports {scan_in[7]}]
-set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
-set_output_delay {*}$apb_outside -max 2500 [get_ports {scan_out[7]}]
+set_input_delay {*}$core_outside -max 500 $core_scan_in
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[0]}]
+set_input_delay {*}$apb_outside -max 500 [get_ports {scan_in[0]}]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 625 [get_ports scan_out*]
 
 # resets
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]

@@ -60,3 +60,11 @@ In ``shift`` mode the tester drives ``core_clk`` and ``pclk`` at 100 MHz with
 ``scan_en`` at 1. Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``.
 The scan flip-flops have only an inverting output, so each chain inverts the
 data at every stage.
+
+Chain 0 starts with the 45 ``pclk`` flip-flops near the south edge and passes
+a lockup latch on ``pclk`` before its ``core_clk`` part, so ``scan_in[0]`` is
+timed on ``pclk`` and every other scan port on ``core_clk``. The chains are
+balanced to within one flip-flop, and their lengths are printed by the floorplan
+check and the scan shift simulation of each build. The tester pulses both
+clocks together in every shift cycle, so the latch holds the last ``pclk`` bit
+while ``core_clk`` takes it.

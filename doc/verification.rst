@@ -368,7 +368,7 @@ does not check.
 Own checks
 ----------
 
-Beside the testbench, the project keeps three checks of its own. Each was run
+Beside the testbench, the project keeps the checks below. Each was run
 once on a deliberately broken input and failed.
 
 .. list-table::
@@ -387,6 +387,11 @@ once on a deliberately broken input and failed.
      - ``fwd_fmul`` and ``fwd_fadd`` against a C++ reference on all 2^32 pairs
      - ``FAULT=1``, a rounding tie sent to odd (13,995,555 mismatches)
    * - ``scripts/check_floorplan.tcl``
-     - the placed design and the flow settings against the floorplan and scan
-       targets
-     - the keep-out moved by 10 um, and a missing database (each exits 1)
+     - the placed or routed design and the flow settings against the floorplan
+       and scan targets: outline aspect, utilization without fill, SLVT share
+       of at most 28% of cells, keep-out, pin sides, macro orientation, eight
+       chains balanced to one flip-flop with a lockup latch at each change of
+       clock, and signal routing up to M7
+     - the keep-out moved by 10 um, a missing database, and the clock tree
+       database of run ``cts-1``, whose chains hold 45 to 1,009 flip-flops
+       (each exits 1)

@@ -52,6 +52,7 @@ set place(clock_min_layer) M4
 set place(layer_adjustment) 0.25
 set place(setup_margin) 0
 set place(scan_column) 10.0
+set place(lockup_latch) DLLx1_ASAP7_75t_L
 
 # cts
 set cts(threads) 6
@@ -63,7 +64,7 @@ set cts(hold_margin) 10
 set cts(slvt_limit) 0.28
 
 # route
-set route(threads) 6
+set route(threads) 8
 set route(setup_margin) 20
 set route(setup_floor) -20
 set route(hold_floor) -5

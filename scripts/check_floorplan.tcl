@@ -8,6 +8,9 @@ set keepout_layers {M1 M2 M3 M4}
 set top_signal_layer M7
 set supply_layer M9
 set scan_chains 8
+set target_aspect 1.4
+set aspect_window {1.35 1.45}
+set slvt_limit 0.28
 set failures {}
 set passed 0
 
@@ -27,6 +30,23 @@ proc microns {value} {
   return [ord::dbu_to_microns $value]
 }
 
+# the clock port behind a register's clock pin, through the tree's buffers and gates
+proc clock_source {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    set net [$input getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
 # what a chain net reaches: scan inputs and scan outputs, through any buffers that repair put on it
 proc next_on_chain {net} {
   set found {}
@@ -44,6 +64,8 @@ proc next_on_chain {net} {
       set master [[$inst getMaster] getName]
       if {[string match $::floorplan(scan_flop)* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
+      } elseif {$master eq $::place(lockup_latch) && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found [list latch $inst]
       } elseif {[regexp {^(BUF|HB)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -80,15 +102,30 @@ proc check {path} {
   expect {$::pdn(supply_layer) eq $::supply_layer} "settings: supply pins on $::pdn(supply_layer)"
   expect {$::floorplan(scan_chains) == $::scan_chains} "settings: $::floorplan(scan_chains) scan chains"
 
-  # utilization
+  # outline
+  set aspect [expr {$width / $height}]
+  lassign $::aspect_window low high
+  expect {$aspect >= $low && $aspect <= $high} [format "core aspect %.3f outside %.2f to %.2f" $aspect $low $high]
+
+  # utilization and threshold voltage mix
+  # filler and decap cells are left out, so that the routed design reads like the placed one
   set area 0.0
   set cells 0
   set placed 0
+  set slvt 0
+  set logic 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {![$master isBlock]} {
       incr cells
+      if {![string match TAPCELL* [$master getName]]} {
+        incr logic
+      }
+      if {[string match *_SL [$master getName]]} {
+        incr slvt
+      }
       if {[$inst isPlaced] && ![string match TAPCELL* [$master getName]]} {
         incr placed
       }
@@ -97,7 +134,9 @@ proc check {path} {
   set utilization [expr {$area / ($width * $height)}]
   lassign $::utilization_window low high
   expect {$utilization >= $low && $utilization <= $high} [format "utilization %.3f outside %.2f to %.2f" $utilization $low $high]
-  puts [format "core %.3f x %.3f um, utilization %.3f, %d cells, %d placed" $width $height $utilization $cells $placed]
+  set slvt_share [expr {$logic ? double($slvt) / $logic : 1.0}]
+  expect {$slvt_share <= $::slvt_limit} [format "slvt share %.3f over %.2f" $slvt_share $::slvt_limit]
+  puts [format "core %.3f x %.3f um (aspect %.3f), utilization %.3f, %d cells, %d placed, slvt %.1f%%" $width $height $aspect $utilization $cells $placed [expr {100 * $slvt_share}]]
 
   # keep-out
   set x [expr {[microns [$core xMin]] + $::keepout_from_west * $width}]
@@ -264,6 +303,7 @@ proc check {path} {
   expect {$plain == 0} "$plain flops other than synchronizers are not scan flops"
   if {$placed > 0} {
     set chains 0
+    set lengths {}
     for {set index 0} {$index < $::scan_chains} {incr index} {
       set bterm [$block findBTerm "scan_in\[$index\]"]
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -272,6 +312,8 @@ proc check {path} {
       }
       set net [$bterm getNet]
       set length 0
+      set clock ""
+      set latch ""
       while 1 {
         set next [next_on_chain $net]
         if {[llength $next] != 1} {
@@ -284,6 +326,20 @@ proc check {path} {
           incr chains
           break
         }
+        if {$kind eq "latch"} {
+          set latch [clock_source [[$item findITerm CLK] getNet]]
+          expect {$latch eq $clock} "chain $index: lockup latch [$item getName] is on $latch, not on the $clock flops ahead of it"
+          set net [[$item findITerm Q] getNet]
+          continue
+        }
+        set flop_clock [clock_source [[$item findITerm CLK] getNet]]
+        if {$clock ne "" && $flop_clock ne $clock} {
+          expect {$latch ne ""} "chain $index: no lockup latch from $clock to $flop_clock at [$item getName]"
+        } elseif {$latch ne ""} {
+          expect 0 "chain $index: lockup latch between two $clock flops at [$item getName]"
+        }
+        set clock $flop_clock
+        set latch ""
         set name [$item getName]
         if {![dict exists $flops $name] || [dict get $flops $name]} {
           expect 0 "chain $index passes $name twice or leaves the scan flops"
@@ -294,6 +350,12 @@ proc check {path} {
         set net [[$item findITerm QN] getNet]
       }
       puts "scan chain $index: $length flops"
+      lappend lengths $length
+    }
+    if {[llength $lengths]} {
+      set shortest [tcl::mathfunc::min {*}$lengths]
+      set longest [tcl::mathfunc::max {*}$lengths]
+      expect {$longest - $shortest <= 1} "chains are not balanced: $shortest to $longest flops"
     }
     expect {$chains == $::scan_chains} "$chains scan chains reach their outputs, $::scan_chains expected"
     set missed 0

@@ -8,15 +8,21 @@ set_global_routing_layer_adjustment $place(route_min_layer)-$place(route_max_lay
 global_placement -timing_driven -density $place(density)
 
 # scan chains
-# chain 7 holds the pclk flops, and the core_clk flops are cut into seven bands from south to north; each band is walked
-# from west to east in narrow columns, up one column and down the next, so that every hop stays short
+# the core_clk flops are cut into bands from south to north, and each band is walked from west to east in narrow
+# columns, up one column and down the next, so that every hop stays short. The pclk flops sit at the south edge,
+# so they open chain 0 and hand over to its core_clk band through a lockup latch on pclk.
 proc clock_source {net} {
   while {[llength [$net getBTerms]] == 0} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       error "clock net [$net getName] has no driver"
     }
-    set net [[[$driver getInst] findITerm CLK] getNet]
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    set net [$input getNet]
   }
   return [[lindex [$net getBTerms] 0] getName]
 }
@@ -29,6 +35,16 @@ proc serpentine {flops column_width} {
   }
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
+proc lockup_latch {index flop} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::place(lockup_latch)] "scan_lockup_$index"]
+  [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+  [$latch findITerm D] connect [[$flop findITerm QN] getNet]
+  [$latch findITerm Q] connect [odb::dbNet_create $block "scan_lockup_$index"]
+  $latch setLocation {*}[$flop getLocation]
+  $latch setPlacementStatus PLACED
+  return $latch
+}
 proc stitch {index flops} {
   set block [ord::get_db_block]
   set scan_in [$block findBTerm "scan_in\[$index\]"]
@@ -36,11 +52,18 @@ proc stitch {index flops} {
     $scan_in connect [odb::dbNet_create $block "scan_in\[$index\]"]
   }
   set previous [$scan_in getNet]
+  set clock ""
   foreach flop $flops {
+    set flop_clock [clock_source [[$flop findITerm CLK] getNet]]
+    if {$clock ne "" && $flop_clock ne $clock} {
+      set previous [[[lockup_latch $index $last] findITerm Q] getNet]
+    }
     set si [$flop findITerm SI]
     $si disconnect
     $si connect $previous
     set previous [[$flop findITerm QN] getNet]
+    set clock $flop_clock
+    set last $flop
   }
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set old [$scan_out getNet]
@@ -70,16 +93,24 @@ foreach inst [$block getInsts] {
     default {error "[$inst getName] is on no known clock"}
   }
 }
-set core_chains [expr {$floorplan(scan_chains) - 1}]
+set total [expr {[llength $core_flops] + [llength $apb_flops]}]
 set by_height [lmap item [lsort -integer -index 0 [lmap flop $core_flops {list [lindex [$flop getLocation] 1] $flop}]] {lindex $item 1}]
-set length [expr {int(ceil([llength $by_height] / double($core_chains)))}]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set band [lrange $by_height [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  stitch $chain [serpentine $band $place(scan_column)]
-  puts "scan chain $chain: [llength $band] flops"
+set start 0
+for {set chain 0} {$chain < $floorplan(scan_chains)} {incr chain} {
+  set length [expr {($total + $chain) / $floorplan(scan_chains)}]
+  set flops {}
+  if {$chain == 0} {
+    set flops [serpentine $apb_flops $place(scan_column)]
+    set length [expr {$length - [llength $apb_flops]}]
+  }
+  set band [lrange $by_height $start [expr {$start + $length - 1}]]
+  incr start $length
+  stitch $chain [concat $flops [serpentine $band $place(scan_column)]]
+  puts "scan chain $chain: [expr {[llength $flops] + [llength $band]}] flops"
 }
-stitch $core_chains [serpentine $apb_flops $place(scan_column)]
-puts "scan chain $core_chains: [llength $apb_flops] flops"
+if {$start != [llength $core_flops]} {
+  error "scan chains hold $start of [llength $core_flops] core_clk flops"
+}
 
 # ports
 buffer_ports

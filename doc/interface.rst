@@ -286,7 +286,9 @@ The APB port follows AMBA APB with wait states. Addresses are byte addresses and
 bits 1:0 are ignored. Registers marked "snapshot" live on ``core_clk``, so a
 read of one of them waits while the value crosses, typically 6 to 10 ``pclk``
 cycles. A write to ``CONTROL`` waits likewise. Other registers answer without a
-wait state.
+wait state. The engine decodes a transfer from ``s_apb_psel`` in its setup
+cycle and never reads ``s_apb_penable``. Because ``s_apb_pready`` is
+registered, it is first asserted in the access cycle.
 
 .. list-table::
    :header-rows: 1

@@ -11,6 +11,10 @@ per step. The ports, stream formats and registers are specified in the
 interface specification. This document is the plan from which the RTL, the
 reference model and the physical design are built.
 
+The RTL is frozen at commit ``e64b5ad``, the last change to ``rtl/``. A later
+RTL change needs a reason from a report, a row of the design review or a
+failing test, and its commit message gives that reason.
+
 Number format
 -------------
 
@@ -460,3 +464,12 @@ west column is 18 um, so ``u_emit0`` starts 20 um in. The monitor keep-out is
 centre line, and blocks placement and routing on M1 to M4. Signals use M1 to
 M7. The grid has M1 and M2 rails and straps on M5 to M9, with the supply pins
 on M9, and each macro's M4 supply pins are joined to M5.
+
+The M9 straps are 1.6 um wide on a 21.6 um pitch, VSS 2.4 um west of each VDD
+strap. The chip's bumps are taken to stand 50 um apart for each rail, with
+the VSS bumps offset by 25 um from the VDD ones in both directions, and each
+16 um pad to feed the nearest M9 strap of its rail at three points 6 um apart.
+These feed points, generated from the power grid database by
+``scripts/power_sources.tcl``, are the sources of the IR drop analysis. The
+drop limit of 2% per rail is the block's whole budget, because the block is
+flat and is fed directly from the bumps.

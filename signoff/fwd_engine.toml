@@ -1,5 +1,8 @@
-include = "signoff/fwd_engine.limits.toml"
+include = ["signoff/fwd_engine.limits.toml", "signoff/fwd_engine.sources.toml"]
 design = "design.json"
+
+# a flat block of about 90,000 cells, so the equivalence and gate-level runs get four times the default time-outs
+patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -43,6 +46,26 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch on pclk where chain 0 passes from its pclk flip-flops to its core_clk ones"
+
+[[allow]]
+what = "unread_input"
+names = ["s_apb_penable"]
+reason = "a transfer is decoded from s_apb_psel in its setup cycle, and s_apb_pready is registered, so it is first seen in the access cycle"
+
+[[allow]]
+what = "unread_input"
+names = ["s_apb_paddr[0]", "s_apb_paddr[1]"]
+reason = "the registers are 32-bit words, so the byte offset within a word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_apb_pwdata"]
+reason = "CONTROL, the only writable register, has bit 0 alone"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n"]
@@ -60,3 +83,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are stitched after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.ack"]
+reason = "four-phase request and acknowledge of the register access, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_clear", "u_apb.request_select"]
+reason = "access fields held on the pclk side from request to acknowledge, taken on core_clk only when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.snapshot"]
+reason = "counter snapshot held on the core_clk side while the acknowledge is up, taken on pclk only when the synchronized acknowledge is seen"

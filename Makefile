@@ -22,7 +22,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place cts route finish check-floorplan check
+.PHONY: synth floorplan pdn place cts route finish views check-floorplan check signoff
 
 synth:
 	$(call stage,synth,1_synth.v,$(RTL) flow/scripts/synth.tcl,synth,yosys -c flow/scripts/synth.tcl)
@@ -45,9 +45,16 @@ route: cts
 finish: route
 	$(call stage,finish,6_final.gds,$(BUILD)/5_route.odb flow/scripts/finish.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts route finish,$(OPENROAD) flow/scripts/finish.tcl)
 
+views: finish
+	$(call stage,views,views/fwd_engine_fast.lib,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.v $(BUILD)/6_final.gds flow/scripts/views.tcl flow/scripts/views_sdc.tcl constraints/func.sdc constraints/shift.sdc,synth floorplan pdn place cts route finish,{ VIEW_CORNER=slow $(OPENROAD) flow/scripts/views.tcl && VIEW_CORNER=fast $(OPENROAD) flow/scripts/views.tcl && VIEW_MODE=func $(OPENROAD) flow/scripts/views_sdc.tcl && VIEW_MODE=shift $(OPENROAD) flow/scripts/views_sdc.tcl; })
+
 check-floorplan: place
 	CHECK_DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # the project's test command, run by continuous integration
 check:
 	scripts/check.sh
+
+# every stage to the hand-off views, then the sign-off command and the project's own checks; takes hours
+signoff: views
+	scripts/signoff.sh

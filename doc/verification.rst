@@ -395,3 +395,35 @@ once on a deliberately broken input and failed.
      - the keep-out moved by 10 um, a missing database, and the clock tree
        database of run ``cts-1``, whose chains hold 45 to 1,009 flip-flops
        (each exits 1)
+   * - ``scripts/scan_shift.sh``
+     - a shift of a pseudo-random sequence through all eight chains of a
+       gate-level netlist in Icarus, with both clocks pulsed together and
+       ``scan_en`` at 1; every scan flip-flop must lie on a chain, and each
+       ``scan_out`` must deliver its input after the chain's length with no
+       unknown bit
+     - one SI link cut (33 of 7,102 flip-flops reach no output), and one
+       flip-flop with its scan enable tied low (chain 7 delivers only unknown
+       bits)
+   * - ``scripts/reset_xcheck.sh``
+     - a four-state Icarus run of a gate-level netlist from unknown registers,
+       both resets held for four cycles of their clock, then ``ID``,
+       ``STATUS`` and an unmapped APB read; ``s_axis_tready``,
+       ``m_axis_tvalid``, ``m_axis_tlast``, ``s_apb_pready`` and
+       ``s_apb_pslverr`` must be 0 or 1 at every sample after reset
+     - a netlist whose ``m_axis_tvalid`` flip-flop holds its own output (1,694
+       unknown samples), and a missing netlist
+
+``make signoff`` runs the floorplan check on the placed and on the routed
+database, the scan shift on the routed netlist, and the reset check on the
+synthesized and the routed netlist.
+
+The scan shift has no delays, so it proves the connection of the chains but
+not the lockup latch's phase or the shift-mode hold margins, which rest on the
+sign-off's timing of the ``shift`` mode. Only the logic that feeds
+``scan_out`` is simulated. A chain's inversion is measured, so an extra
+inverter on a chain would change the reported parity without failing. The
+reset check runs on gates because Icarus 13 cannot elaborate the RTL (an
+enumeration assigned from a conditional in ``fwd_unpack`` and a select into a
+packed array in ``fwd_seq``). It runs ``pclk`` at a fixed ratio to
+``core_clk``, sends no stream traffic, and leaves out ``scan_out``, whose last
+stage can be a data register without reset.

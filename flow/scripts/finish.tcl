@@ -4,6 +4,13 @@ source flow/scripts/open.tcl
 set_thread_count $finish(threads)
 set reports $build/reports
 
+# a lockup latch and its output net share a name, which Verilog forbids, so such nets are renamed before writing
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_q
+  }
+}
+
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v

@@ -367,6 +367,14 @@ Clocks, resets, modes and scan
      - 5 ns (10 ns in shift)
      - APB registers, asynchronous to ``core_clk``
 
+Each clock gets a buffered tree of LVT BUFx4 to BUFx12 cells, rooted at its
+port on the west or south edge. The SRAM clock pins are taken off the clock
+net while the tree is built and then joined to the leaf net of the nearest
+ungated flip-flop, so that the memories are clocked with the registers rather
+than ahead of them. Clock nets are routed on M4 to M7 with double spacing.
+Port budgets count from the mean clock arrival at the registers, so the
+constraints are read again once the tree exists.
+
 ``core_rst_n`` and ``presetn`` are synchronized in their own domain by two
 flip-flops, for assertion as well as release. The synchronized reset clears the
 domain's registers synchronously, the port handshake registers among them, so

@@ -54,7 +54,28 @@ and macros over the core. A stage not reached is marked with a dash.
      - not counted
      - 55% after the tree
 
-Function runs of the sign-off command are recorded in
-``function-1``. The picture ``placed.png`` is the placed database of
+   * - ``route-1``
+     - 55c4c6e
+     - detailed routing, stopped after pass 3
+     - +9.0
+     - 0
+     - +10.0
+     - 0
+     - 11,522 router markers
+     - 53.1% placed, 55% after the tree
+   * - ``route-2``
+     - 55c4c6e, clock rule of the next commit
+     - detailed routing, pass 0 of the new clock rule
+     - +23.4
+     - 0
+     - -2.3
+     - 0
+     - 28,174 router markers after pass 0
+     - 55% after the tree
+
+Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
+global route, with propagated clocks, and their hold is the worse of SS and FF.
+Function runs of the sign-off command
+are recorded in ``function-1``. The picture ``placed.png`` is the placed database of
 ``place-3``, written by ``flow/scripts/picture.py`` and reduced to 800 pixels
 with ImageMagick's ``convert -resize 800x -colors 64``.

@@ -6,8 +6,10 @@ set block [ord::get_db_block]
 set reports $build/reports
 
 # clock rule
-set layers $place(route_min_layer):$place(route_max_layer)
-create_ndr -name clock_double -width [list $layers *$route(ndr_scale)] -spacing [list $layers *$route(ndr_scale)]
+# double spacing on the clock layers only. Double width on any layer, and any rule on M2 and M3 at the
+# flip-flops' clock pins, left thousands of rectangle-only and spacing violations that the router cleared slowly.
+set layers $place(clock_min_layer):$place(route_max_layer)
+create_ndr -name clock_double -spacing [list $layers *$route(ndr_scale)]
 assign_ndr -ndr clock_double -all_clocks
 
 # global route

@@ -18,55 +18,72 @@ edge. Cells are coloured by unit.
 
 ## Targets and results
 
-Figures come from commit 71f7c6b (flow, run `place-3`, a clean checkout in
-CI) and b0cd65a (bench), as named in each row. The block is not signed off: no routed layout exists yet.
+Flow figures come from run `route-1` (commit 55c4c6e) unless a row names
+another run. The block is not signed off: detailed routing has not yet
+finished, so there is no GDS and no whole sign-off run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput at M = 256 | at least 3.5 cells per cycle | 3.5795 | `signoff --only bench`, workload run, b0cd65a |
-| clock at SS | 1.25 ns, 40 ps uncertainty, 5% OCV | WNS +85.0 ps, TNS 0 after placement, ideal clocks | `place-3`, 71f7c6b |
-| size | about 50,000 cells planned, ceiling 100,000 | 80,851 synthesized, 78,651 placed; planned size corrected to about 81,000 | `place-3` |
-| outline | near 1.4:1 at 53% starting utilization | 227.4 x 162.5 um (1.40), 53% | `place-3` |
-| monitor keep-out | 15 x 15 um, 40% from west, centre line, placement and M1-M4 | in place, held by the floorplan check | `place-3` |
-| Vt mix | SLVT at most 28% of cells | 21.1% (16,568 of 78,651 placed cells) | `place-3` |
-| scan | eight chains | eight stitched, not balanced (seven of about 1,009 flip-flops, one of 45) | `place-3` |
+| clock at SS | 1.25 ns, 40 ps uncertainty, 5% OCV | after the tree: setup +35.2 ps, hold +14.7 ps; at global route +9.0 ps and +10.0 ps; FF hold +9.6 ps | `route-1` |
+| size | about 50,000 cells planned, ceiling 100,000 | 80,851 synthesized, 78,666 placed, 88,336 after the tree; planned size corrected to about 81,000 | `route-1` |
+| outline | near 1.4:1 at 53% starting utilization | 227.4 x 162.5 um (1.399), 53.1% placed | `route-1` |
+| monitor keep-out | 15 x 15 um, 40% from west, centre line, placement and M1-M4 | in place, held by the floorplan check | `route-1` |
+| Vt mix | SLVT at most 28% of cells | 21.1% placed, 19.0% after the tree | `route-1` |
+| scan | eight chains | eight chains of 887 or 888 flip-flops, one lockup latch; the floorplan check and the scan shift simulation pass on the placed netlist | `route-1` |
 | coverage | 90% of lines and branches | 98.8% and 98.7% | `signoff --only coverage` |
 | mutants | 85% of all, 70% of control | 96.7% and 95% | `signoff --only mutants`, b0cd65a |
 | operators | bit-exact to the specification | all 2^32 pairs of each operator pass | `make -C tests/arith` |
-| after the clock tree | setup and hold at SS and FF | SS setup +33.4 ps, FF hold +8.6 ps, SLVT 19.0%; +25.7 ps after repair at global route, 0 overflow | `cts-1`, 3aa30d7 |
-| layers, IR drop, DRC, LVS | M1-M7 signals, 2% drop per rail, sign-off at SS and FF | not run: detailed routing had not finished | none |
+| routing | M1-M7 signals, no DRC marker | 0 global-route overflow; detailed routing stopped at 11,522 markers after pass 3; with the committed clock rule 28,174 after pass 0 (59,268 before), still running at this commit | `route-1`, `route-2` |
+| IR drop, DRC, LVS, power, crossings after layout | 2% drop per rail, sign-off at SS and FF | not run: no routed database | none |
 
 ## What is closed and what is open
 
 Closed:
 - Specification, interface, review table, reference model and full-size RTL.
+  The RTL is frozen at commit e64b5ad; a later RTL change needs a reason from a
+  report, a review row or a failing test, given in its commit message.
 - The self-checking testbench: twelve runs pass, including every finding of
-  the plan's review and the three cases of the second review.
-- Constraints for the `func` and `shift` modes, and the flow through placement
-  with the floorplan check and the early sign-off.
+  the plan's review and the three cases of the second review. Coverage and
+  mutants run in CI.
+- Constraints for the `func` and `shift` modes, and the flow through the clock
+  tree with the floorplan check and the early sign-off.
+- Balanced scan chains with a lockup latch, and the project's own checks of
+  `make signoff`: floorplan, outline, utilization and SLVT share on the placed
+  and routed databases, a scan shift through every chain, and a four-state
+  reset check. Each was seen to fail on a broken input.
+- The hand-off views stage (`make views`: GDS, LEF, Liberty at SS and FF, each
+  corner in a session of its own, netlist, SPEF and standalone SDCs), tried on
+  an unrouted database only.
+- Sign-off configuration for the APB handshake crossings, unread APB inputs,
+  the lockup latch and IR drop feed points at the bumps.
 
 Open:
-- Detailed routing, fill and GDS: the stages exist (`make cts route finish`)
-  and the clock tree is built, but no routed database has been completed. The
-  hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, SDC) are not built
-  yet.
-- A whole `signoff run` in both modes at SS, TT and FF (gate-level simulation,
-  equivalence, crossings, timing with extracted parasitics, power, IR drop,
-  DRC and LVS) has not been made.
-- Balanced scan chains with lockup latches, the scan shift simulation, the
-  four-state reset simulation and the SLVT and utilization scripts of `make
-  signoff`.
+- Detailed routing. With the clock rule of double width and spacing on M2 to
+  M7 it had not converged after four passes (`route-1`). The committed route
+  stage gives clock nets double spacing on M4 to M7 only, which removed the
+  rectangle-only markers that made up most of what was left. A routed database,
+  fill and GDS from it have not been made yet.
+- The whole `signoff run` and `make signoff` on a routed GDS, with every miss
+  in `signoff/pending` and the figures in `runs/signoff.csv`. No whole run has
+  been made, so no pending rows exist.
+- The SDC sets no slew limit on clock paths, so no clock slew script of the
+  project's own exists; the sign-off's clock check holds clock pins to 60 ps at
+  typical.
 - Two mutants survive. One sits in the score buffer's result store, which the
   sequencer's early credit reservation never fills, so that store is logic no
   input reaches. The other only shortens the first APB read after an APB reset.
   Both are described in the test plan.
 - The design is about 81,000 cells against the plan's 50,000, because the 73
   operators are mapped for speed at about 740 cells each.
+- The scan shift check has no delays, so the lockup latch's phase rests on
+  timing of the `shift` mode, and the reset check runs on gates because Icarus
+  cannot elaborate the RTL. The test plan lists both.
 
 ## Using it
 
 Tools: the `signoff` sign-off command, Yosys with `read_slang`, OpenROAD,
-Verilator, KLayout, GNU make and Python 3, with the ASAP7 platform at
+Verilator, Icarus Verilog, KLayout, GNU make and Python 3, with the ASAP7 platform at
 `$FLOW_HOME/platforms/asap7`. Only a run of `signoff` that ends in SIGNOFF PASS
 signs the block off.
 
@@ -75,6 +92,8 @@ signs the block off.
 | `make check` | the test command: model self-check, `signoff` on bench, coverage and mutants, the flow through placement, the floorplan check and the early sign-off |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
 | `make cts route finish` | clock trees, routing, final database and GDS |
+| `make views` | hand-off views in `build/flow/views/` |
+| `make signoff` | every stage to the views, then `signoff run` and the project's own checks; fails unless the verdict is SIGNOFF PASS and every own check passes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make -C tests/arith` | exhaustive operator check (about 20 minutes on four threads) |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the reference model |

@@ -79,7 +79,8 @@ With double spacing alone none was left at all. The committed route stage
 therefore gives the clock nets double spacing on M4 to M7, their routing
 layers, and the default width. The second route reached 5,526 violations
 after pass 1, against 22,881 here, before it was stopped to free its threads.
-The third continues as run ``route-2``. Its repair at global route left
+The third continued as run ``route-2`` and reached 3,321 violations after
+pass 1, where it was stopped with the session, so it is not finished either. Its repair at global route left
 +23.4 ps of setup at SS and -2.3 ps of hold, a miss that the route stage
 lets through (its floor is -5 ps) and that must be repaired later.
 

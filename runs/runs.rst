@@ -65,12 +65,12 @@ and macros over the core. A stage not reached is marked with a dash.
      - 53.1% placed, 55% after the tree
    * - ``route-2``
      - 55c4c6e, clock rule of the next commit
-     - detailed routing, pass 0 of the new clock rule
+     - detailed routing, pass 1 of the new clock rule, stopped at the session's end
      - +23.4
      - 0
      - -2.3
      - 0
-     - 28,174 router markers after pass 0
+     - 28,174 router markers after pass 0, 3,321 after pass 1
      - 55% after the tree
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at

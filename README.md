@@ -34,7 +34,7 @@ finished, so there is no GDS and no whole sign-off run.
 | coverage | 90% of lines and branches | 98.8% and 98.7% | `signoff --only coverage` |
 | mutants | 85% of all, 70% of control | 96.7% and 95% | `signoff --only mutants`, b0cd65a |
 | operators | bit-exact to the specification | all 2^32 pairs of each operator pass | `make -C tests/arith` |
-| routing | M1-M7 signals, no DRC marker | 0 global-route overflow; detailed routing stopped at 11,522 markers after pass 3; with the committed clock rule 28,174 after pass 0 (59,268 before), still running at this commit | `route-1`, `route-2` |
+| routing | M1-M7 signals, no DRC marker | 0 global-route overflow; detailed routing stopped at 11,522 markers after pass 3; with the committed clock rule 28,174 after pass 0 (59,268 before) and 3,321 after pass 1, not finished | `route-1`, `route-2` |
 | IR drop, DRC, LVS, power, crossings after layout | 2% drop per rail, sign-off at SS and FF | not run: no routed database | none |
 
 ## What is closed and what is open
@@ -76,6 +76,10 @@ Open:
   Both are described in the test plan.
 - The design is about 81,000 cells against the plan's 50,000, because the 73
   operators are mapped for speed at about 740 cells each.
+- Synthesis does not repeat exactly: a clean checkout's netlist differed from
+  the build folder's in about 3,000 lines from the same inputs, and placed 78,692
+  cells against 78,666 (CI on 6e0a796 against `route-1`). The cause has not been
+  found.
 - The scan shift check has no delays, so the lockup latch's phase rests on
   timing of the `shift` mode, and the reset check runs on gates because Icarus
   cannot elaborate the RTL. The test plan lists both.

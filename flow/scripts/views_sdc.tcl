@@ -17,7 +17,7 @@ foreach macro $kit(macros) {
 }
 read_db $build/6_final.odb
 
-# the committed constraints use the sign-off's port budget helpers, so the hand-off copy is written back by the
+# the committed constraints use the sign-off's port budget procedures, so the hand-off copy is written back by the
 # timer, with every port delay resolved against a register clock pin of the built tree
 set ::clock_tree_built 1
 utl::redirectStringBegin

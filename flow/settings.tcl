@@ -69,6 +69,7 @@ set route(setup_margin) 20
 set route(setup_floor) -20
 set route(hold_floor) -5
 set route(ndr_scale) 2
+set route(end_iteration) 30
 set route(fill) {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 
 # finish

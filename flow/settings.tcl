@@ -72,6 +72,14 @@ set route(ndr_scale) 2
 set route(end_iteration) 30
 set route(fill) {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 
+# eco
+set eco(threads) 8
+set eco(passes) 4
+set eco(paths) 2000
+set eco(setup_guard) 30
+set eco(hold_guard) 10
+set eco(sequential) {^(DFF|SDF|DHL|DLL|ASYNC)}
+
 # finish
 set finish(threads) 6
 set finish(cell_gds) [list $kit(platform)/gds/asap7sc7p5t_28_L_220121a.gds $kit(platform)/gds/asap7sc7p5t_28_SL_220121a.gds]

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set input $::env(BUILD_DIR)/5_route.odb
+set input $::env(BUILD_DIR)/5_eco.odb
 source flow/scripts/open.tcl
 set_thread_count $finish(threads)
 set reports $build/reports

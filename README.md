@@ -95,7 +95,7 @@ signs the block off.
 |---|---|
 | `make check` | the test command: model self-check, `signoff` on bench, coverage and mutants, the flow through placement, the floorplan check and the early sign-off |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
-| `make cts route finish` | clock trees, routing, final database and GDS |
+| `make cts route eco finish` | clock trees, routing, the threshold-voltage swap ECO on the routed database, final database and GDS |
 | `make views` | hand-off views in `build/flow/views/` |
 | `make signoff` | every stage to the views, then `signoff run` and the project's own checks; fails unless the verdict is SIGNOFF PASS and every own check passes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |

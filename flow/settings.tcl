@@ -64,13 +64,15 @@ set cts(hold_margin) 10
 set cts(slvt_limit) 0.28
 
 # route
-set route(threads) 8
+set route(threads) 14
 set route(setup_margin) 20
 set route(setup_floor) -20
 set route(hold_floor) -5
 set route(ndr_scale) 2
 set route(end_iteration) 30
-set route(fill) {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# fill of each threshold voltage, on one line so that the stage's checksum reads all of it: the filler
+# placer needs a cell of the same implant next to an SLVT cell
+set route(fill) {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}
 
 # eco
 set eco(threads) 8

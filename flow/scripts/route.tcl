@@ -50,6 +50,8 @@ if {![file exists $reports/route_drc.rpt]} {
   error "detailed route wrote no $reports/route_drc.rpt"
 }
 set violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $reports/route_drc.rpt]]]
+# saved before fill, so a failure after it does not cost the detailed route
+write_db $build/5_2_droute.odb
 set antennas [check_antennas -report_file $reports/route_antenna.txt]
 if {![string is integer -strict $antennas]} {
   error "check_antennas gave no count"

@@ -72,9 +72,20 @@ and macros over the core. A stage not reached is marked with a dash.
      - 0
      - 28,174 router markers after pass 0, 3,321 after pass 1
      - 55% after the tree
+   * - ``route-3``
+     - 36380d5
+     - detailed routing, fill, ECO stage, final database and GDS
+     - +45.2
+     - 0
+     - +3.4
+     - 0
+     - 0 router markers after pass 4
+     - 56% after routing and repair
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.
+Those of ``route-3`` are the finish stage's, on parasitics extracted from the
+routed wires (hold +6.0 ps at SS, +3.4 ps at FF).
 Function runs of the sign-off command
 are recorded in ``function-1``. The picture ``placed.png`` is the placed database of
 ``place-3``, written by ``flow/scripts/picture.py`` and reduced to 800 pixels

@@ -43,10 +43,10 @@ route: cts
 	$(call stage,route,5_route.odb,$(BUILD)/4_cts.odb flow/scripts/route.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts route,$(OPENROAD) flow/scripts/route.tcl)
 
 eco: route
-	$(call stage,eco,5_eco.odb,$(BUILD)/5_route.odb flow/scripts/eco.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts route eco,$(OPENROAD) flow/scripts/eco.tcl)
+	$(call stage,eco,5_eco.odb,$(BUILD)/5_route.odb flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts route eco,{ $(OPENROAD) flow/scripts/extract.tcl && $(OPENROAD) flow/scripts/eco.tcl; })
 
 finish: eco
-	$(call stage,finish,6_final.gds,$(BUILD)/5_eco.odb flow/scripts/finish.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts route eco finish,$(OPENROAD) flow/scripts/finish.tcl)
+	$(call stage,finish,6_final.gds,$(BUILD)/5_eco.odb flow/scripts/finish.tcl flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts route eco finish,$(OPENROAD) flow/scripts/finish.tcl)
 
 views: finish
 	$(call stage,views,views/fwd_engine_fast.lib,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.v $(BUILD)/6_final.gds flow/scripts/views.tcl flow/scripts/views_sdc.tcl flow/scripts/layout_picture.py constraints/func.sdc constraints/shift.sdc,synth floorplan pdn place cts route finish,{ VIEW_CORNER=slow $(OPENROAD) flow/scripts/views.tcl && VIEW_CORNER=fast $(OPENROAD) flow/scripts/views.tcl && VIEW_MODE=func $(OPENROAD) flow/scripts/views_sdc.tcl && VIEW_MODE=shift $(OPENROAD) flow/scripts/views_sdc.tcl && klayout -zz -r flow/scripts/layout_picture.py -rd gds=$(BUILD)/6_final.gds -rd picture=$(BUILD)/views/fwd_engine.png; })

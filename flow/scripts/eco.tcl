@@ -10,9 +10,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set reports $build/reports
 
-# timing on parasitics extracted from the routed wires, as the finish stage does
-extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
-write_spef $build/5_route.spef
+# timing on parasitics extracted from the routed wires in a session of its own (extract.tcl): extraction
+# drops the router's patch metal from the database in memory, and this session writes the database
+source flow/scripts/names.tcl
+rename_clashing_nets
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_route.spef
 }

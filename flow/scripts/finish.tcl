@@ -4,12 +4,9 @@ source flow/scripts/open.tcl
 set_thread_count $finish(threads)
 set reports $build/reports
 
-# a lockup latch and its output net share a name, which Verilog forbids, so such nets are renamed before writing
-foreach net [[ord::get_db_block] getNets] {
-  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_q
-  }
-}
+# the ECO stage renamed nets that clash with an instance's name; a database from elsewhere gets the same
+source flow/scripts/names.tcl
+rename_clashing_nets
 
 write_db $build/6_final.odb
 write_def $build/6_final.def
@@ -38,7 +35,8 @@ if {![file exists $build/6_final.gds]} {
   error "klayout wrote no $build/6_final.gds"
 }
 
-# extracted timing in functional mode
+# extracted timing in functional mode; the database, DEF and GDS are written above, since extraction drops
+# the router's patch metal from the database in memory
 extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
 write_spef $build/6_final.spef
 foreach corner {slow fast} {

@@ -9,33 +9,42 @@ by cycle, and results leave on a 64-bit AXI4-Stream with an APB register port
 on its own clock. It is a flat ASAP7 block closed at 800 MHz at SS (0.63 V,
 100 C).
 
-![placed engine](runs/placed.png)
+![routed engine](runs/layout-1.png)
 
-The picture is the placed database of run `place-3`: emission macros north
-and transition macros south at both ends, the previous-row register files in
-the centre, and the monitor keep-out (the white square) 40% in from the west
-edge. Cells are coloured by unit.
+The picture is the final GDS of run `signoff-1` (commit bd9b0bf), drawn by
+`flow/scripts/layout_picture.py`: emission macros north and transition macros
+south at both ends, the previous-row register files in the centre, the monitor
+keep-out (the square west of centre), and the M9 straps over all. The placed
+database of run `place-3` is in `runs/placed.png`.
 
 ## Targets and results
 
-Flow figures come from run `route-1` (commit 55c4c6e) unless a row names
-another run. The block is not signed off: detailed routing has not yet
-finished, so there is no GDS and no whole sign-off run.
+Figures come from run `signoff-1`, the first whole `make signoff` (commit
+bd9b0bf, on the build of run `route-3`, commit 36380d5), unless a row names
+another run. The block is not signed off: the verdict was SIGNOFF FAIL, with
+21 checks passed and 7 failed; every failed item is listed in
+`signoff/pending` with its figure, and the run is recorded in
+`runs/signoff-1.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput at M = 256 | at least 3.5 cells per cycle | 3.5795 | `signoff --only bench`, workload run, b0cd65a |
-| clock at SS | 1.25 ns, 40 ps uncertainty, 5% OCV | after the tree: setup +35.2 ps, hold +14.7 ps; at global route +9.0 ps and +10.0 ps; FF hold +9.6 ps | `route-1` |
-| size | about 50,000 cells planned, ceiling 100,000 | 80,851 synthesized, 78,666 placed, 88,336 after the tree; planned size corrected to about 81,000 | `route-1` |
-| outline | near 1.4:1 at 53% starting utilization | 227.4 x 162.5 um (1.399), 53.1% placed | `route-1` |
-| monitor keep-out | 15 x 15 um, 40% from west, centre line, placement and M1-M4 | in place, held by the floorplan check | `route-1` |
-| Vt mix | SLVT at most 28% of cells | 21.1% placed, 19.0% after the tree | `route-1` |
-| scan | eight chains | eight chains of 887 or 888 flip-flops, one lockup latch; the floorplan check and the scan shift simulation pass on the placed netlist | `route-1` |
-| coverage | 90% of lines and branches | 98.8% and 98.7% | `signoff --only coverage` |
-| mutants | 85% of all, 70% of control | 96.7% and 95% | `signoff --only mutants`, b0cd65a |
+| throughput at M = 256 | at least 3.5 cells per cycle | 3.5795 | `signoff-1` (bench workload) |
+| clock at SS | 1.25 ns, 40 ps uncertainty, 5% OCV | setup +45.2 ps; hold -10.3 ps at SS, -6.5 ps at TT, -6.2 ps at FF on one path (`scan_in[1]` to the first flip-flop of chain 1), in both modes | `signoff-1` |
+| size | about 50,000 cells planned, ceiling 100,000 | 80,844 synthesized, 88,868 placed in the final database; planned size corrected to about 81,000 | `signoff-1` |
+| outline | near 1.4:1 at 53% starting utilization | 227.4 x 162.5 um (1.399), 53.1% placed, 55.5% routed | `signoff-1` (floorplan checks) |
+| monitor keep-out | 15 x 15 um, 40% from west, centre line, placement and M1-M4 | in place, held by the floorplan check on the placed and final databases | `signoff-1` |
+| Vt mix | SLVT at most 28% of cells | 21.1% placed, 18.9% final | `signoff-1` |
+| scan | eight chains | eight chains of 887 or 888 flip-flops, one lockup latch; the scan shift simulation passes on the final netlist | `signoff-1` |
+| reset | no control output unknown after reset | four-state simulation passes on the synthesized and final netlists | `signoff-1` |
+| coverage | 90% of lines and branches | 98.8% and 98.7% | `signoff-1`, and CI |
+| mutants | 85% of all, 70% of control | 96.7% and 95% | `signoff-1` |
 | operators | bit-exact to the specification | all 2^32 pairs of each operator pass | `make -C tests/arith` |
-| routing | M1-M7 signals, no DRC marker | 0 global-route overflow; detailed routing stopped at 11,522 markers after pass 3; with the committed clock rule 28,174 after pass 0 (59,268 before) and 3,321 after pass 1, not finished | `route-1`, `route-2` |
-| IR drop, DRC, LVS, power, crossings after layout | 2% drop per rail, sign-off at SS and FF | not run: no routed database | none |
+| routing | M1-M7 signals, no DRC marker | the router ended with 0 markers (`route-3`); the sign-off's routing check found 33,236 (24,498 minimum area) and the DRC deck 28,513 in its sample, because the ECO stage's extraction dropped the router's patch metal; 8 M2 shapes missing from the GDS | `route-3`, `signoff-1` |
+| clock tree | clock pins at most 60 ps at typical; port registers near the mean | 27 of 7,111 clock pins over, worst 73.6 ps; port registers within 13.4 ps of the mean | `signoff-1` |
+| design rules | Liberty and SDC slew and capacitance | 18 to 33 pins over 320 ps, 2 to 4 outputs over capacitance, in each corner | `signoff-1` |
+| IR drop | 2% per rail | 3.58% on VDD, 4.16% on VSS, at the centre register files | `signoff-1` |
+| power | reported at the workload | 78.4 mW on the workload test at TT, `func` mode | `signoff-1` |
+| LVS, equivalence, gate-level, RTL match, crossings | pass | equiv, gatesim, rtl, structure and crossings pass; LVS traces every net with no open or short, but fails on the 8 missing M2 shapes | `signoff-1` |
 
 ## What is closed and what is open
 
@@ -46,30 +55,38 @@ Closed:
 - The self-checking testbench: twelve runs pass, including every finding of
   the plan's review and the three cases of the second review. Coverage and
   mutants run in CI.
-- Constraints for the `func` and `shift` modes, and the flow through the clock
-  tree with the floorplan check and the early sign-off.
-- Balanced scan chains with a lockup latch, and the project's own checks of
-  `make signoff`: floorplan, outline, utilization and SLVT share on the placed
-  and routed databases, a scan shift through every chain, and a four-state
-  reset check. Each was seen to fail on a broken input.
-- The hand-off views stage (`make views`: GDS, LEF, Liberty at SS and FF, each
-  corner in a session of its own, netlist, SPEF and standalone SDCs), tried on
-  an unrouted database only.
-- Sign-off configuration for the APB handshake crossings, unread APB inputs,
-  the lockup latch and IR drop feed points at the bumps.
+- Constraints for the `func` and `shift` modes; the sign-off's sdc, constrained,
+  exceptions and corners checks pass.
+- The flow from RTL to GDS, one checkpointed script per stage driven by make:
+  synthesis, floorplan, power grid, placement with scan stitching, clock
+  trees, global and detailed routing (clean from the router after five passes
+  on 14 threads), an ECO stage of footprint-equal threshold-voltage swaps on
+  the routed database, fill, GDS through KLayout, and the hand-off views.
+- A first whole `make signoff` (`signoff-1`) to a verdict on the routed GDS in
+  both modes at SS, TT and FF, with its misses in `signoff/pending`.
+- The project's own checks of `make signoff`, all passing in `signoff-1`:
+  floorplan, outline, utilization and SLVT share on the placed and final
+  databases, a scan shift through every chain of the final netlist, and a
+  four-state reset check on the synthesized and final netlists. Each was seen
+  to fail on a broken input.
 
-Open:
-- Detailed routing. With the clock rule of double width and spacing on M2 to
-  M7 it had not converged after four passes (`route-1`). The committed route
-  stage gives clock nets double spacing on M4 to M7 only, which removed the
-  rectangle-only markers that made up most of what was left. A routed database,
-  fill and GDS from it have not been made yet.
-- The whole `signoff run` and `make signoff` on a routed GDS, with every miss
-  in `signoff/pending` and the figures in `runs/signoff.csv`. No whole run has
-  been made, so no pending rows exist.
+Open (each in `signoff/pending`):
+- Routing and DRC markers from the lost patch metal. Extraction for the ECO
+  stage now runs in a session that never writes the database (commit 9635099);
+  no whole run has been made with it yet.
+- Eight M2 shapes of the database missing from the GDS (drc and lvs); cause
+  not found.
+- One hold miss of 6 to 10 ps on `scan_in[1]`, which needs a delay cell and so
+  an ECO that moves wires.
+- Clock pin slew at TT, slew and capacitance limits on a few dozen pins, and
+  IR drop of 3.6% and 4.2% against 2%.
+
+Open, not measured by the sign-off command or not yet done:
 - The SDC sets no slew limit on clock paths, so no clock slew script of the
   project's own exists; the sign-off's clock check holds clock pins to 60 ps at
   typical.
+- The ASAP7 technology LEF has no antenna rules, so the antenna check is not
+  applicable and nothing was measured.
 - Two mutants survive. One sits in the score buffer's result store, which the
   sequencer's early credit reservation never fills, so that store is logic no
   input reaches. The other only shortens the first APB read after an APB reset.
@@ -83,6 +100,7 @@ Open:
 - The scan shift check has no delays, so the lockup latch's phase rests on
   timing of the `shift` mode, and the reset check runs on gates because Icarus
   cannot elaborate the RTL. The test plan lists both.
+- CI takes about 55 minutes, because it places the whole design.
 
 ## Using it
 

@@ -71,11 +71,14 @@ database on extracted parasitics and found nothing to swap:
    before: setup wns 45.2 ps, hold wns 3.4 ps, slvt 18.9%
    after 0 swaps: setup wns 45.2 ps, hold wns 3.4 ps, slvt 18.9%
 
-Seen and left open: the ECO stage's SPEF reader warned ``pin scan_lockup_0:32
+Seen in this run: the ECO stage's SPEF reader warned ``pin scan_lockup_0:32
 not found`` on several lines, because the lockup latch and its output net
-share a name until the finish stage renames the net. The ECO stage's figures
-therefore carry that one net without its extracted parasitics; the finish
-stage renames it before its own extraction.
+shared a name until the finish stage renamed the net, so the ECO stage's
+figures carry that one net without its extracted parasitics. The ECO stage
+also extracted parasitics in the session that wrote its database, which drops
+the router's patch metal (found by ``signoff-1``). Commit 9635099 renames the
+net before extraction and extracts in a session of its own; ``signoff-2``
+reran the ECO stage with it and saw no warning.
 
 The finish stage renamed that net, streamed the GDS with KLayout, extracted
 parasitics with OpenRCX and timed the functional mode

@@ -1,0 +1,75 @@
+signoff-2: make signoff with the router's patch metal kept
+==========================================================
+
+``SIGNOFF_FLAGS=--record make signoff`` ran again at 09:23 on the working
+tree of commit 9635099 (the ECO stage's extraction in a session of its own),
+from the build of ``route-3``: synthesis to routing were unchanged, and the
+ECO, finish and views stages ran again. The ECO stage again found nothing to
+swap (setup +45.2 ps, hold +3.4 ps), and its SPEF reader no longer warned
+about ``scan_lockup_0``.
+
+The sign-off command's lines (``build/signoff.log``; item lines of the open
+checks are in ``signoff-1``, with the same figures):
+
+.. code-block:: text
+
+   signoff 1.6d: fwd_engine (block, asap7); logs in /var/cache/bastrop/build/signoff/fwd_engine
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 66 s
+   PASS  size         2 of 2 items passed, 80 s
+   PASS  design       14 of 14 items passed, 80 s
+   PASS  structure    7 of 7 items passed, 94 s
+   PASS  grid         7 of 7 items passed, 110 s
+   PASS  bench        16 of 16 items passed, 116 s
+   PASS  coverage     3 of 3 items passed, 158 s
+   PASS  crossings    7 of 7 items passed, 212 s
+   PASS  macros       15 of 15 items passed, 214 s
+   PASS  equiv        6 of 6 items passed, 312 s
+   PASS  mutants      2 of 2 items passed, 382 s
+   PASS  parasitics   3 of 3 items passed, 416 s
+   OPEN  electrical   1 of 13 items passed, 416 s
+   OPEN  slack        30 of 36 items passed, 429 s
+   PASS  corners      11 of 11 items passed, 434 s
+   FAIL  lvs          7 of 8 items passed, 608 s
+   PASS  gatesim      24 of 24 items passed, 750 s
+   OPEN  clocks       14 of 16 items passed, 907 s
+   PASS  exceptions   3 of 3 items passed, 907 s
+   PASS  constrained  19 of 19 items passed, 908 s
+   PASS  sdc          21 of 21 items passed, 909 s
+   FAIL  routing      6 of 7 items passed, 1022 s
+   PASS  power        4 of 4 items passed, 1129 s
+   PASS  rtl          6 of 6 items passed, 1175 s
+   FAIL  drc          3 of 5 items passed, 1213 s
+   OPEN  ir           0 of 2 items passed, 1365 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL fwd_engine (not signed off): 21 passed; failed: routing, drc, lvs; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+With the patch metal in the database, DEF and GDS, every rule of the
+routing check passes (0 violations, 0 opens, 0 shorts), the DRC deck's judged
+rules pass in its sample of 79 windows, and the eight M2 shapes that the GDS
+had lacked are there, so LVS's shape comparison passes too; they were patches.
+The items that failed are only the pending rows of ``signoff-1`` under which
+nothing failed any more (``nothing fails under the pending row ...: remove
+the row``), for routing, drc and lvs. Those rows were removed. What is left
+open is unchanged from ``signoff-1`` and stands in ``signoff/pending``:
+
+- IR drop 3.58% on VDD and 4.16% on VSS against 2%.
+- Hold on ``scan_in[1]`` to the first flip-flop of chain 1: -10.3 ps at SS,
+  -6.5 ps at TT, -6.2 ps at FF, in both modes.
+- Clock pin slew at TT: 27 of 7,111 pins over 60 ps, worst 73.6 ps.
+- Transition over 320 ps on 18 to 33 pins, and capacitance on 2 to 4 outputs,
+  in each mode and corner.
+
+``--record`` wrote the same 17 figures to ``runs/signoff.csv`` as
+``signoff-1``: the wires did not move, and the patches carry no figure.
+
+The project's own checks in the same run:
+
+.. code-block:: text
+

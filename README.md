@@ -9,9 +9,9 @@ by cycle, and results leave on a 64-bit AXI4-Stream with an APB register port
 on its own clock. It is a flat ASAP7 block closed at 800 MHz at SS (0.63 V,
 100 C).
 
-![routed engine](runs/layout-1.png)
+![routed engine](runs/layout.png)
 
-The picture is the final GDS of run `signoff-1` (commit bd9b0bf), drawn by
+The picture is the final GDS of run `signoff-2` (commit 9635099), drawn by
 `flow/scripts/layout_picture.py`: emission macros north and transition macros
 south at both ends, the previous-row register files in the centre, the monitor
 keep-out (the square west of centre), and the M9 straps over all. The placed
@@ -19,32 +19,35 @@ database of run `place-3` is in `runs/placed.png`.
 
 ## Targets and results
 
-Figures come from run `signoff-1`, the first whole `make signoff` (commit
-bd9b0bf, on the build of run `route-3`, commit 36380d5), unless a row names
-another run. The block is not signed off: the verdict was SIGNOFF FAIL, with
-21 checks passed and 7 failed; every failed item is listed in
-`signoff/pending` with its figure, and the run is recorded in
-`runs/signoff-1.rst`.
+Figures come from run `signoff-2`, a whole `make signoff` on commit 9635099
+(on the build of run `route-3`, commit 36380d5), unless a row names another
+run; its figures equal those of the first whole run, `signoff-1` (commit
+bd9b0bf). The block is not signed off. `signoff-2` passed 21 checks, left
+four open (ir, slack, clocks, electrical: every failed item is in
+`signoff/pending` with its figure), and failed routing, drc and lvs only on
+the pending rows of `signoff-1` under which nothing failed any more; those rows
+are removed. The runs are recorded in `runs/signoff-1.rst` and
+`runs/signoff-2.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput at M = 256 | at least 3.5 cells per cycle | 3.5795 | `signoff-1` (bench workload) |
-| clock at SS | 1.25 ns, 40 ps uncertainty, 5% OCV | setup +45.2 ps; hold -10.3 ps at SS, -6.5 ps at TT, -6.2 ps at FF on one path (`scan_in[1]` to the first flip-flop of chain 1), in both modes | `signoff-1` |
-| size | about 50,000 cells planned, ceiling 100,000 | 80,844 synthesized, 88,868 placed in the final database; planned size corrected to about 81,000 | `signoff-1` |
-| outline | near 1.4:1 at 53% starting utilization | 227.4 x 162.5 um (1.399), 53.1% placed, 55.5% routed | `signoff-1` (floorplan checks) |
-| monitor keep-out | 15 x 15 um, 40% from west, centre line, placement and M1-M4 | in place, held by the floorplan check on the placed and final databases | `signoff-1` |
-| Vt mix | SLVT at most 28% of cells | 21.1% placed, 18.9% final | `signoff-1` |
-| scan | eight chains | eight chains of 887 or 888 flip-flops, one lockup latch; the scan shift simulation passes on the final netlist | `signoff-1` |
-| reset | no control output unknown after reset | four-state simulation passes on the synthesized and final netlists | `signoff-1` |
-| coverage | 90% of lines and branches | 98.8% and 98.7% | `signoff-1`, and CI |
-| mutants | 85% of all, 70% of control | 96.7% and 95% | `signoff-1` |
+| throughput at M = 256 | at least 3.5 cells per cycle | 3.5795 | `signoff-2` (bench workload) |
+| clock at SS | 1.25 ns, 40 ps uncertainty, 5% OCV | setup +45.2 ps; hold -10.3 ps at SS, -6.5 ps at TT, -6.2 ps at FF on one path (`scan_in[1]` to the first flip-flop of chain 1), in both modes | `signoff-2` |
+| size | about 50,000 cells planned, ceiling 100,000 | 80,844 synthesized, 88,868 placed in the final database; planned size corrected to about 81,000 | `signoff-2` |
+| outline | near 1.4:1 at 53% starting utilization | 227.4 x 162.5 um (1.399), 53.1% placed, 55.5% routed | `signoff-2` (floorplan checks) |
+| monitor keep-out | 15 x 15 um, 40% from west, centre line, placement and M1-M4 | in place, held by the floorplan check on the placed and final databases | `signoff-2` |
+| Vt mix | SLVT at most 28% of cells | 21.1% placed, 18.9% final | `signoff-2` |
+| scan | eight chains | eight chains of 887 or 888 flip-flops, one lockup latch; the scan shift simulation passes on the final netlist | `signoff-2` |
+| reset | no control output unknown after reset | four-state simulation passes on the synthesized and final netlists | `signoff-2` |
+| coverage | 90% of lines and branches | 98.8% and 98.7% | `signoff-2`, and CI |
+| mutants | 85% of all, 70% of control | 96.7% and 95% | `signoff-2` |
 | operators | bit-exact to the specification | all 2^32 pairs of each operator pass | `make -C tests/arith` |
-| routing | M1-M7 signals, no DRC marker | the router ended with 0 markers (`route-3`); the sign-off's routing check found 33,236 (24,498 minimum area) and the DRC deck 28,513 in its sample, because the ECO stage's extraction dropped the router's patch metal; 8 M2 shapes missing from the GDS | `route-3`, `signoff-1` |
-| clock tree | clock pins at most 60 ps at typical; port registers near the mean | 27 of 7,111 clock pins over, worst 73.6 ps; port registers within 13.4 ps of the mean | `signoff-1` |
-| design rules | Liberty and SDC slew and capacitance | 18 to 33 pins over 320 ps, 2 to 4 outputs over capacitance, in each corner | `signoff-1` |
-| IR drop | 2% per rail | 3.58% on VDD, 4.16% on VSS, at the centre register files | `signoff-1` |
-| power | reported at the workload | 78.4 mW on the workload test at TT, `func` mode | `signoff-1` |
-| LVS, equivalence, gate-level, RTL match, crossings | pass | equiv, gatesim, rtl, structure and crossings pass; LVS traces every net with no open or short, but fails on the 8 missing M2 shapes | `signoff-1` |
+| routing | M1-M7 signals, no DRC marker | the router ended with 0 markers after five passes; the sign-off's routing check finds 0 violations, opens and shorts, and the DRC deck nothing in its judged rules over its sample of 79 of 391 windows. In `signoff-1` the ECO stage's extraction had dropped the router's patch metal (33,236 routing markers, 28,513 deck markers, 8 shapes missing from the GDS) | `route-3`, `signoff-1`, `signoff-2` |
+| clock tree | clock pins at most 60 ps at typical; port registers near the mean | 27 of 7,111 clock pins over, worst 73.6 ps; port registers within 13.4 ps of the mean | `signoff-2` |
+| design rules | Liberty and SDC slew and capacitance | 18 to 33 pins over 320 ps, 2 to 4 outputs over capacitance, in each corner | `signoff-2` |
+| IR drop | 2% per rail | 3.58% on VDD, 4.16% on VSS, at the centre register files | `signoff-2` |
+| power | reported at the workload | 78.4 mW on the workload test at TT, `func` mode | `signoff-2` |
+| LVS, equivalence, gate-level, RTL match, crossings | pass | all pass; ASAP7 has no LVS deck, so LVS traces the GDS's metal and vias to the cells' pins (0 opens, 0 shorts, every port labelled) and extracts no device | `signoff-2` |
 
 ## What is closed and what is open
 
@@ -62,8 +65,10 @@ Closed:
   trees, global and detailed routing (clean from the router after five passes
   on 14 threads), an ECO stage of footprint-equal threshold-voltage swaps on
   the routed database, fill, GDS through KLayout, and the hand-off views.
-- A first whole `make signoff` (`signoff-1`) to a verdict on the routed GDS in
-  both modes at SS, TT and FF, with its misses in `signoff/pending`.
+- Whole `make signoff` runs to a verdict on the routed GDS in both modes at
+  SS, TT and FF (`signoff-1`, `signoff-2`), with the misses in
+  `signoff/pending`. Routing, DRC and LVS pass since the ECO stage keeps the
+  router's patch metal (commit 9635099).
 - The project's own checks of `make signoff`, all passing in `signoff-1`:
   floorplan, outline, utilization and SLVT share on the placed and final
   databases, a scan shift through every chain of the final netlist, and a
@@ -71,14 +76,10 @@ Closed:
   to fail on a broken input.
 
 Open (each in `signoff/pending`):
-- Routing and DRC markers from the lost patch metal. Extraction for the ECO
-  stage now runs in a session that never writes the database (commit 9635099);
-  no whole run has been made with it yet.
-- Eight M2 shapes of the database missing from the GDS (drc and lvs); cause
-  not found.
 - One hold miss of 6 to 10 ps on `scan_in[1]`, which needs a delay cell and so
-  an ECO that moves wires.
-- Clock pin slew at TT, slew and capacitance limits on a few dozen pins, and
+  an ECO that moves wires; the threshold-voltage swap ECO cannot make it.
+- Clock pin slew at TT (27 pins over 60 ps), transition and capacitance limits
+  on a few dozen pins (no design-rule repair runs after global routing), and
   IR drop of 3.6% and 4.2% against 2%.
 
 Open, not measured by the sign-off command or not yet done:

@@ -69,7 +69,8 @@ Closed:
   SS, TT and FF (`signoff-1`, `signoff-2`), with the misses in
   `signoff/pending`. Routing, DRC and LVS pass since the ECO stage keeps the
   router's patch metal (commit 9635099).
-- The project's own checks of `make signoff`, all passing in `signoff-1`:
+- The project's own checks of `make signoff`, all passing in `signoff-1` and
+  `signoff-2`:
   floorplan, outline, utilization and SLVT share on the placed and final
   databases, a scan shift through every chain of the final netlist, and a
   four-state reset check on the synthesized and final netlists. Each was seen

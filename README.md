@@ -62,9 +62,10 @@ Closed:
   exceptions and corners checks pass.
 - The flow from RTL to GDS, one checkpointed script per stage driven by make:
   synthesis, floorplan, power grid, placement with scan stitching, clock
-  trees, global and detailed routing (clean from the router after five passes
-  on 14 threads), an ECO stage of footprint-equal threshold-voltage swaps on
-  the routed database, fill, GDS through KLayout, and the hand-off views.
+  trees, global and detailed routing with fill (clean from the router after
+  five passes on 14 threads), an ECO stage of footprint-equal
+  threshold-voltage swaps on the routed database, GDS through KLayout, and the
+  hand-off views.
 - Whole `make signoff` runs to a verdict on the routed GDS in both modes at
   SS, TT and FF (`signoff-1`, `signoff-2`), with the misses in
   `signoff/pending`. Routing, DRC and LVS pass since the ECO stage keeps the

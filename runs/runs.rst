@@ -99,12 +99,21 @@ and macros over the core. A stage not reached is marked with a dash.
      - 0
      - 0 in the routing check and in the deck's judged rules
      - 55.5% routed
+   * - ``signoff-3``
+     - d499401
+     - ``signoff run`` alone on the build of ``signoff-2``, renewed pending list: SIGNOFF OPEN
+     - +45.2
+     - 0
+     - -10.3
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 55.5% routed
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.
 Those of ``route-3`` are the finish stage's, on parasitics extracted from the
-routed wires (hold +6.0 ps at SS, +3.4 ps at FF). Those of ``signoff-1`` and
-``signoff-2`` are the sign-off command's, worst over both modes and SS, TT and FF.
+routed wires (hold +6.0 ps at SS, +3.4 ps at FF). Those of ``signoff-1`` to
+``signoff-3`` are the sign-off command's, worst over both modes and SS, TT and FF.
 Function runs of the sign-off command
 are recorded in ``function-1``. The picture ``placed.png`` is the placed database of
 ``place-3``, written by ``flow/scripts/picture.py`` and reduced to 800 pixels

@@ -105,3 +105,54 @@ SLVT), the scan shift through all eight chains of the final netlist, and the
 four-state reset check on the synthesized and final netlists. ``make signoff``
 still fails, because only SIGNOFF PASS counts. The whole run took 49 min
 (09:23 to 10:12), with continuous integration running on the same machine.
+
+signoff-3: the sign-off command alone, with the pending list renewed
+--------------------------------------------------------------------
+
+``signoff run signoff/fwd_engine.toml --out build/lead/signoff-3`` ran at
+10:03 on the same build, with the pending list of commit d499401 (the rows
+under which nothing failed removed) and without ``--record``. It took 1,221 s.
+Its lines:
+
+.. code-block:: text
+
+   signoff 1.6d: fwd_engine (block, asap7); logs in /var/cache/bastrop/build/lead/signoff-3
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 76 s
+   PASS  design       14 of 14 items passed, 93 s
+   PASS  size         2 of 2 items passed, 104 s
+   PASS  structure    7 of 7 items passed, 113 s
+   PASS  grid         7 of 7 items passed, 124 s
+   PASS  bench        16 of 16 items passed, 136 s
+   PASS  coverage     3 of 3 items passed, 163 s
+   PASS  crossings    7 of 7 items passed, 296 s
+   PASS  macros       15 of 15 items passed, 307 s
+   PASS  equiv        6 of 6 items passed, 370 s
+   OPEN  electrical   1 of 13 items passed, 384 s
+   PASS  parasitics   3 of 3 items passed, 388 s
+   OPEN  slack        30 of 36 items passed, 395 s
+   PASS  corners      11 of 11 items passed, 400 s
+   PASS  mutants      2 of 2 items passed, 434 s
+   PASS  gatesim      24 of 24 items passed, 598 s
+   PASS  lvs          7 of 7 items passed, 632 s
+   PASS  exceptions   3 of 3 items passed, 763 s
+   PASS  constrained  19 of 19 items passed, 763 s
+   OPEN  clocks       14 of 16 items passed, 763 s
+   PASS  sdc          21 of 21 items passed, 764 s
+   PASS  power        4 of 4 items passed, 994 s
+   PASS  routing      6 of 6 items passed, 1001 s
+   PASS  rtl          6 of 6 items passed, 1109 s
+   PASS  drc          3 of 3 items passed, 1133 s
+   OPEN  ir           0 of 2 items passed, 1221 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN fwd_engine (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The verdict is SIGNOFF OPEN: everything that fails is on the pending list,
+and the record check finds the run's figures within 2% of
+``runs/signoff.csv``. The block is not signed off.

@@ -26,7 +26,10 @@ bd9b0bf). The block is not signed off. `signoff-2` passed 21 checks, left
 four open (ir, slack, clocks, electrical: every failed item is in
 `signoff/pending` with its figure), and failed routing, drc and lvs only on
 the pending rows of `signoff-1` under which nothing failed any more; those rows
-are removed. The runs are recorded in `runs/signoff-1.rst` and
+are removed. A run of the sign-off command alone on the same build with
+the renewed list (`signoff-3`, commit d499401) ended in SIGNOFF OPEN: 25
+checks passed, the record check among them, and ir, slack, clocks and
+electrical open. The runs are recorded in `runs/signoff-1.rst` and
 `runs/signoff-2.rst`.
 
 | target | specification | measured | run |

@@ -106,7 +106,7 @@ Open, not measured by the sign-off command or not yet done:
 - The scan shift check has no delays, so the lockup latch's phase rests on
   timing of the `shift` mode, and the reset check runs on gates because Icarus
   cannot elaborate the RTL. The test plan lists both.
-- CI takes about 55 minutes, because it places the whole design.
+- CI takes 55 to 75 minutes (a clean clone of 03a245e took 73 minutes beside a sign-off run), because it places the whole design.
 
 ## Using it
 

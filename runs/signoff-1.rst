@@ -11,11 +11,11 @@ Verdict
 -------
 
 The command's own lines (``build/signoff.log``, item lines shortened to the
-first):
+first, and the log folder given relative to the repository's root):
 
 .. code-block:: text
 
-   signoff 1.6d: fwd_engine (block, asap7); logs in /var/cache/bastrop/build/signoff/fwd_engine
+   signoff 1.6d: fwd_engine (block, asap7); logs in build/signoff/fwd_engine
    N/A   frozen       the configuration freezes nothing
    PASS  lock         2 of 2 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed

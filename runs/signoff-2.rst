@@ -9,11 +9,12 @@ swap (setup +45.2 ps, hold +3.4 ps), and its SPEF reader no longer warned
 about ``scan_lockup_0``.
 
 The sign-off command's lines (``build/signoff.log``; item lines of the open
-checks are in ``signoff-1``, with the same figures):
+checks are in ``signoff-1``, with the same figures; the log folder is given
+relative to the repository's root):
 
 .. code-block:: text
 
-   signoff 1.6d: fwd_engine (block, asap7); logs in /var/cache/bastrop/build/signoff/fwd_engine
+   signoff 1.6d: fwd_engine (block, asap7); logs in build/signoff/fwd_engine
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
@@ -109,14 +110,14 @@ still fails, because only SIGNOFF PASS counts. The whole run took 49 min
 signoff-3: the sign-off command alone, with the pending list renewed
 --------------------------------------------------------------------
 
-``signoff run signoff/fwd_engine.toml --out build/lead/signoff-3`` ran at
+``signoff run signoff/fwd_engine.toml --out build/signoff-3`` ran at
 10:03 on the same build, with the pending list of commit d499401 (the rows
 under which nothing failed removed) and without ``--record``. It took 1,221 s.
-Its lines:
+Its lines, with the log folder relative to the repository's root:
 
 .. code-block:: text
 
-   signoff 1.6d: fwd_engine (block, asap7); logs in /var/cache/bastrop/build/lead/signoff-3
+   signoff 1.6d: fwd_engine (block, asap7); logs in build/signoff-3
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s

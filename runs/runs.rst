@@ -108,6 +108,15 @@ and macros over the core. A stage not reached is marked with a dash.
      - 0
      - 0 in the routing check and in the deck's judged rules
      - 55.5% routed
+   * - ``synth-repeat``
+     - 45e5c16 with the sorted netlist
+     - synthesis, four runs at two checkout paths with equal netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 77,174 cells, 9,190.01 um2 (before placement)
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.

@@ -25,7 +25,10 @@ delete t:\$print
 opt
 
 # flip-flops keep the names of their registers
+# sort after every splitnets, because the wire order it leaves follows the heap layout, so the abc
+# input and the enumerated names would change with the checkout path
 splitnets
+sort
 yosys rename -wire -move-to-cell t:\$_*DFF*
 set dont_use {}
 foreach cell $kit(dont_use) {
@@ -50,6 +53,7 @@ abc -script $synth(abc_script) {*}$lib_args {*}$dont_use -constr $build/abc.cons
 yosys rename -enumerate -pattern _%_
 flatten
 splitnets
+sort
 opt_clean -purge
 hilomap -singleton -hicell {*}$synth(tie_high) -locell {*}$synth(tie_low)
 insbuf -buf {*}$synth(buffer)

@@ -8,10 +8,11 @@ SETTINGS = flow/settings.tcl
 OPENROAD = openroad -no_init -no_splash -exit
 
 # A stage runs again only when the content of one of its inputs, or of its own and earlier
-# stages' settings, has changed. Dates are useless here because every checkout is new.
+# stages' settings, has changed. Dates are useless here because every checkout is new, and the
+# build folder's name stays out of the sum so that a build folder can be renamed.
 define stage
 	@mkdir -p $(BUILD)
-	@sum=$$({ sha256sum $(3); grep -E '^set (kit|$(subst $(eval) ,|,$(4)))\(' $(SETTINGS); } | sha256sum | cut -d' ' -f1); \
+	@sum=$$({ sha256sum $(3) | cut -d' ' -f1; grep -E '^set (kit|$(subst $(eval) ,|,$(4)))\(' $(SETTINGS); } | sha256sum | cut -d' ' -f1); \
 	if [ -f $(BUILD)/$(2) ] && [ "$$sum" = "$$(cat $(BUILD)/$(1).sha256 2>/dev/null)" ]; then \
 		echo "$(1): unchanged"; \
 	else \

@@ -1,10 +1,11 @@
 # core clock
-create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name core_clk -period 10000 -waveform {0 5000} [get_ports core_clk]
 set_clock_uncertainty -setup 40 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # apb clock
-create_clock -name pclk -period 10000 [get_ports pclk]
+# in shift the tester drives pclk from the same source as core_clk, with the same edges, so the two clocks are synchronous
+create_clock -name pclk -period 10000 -waveform {0 5000} [get_ports pclk]
 set_clock_uncertainty -setup 150 [get_clocks pclk]
 set_clock_uncertainty -hold 10 [get_clocks pclk]
 
@@ -71,10 +72,21 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
-# clock crossings
-# the tester's two clocks have no fixed phase, and every core_clk to pclk path ends on a synchronizer or on snapshot data that waits for a synchronized acknowledge, so these paths are bounded to one period and have no hold check
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
-# every pclk to core_clk path ends on a synchronizer or on control data that waits for a synchronized request, so these paths are bounded to one period and have no hold check
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks pclk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
+# clock handovers
+# the skew allowed between the two clock pins adds to the capture clock's uncertainty on every path between the clocks
+set pin_skew 500
+set_clock_uncertainty -from [get_clocks pclk] -to [get_clocks core_clk] -setup [expr {40 + $pin_skew}]
+set_clock_uncertainty -from [get_clocks pclk] -to [get_clocks core_clk] -hold [expr {10 + $pin_skew}]
+set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks pclk] -setup [expr {150 + $pin_skew}]
+set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks pclk] -hold [expr {10 + $pin_skew}]
+
+# functional crossings
+# scan_en deselects the D input of every scan flip-flop, so the access fields that reach the core_clk counters and snapshot have no hold check
+set core_apb_registers [get_pins {u_apb.batch_count*/D u_apb.code_count*/D u_apb.hold_count*/D u_apb.long_count*/D u_apb.residue_count*/D u_apb.run_count*/D u_apb.seq_count*/D u_apb.opcode_error/D u_apb.profile_error/D u_apb.snapshot*/D}]
+set_false_path -hold -from [get_cells {u_apb.request_clear u_apb.request_select*}] -to $core_apb_registers
+# the request synchronizer is off the chains, so what its first stage takes in shift is never shifted out and has no hold check
+set_false_path -hold -from [get_cells u_apb.request] -to [get_pins u_apb.u_request_sync.stage1_q/D]
+# scan_en deselects the D input of s_apb_prdata, so the snapshot that it takes has no hold check
+set_false_path -hold -from [get_cells u_apb.snapshot*] -to [get_pins u_apb.s_apb_prdata*/D]
+# the acknowledge synchronizer is off the chains, so what its first stage takes in shift is never shifted out and has no hold check
+set_false_path -hold -from [get_cells u_apb.ack] -to [get_pins u_apb.u_ack_sync.stage1_q/D]

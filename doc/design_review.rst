@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and received only the requirements and the plan. Each row is a fault shown by a
 worked case, with its fix and the test or run that covers it. Rows 1 to 7 come
 from the review of the plan. Rows 8 to 10 come from a second review of the plan
-against the requirements, made by reading only.
+against the requirements, made by reading only. Row 11 was found in the
+shift-mode constraints after layout.
 
 .. list-table::
    :header-rows: 1
@@ -116,3 +117,24 @@ against the requirements, made by reading only.
        the synchronizer's latency.
      - bench run ``resets``; port timing of ``s_axis_tready``,
        ``m_axis_tvalid`` and ``s_apb_pready`` from registers
+   * - 11
+     - In ``shift`` the constraints took ``core_clk`` and ``pclk`` as clocks
+       of no fixed phase and cut hold between them, so nothing timed the
+       handover of chain 0 from its ``pclk`` flip-flops through the lockup
+       latch ``scan_lockup_0`` to its ``core_clk`` flip-flops, and the shift
+       simulation has no delays. A lockup latch works only when both clocks
+       come from one source in phase, which the specification did not ask of
+       the tester.
+     - high
+     - The specification has the tester drive both clocks from one source in
+       phase, with at most 500 ps between like edges at the block's pins. The
+       shift constraints give both clocks the same period and waveform, time
+       every path between them at setup and hold with the 500 ps added to the
+       capturing clock's uncertainty, and cut hold only on the named
+       ``u_apb`` crossings that end on deselected D inputs or on a
+       synchronizer's first stage.
+     - sign-off checks ``slack``, ``sdc``, ``constrained`` and
+       ``exceptions`` in run ``so-1`` (output folder
+       ``/var/cache/bastrop/shift/so-1``). The handover to
+       ``u_lane1.t_mm1[0]/SI`` has 4.55 ns setup and 4.29 ns hold slack at
+       SS in that run. The shift simulation still runs without delays.

@@ -199,7 +199,12 @@ Units and pipeline
        scale total per slot
    * - score output
      - ``fwd_score``
-     - two-entry result buffer and the output port
+     - two-entry score buffer and the output port. The sequencer holds two
+       credits and spends one on every tag it pushes, so the tag FIFO and the
+       two-word output buffer are each two entries deep, and both tag entries
+       fill when both slots finish in the same row pair. A result is not
+       stored, because its tag is pushed at the boundary before the
+       sequence's last row and is waiting when the result arrives.
    * - APB registers
      - ``fwd_apb``
      - registers on ``pclk`` and the handshake to ``core_clk``
@@ -359,13 +364,17 @@ Clocks, resets, modes and scan
 
    * - clock
      - period
+     - uncertainty (hold, setup)
      - domain
    * - ``core_clk``
      - 1.25 ns (10 ns in shift)
+     - 10 ps, 40 ps
      - everything but the APB registers
    * - ``pclk``
      - 5 ns (10 ns in shift)
-     - APB registers, asynchronous to ``core_clk``
+     - 10 ps, 150 ps
+     - APB registers, asynchronous to ``core_clk`` in ``func`` and in phase
+       with it in ``shift``
 
 Each clock gets a buffered tree of LVT BUFx4 to BUFx12 cells, rooted at its
 port on the west or south edge. The SRAM clock pins are taken off the clock
@@ -390,13 +399,33 @@ The APB-to-core handshake is a four-phase handshake, which recovers from a reset
 of either side.
 
 Registers have a synchronous reset or none, because the ASAP7 scan flip-flop has
-no asynchronous reset. The modes are ``func`` and ``shift``. In ``shift`` the
-tester drives both clock ports at 100 MHz, ``scan_en`` is 1, and eight chains
-run from ``scan_in[7:0]`` to ``scan_out[7:0]``. Clock gates are ICGx1 cells with
-their test enable on ``scan_en``. Synchronizer flip-flops stay off the chains,
-and a chain that changes clock domain does so through a lockup latch. LVT is
-the primary threshold for flip-flops, clock buffers and logic, and SLVT is used
-only where timing needs it, at most 28% of cells.
+no asynchronous reset. The modes are ``func`` and ``shift``. In ``shift``
+``scan_en`` is 1, and eight chains run from ``scan_in[7:0]`` to
+``scan_out[7:0]``. Clock gates are ICGx1 cells with their test enable on
+``scan_en``. Synchronizer flip-flops stay off the chains, and a chain that
+changes clock domain does so through a lockup latch. LVT is the primary
+threshold for flip-flops, clock buffers and logic, and SLVT is used only where
+timing needs it, at most 28% of cells.
+
+In ``shift`` the tester drives ``core_clk`` and ``pclk`` from one clock source
+at 100 MHz, in phase, with the same period and the same edges (rising at 0 ns
+and falling at 5 ns of each 10 ns cycle). At the block's pins every edge of
+``pclk`` must lie within 500 ps of the same edge of ``core_clk``, early or
+late, and the integration must hold this skew through the tester, board and
+package. The two clocks are then synchronous, so paths between them are timed
+at setup and hold, and the 500 ps is added to the uncertainty of the capturing
+clock on those paths.
+
+Chain 0 is the only chain that changes clock domain. It starts with the
+``pclk`` flip-flops and passes to its ``core_clk`` flip-flops through the
+lockup latch ``scan_lockup_0``, a DLLx1 cell on ``pclk`` that is transparent
+while ``pclk`` is low. The latch passes each bit on the falling edge of
+``pclk``, half a cycle after the ``core_clk`` edge before it and half a cycle
+ahead of the one that takes it, so the handover keeps nearly half a cycle of
+margin at setup and at hold against the 500 ps skew. The functional paths
+between the clocks end on scan flip-flop data inputs, which ``scan_en``
+deselects, or on the first stage of a synchronizer, which is off the chains, so
+they have no hold check in ``shift``.
 
 Size
 ----
@@ -437,11 +466,16 @@ specification's ceiling of 100,000.
 Floorplan
 ---------
 
-The core is sized from the synthesized cell area and the macro area at 53%
-utilization and an aspect of 1.4. The seven macros take 9,541 um2 (two
-33.25 x 84 um, two 33.25 x 46.8 um and three 8.36 x 33.6 um), so with 9,920
-um2 of placed cells the core is 227.4 by 162.5 um. The floorplan script finds
-the macros by their masters and derives every position from their sizes.
+The outline was fixed at RTL freeze from the synthesized cell area and the
+macro area at 53% utilization and an aspect of 1.4. The seven macros take 9,541
+um2 (two 33.25 x 84 um, two 33.25 x 46.8 um and three 8.36 x 33.6 um), so with
+the frozen netlist's 9,920 um2 of placed cells the core is 227.394 by 162.540
+um, and the die 229.554 by 164.700 um (37,807.5 um2). The outline stays fixed
+since then, so the floorplan takes the core's size from the settings. The
+netlist with the repeatable synthesis and without the score unit's result
+store has 9,651 um2 of cells and starts at 51.9% of that core (run
+``closure-1``). The floorplan script finds the macros by their masters and
+derives every position from their sizes.
 
 .. list-table::
    :header-rows: 1
@@ -473,11 +507,77 @@ centre line, and blocks placement and routing on M1 to M4. Signals use M1 to
 M7. The grid has M1 and M2 rails and straps on M5 to M9, with the supply pins
 on M9, and each macro's M4 supply pins are joined to M5.
 
-The M9 straps are 1.6 um wide on a 21.6 um pitch, VSS 2.4 um west of each VDD
-strap. The chip's bumps are taken to stand 50 um apart for each rail, with
-the VSS bumps offset by 25 um from the VDD ones in both directions, and each
-16 um pad to feed the nearest M9 strap of its rail at three points 6 um apart.
-These feed points, generated from the power grid database by
-``scripts/power_sources.tcl``, are the sources of the IR drop analysis. The
-drop limit of 2% per rail is the block's whole budget, because the block is
-flat and is fed directly from the bumps.
+Power grid
+~~~~~~~~~~
+
+The chip's bumps are taken to stand 50 um apart for each rail, with the VSS
+bumps offset by 25 um from the VDD ones in both directions, and each 16 um pad
+to feed the nearest M9 strap of its rail at three points 6 um apart. These
+feed points, generated from the power grid database by
+``scripts/power_sources.tcl``, are the sources of the IR drop analysis, so
+they are generated again whenever the M9 straps move. The drop limit of 2% per
+rail is the block's whole budget, because the block is flat and is fed
+directly from the bumps.
+
+The static drop is judged at the typical corner and 0.70 V, so the limit is
+14.0 mV on each rail. The workload's 78.41 mW (run ``signoff-1``) is 112 mA on
+each rail. The seven macros take 64 mA of it, and the three register files on
+the centre line 28 mA (9.3 mA each) in a column 8.4 um wide. The standard
+cells take 48 mA, 1.8 uA/um2 on average. The die holds 15 VDD bumps and 12 VSS
+bumps, so a bump carries 7.5 mA on VDD and 9.3 mA on VSS. The budget is split
+as follows, with a quarter kept for the change in power and placement between
+a trial and the final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - budget
+     - sized by
+   * - M8 and M9 mesh, from a feed point to the crossing above the load
+     - 4.0 mV
+     - strap width and pitch on M8 and M9
+   * - M5 to M7 and the V4 to V7 vias above a register file
+     - 4.0 mV
+     - M5 pitch over the macros, M7 pitch
+   * - M1 and M2 rails and the V1 to V3 vias
+     - 2.5 mV
+     - M5 pitch in the core
+   * - reserve
+     - 3.5 mV
+     -
+
+The sign-off takes M8 and M9 at 0.401 ohm per square, the same as M7, because
+the kit's LEF gives them no resistance. A rail's straps of width ``w`` on pitch
+``p`` then act as a sheet of 0.401 ``p`` / ``w`` ohm per square. M8 is at most
+2.0 um wide, and a strap over 1.0 um wide needs 1.0 um to its neighbour. The
+straps on M8 and M9 are 2.0 um wide on a 7.2 um pitch for each rail, with
+1.6 um between VDD and VSS, which gives 1.44 ohm per square against 5.4 for
+1.6 um straps on 21.6 um. No signal uses M8 or M9, so the width costs no
+track. The M8 to M9 vias keep a cut pitch of 0.114 um.
+
+A register file's current leaves its 44 M4 rails of each supply through V4
+into M5 and through V5 into M6. The core's M5 straps, on a 5.4 um pitch, cross
+a register file twice for each rail, so its 9.3 mA would pass through 12
+two-cut V5 vias, 0.49 ohm or 4.6 mV. The macro grid therefore adds M5 straps
+on a 1.08 um pitch over every macro, seven or eight for each rail over a
+register file, which give about 45 V5 vias (0.13 ohm, 1.2 mV). The M7 straps
+move from a 10.8 um to a 5.4 um pitch, so M6 carries a macro's current at most
+2.7 um to M7. They stay 0.544 um wide, the widest M7 in the kit's width table,
+and the M6 to M7 vias keep a cut pitch of 0.078 um for the V6 spacing rule.
+
+The M1 and M2 rails are 18 nm wide, about 28 ohm per um together, and the M5
+straps tap them every 5.4 um. At the average current density a rail then
+drops about 0.1 mV, and under 1 mV at five times that density. The macro
+grid's halo is 1.0 um, below the 2.0 um placement halo: with 2.0 um the core's
+M5 straps stopped 0.07 um short of the first full-width rail above the south
+macros, which was then fed from its ends only and dropped 11.9 mV (run
+``grid-1``).
+
+On the netlist and power of ``route-3``, this grid drops 6.9 mV (0.99%) on VDD
+and 9.1 mV (1.31%) on VSS at the sign-off's feed points, against 25.1 mV and
+29.1 mV with the old one (run ``grid-1``). The figure depends on the bump
+array above. The register file ``u_prev_i`` remains the worst point of VSS,
+where the mesh takes 6.4 mV, over its 4.0 mV share, because the nearest VSS
+bumps are 16 um to either side of the column. The vias and straps below M8
+take less than their share there, so the reserve is intact.

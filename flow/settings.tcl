@@ -25,8 +25,9 @@ set synth(buffer) {BUFx2_ASAP7_75t_L A Y}
 set synth(units) {u_unpack u_seq u_lane0 u_lane1 u_lane2 u_lane3 u_row u_score u_apb u_emit0 u_emit1 u_trans0 u_trans1 u_prev_m u_prev_i u_prev_d u_core_reset_sync u_apb_reset_sync}
 
 # floorplan
-set floorplan(utilization) 0.53
-set floorplan(aspect) 1.4
+# the outline fixed at RTL freeze: 53% starting utilization of the frozen netlist and macros, near 1.4:1
+set floorplan(core_width) 227.394
+set floorplan(core_height) 162.540
 set floorplan(core_margin) 1.08
 set floorplan(west_column) 18.0
 set floorplan(east_column) 18.0
@@ -43,6 +44,11 @@ set floorplan(scan_flop) SDFH
 
 # pdn
 set pdn(supply_layer) M9
+set pdn(mesh_width) 2.0
+set pdn(mesh_spacing) 1.6
+set pdn(mesh_pitch) 7.2
+set pdn(macro_strap_pitch) 1.08
+set pdn(macro_halo) 1.0
 
 # place
 set place(density) 0.62
@@ -62,12 +68,18 @@ set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(setup_margin) 0
 set cts(hold_margin) 10
 set cts(slvt_limit) 0.28
+# 60 ps at the typical corner times the least slow-to-typical slew ratio of the route-3 tree (1.07), less 15% for estimates
+set cts(clock_pin_slew) 55
 
 # route
 set route(threads) 14
 set route(setup_margin) 20
 set route(setup_floor) -20
-set route(hold_floor) -5
+# margins against the extracted wires, from the route-3 database timed on global-route estimates and on its extraction:
+# slews read up to 1.32 times higher (95th percentile of cell inputs over 200 ps), hold slack up to 15.8 ps lower
+set route(slew_margin) 25
+set route(cap_margin) 25
+set route(hold_margin) 16
 set route(ndr_scale) 2
 set route(end_iteration) 30
 # fill of each threshold voltage, on one line so that the stage's checksum reads all of it: the filler

@@ -1,6 +1,6 @@
 # usage: openroad -no_init -exit scripts/check_floorplan.tcl, with CHECK_DB naming the database (default build/flow/3_place.odb)
 source flow/settings.tcl
-set target_utilization 0.53
+set frozen_core {227.394 162.540}
 set utilization_window {0.50 0.66}
 set keepout_size 15.0
 set keepout_from_west 0.4
@@ -95,7 +95,8 @@ proc check {path} {
   expect {$width > 0 && $height > 0} "core has no area"
 
   # settings
-  expect {$::floorplan(utilization) == $::target_utilization} "settings: utilization $::floorplan(utilization), target $::target_utilization"
+  lassign $::frozen_core frozen_width frozen_height
+  expect {abs($width - $frozen_width) < 1e-3 && abs($height - $frozen_height) < 1e-3} [format "core %.3f x %.3f um, not the outline fixed at RTL freeze, %.3f x %.3f um" $width $height $frozen_width $frozen_height]
   expect {$::floorplan(keepout_size) == $::keepout_size && $::floorplan(keepout_from_west) == $::keepout_from_west} "settings: keep-out differs from the floorplan"
   expect {$::floorplan(keepout_layers) eq $::keepout_layers} "settings: keep-out layers $::floorplan(keepout_layers)"
   expect {[level $::place(route_max_layer)] <= [level $::top_signal_layer]} "settings: signals routed up to $::place(route_max_layer)"

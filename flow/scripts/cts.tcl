@@ -25,11 +25,17 @@ foreach iterm $memory_pins {
 set_wire_rc -clock -layer $cts(clock_layer)
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
-# memories onto register leaves
-foreach iterm $memory_pins {
-  lassign [$iterm getAvgXY] found x y
+# memories onto leaves of their own
+# hung straight on a register leaf, a memory's clock pins (25 fF each) and their wire slowed that leaf's
+# flops past the typical clock-pin slew limit, so each memory gets a leaf buffer of its own, the tree's
+# strongest, fed from the input net of the nearest register leaf's buffer and placed at its clock pins
+set memories [lsort -unique [lmap iterm $memory_pins {[$iterm getInst] getName}]]
+foreach name $memories {
+  set macro [$block findInst $name]
+  set pins [lmap iterm $memory_pins {expr {[[$iterm getInst] getName] eq $name ? $iterm : [continue]}}]
+  lassign [[lindex $pins 0] getAvgXY] found x y
   if {!$found} {
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [$macro getLocation] x y
   }
   set best ""
   foreach flop $free_flops {
@@ -40,22 +46,39 @@ foreach iterm $memory_pins {
       set nearest $flop
     }
   }
-  $iterm connect [[$nearest findITerm CLK] getNet]
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[[$nearest findITerm CLK] getNet] getName]"
+  set leaf [[$nearest findITerm CLK] getNet]
+  set driver [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set leaf_buffer [$driver getInst]
+  set parent [[lindex [lmap iterm [$leaf_buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+  set label [string map {. _} $name]
+  set master [[ord::get_db] findMaster [lindex $cts(buffers) end]]
+  set buffer [odb::dbInst_create $block $master clkbuf_memory_$label]
+  set net [odb::dbNet_create $block clknet_memory_$label]
+  $net setSigType CLOCK
+  set gap [expr {round(($floorplan(macro_halo) + 1.0) * [$block getDbUnitsPerMicron])}]
+  $buffer setLocation [expr {int($x) - [$master getWidth] - $gap}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $parent
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  foreach iterm $pins {
+    $iterm connect $net
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName], from [$parent getName] beside [$leaf getName]"
+  }
 }
 
-# constraints against the built tree
+# constraints against the built tree, read once its parasitics are estimated
 set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-set_input_delay 0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
-set_max_delay 6000 -from [get_ports scan_en]
-
-# repair
-estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
+set ::clock_tree_built 1
+read_flow_constraints
+
+# repair
 repair_timing -setup -setup_margin $cts(setup_margin)
 
 # hold buffers stay off SLVT, which gains nothing there and is counted against the leakage budget
@@ -87,6 +110,8 @@ puts [format "cells %d, slvt %d (%.1f%%)" $cells $slvt [expr {100 * $slvt_share}
 if {$slvt_share > $cts(slvt_limit)} {
   error [format "slvt share %.3f over %.2f" $slvt_share $cts(slvt_limit)]
 }
+
+check_clock_pin_slew
 
 write_db $build/4_cts.odb
 

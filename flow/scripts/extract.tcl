@@ -1,6 +1,7 @@
 # parasitics of the routed database, written as SPEF for the ECO stage. OpenRCX drops the router's patch metal
 # from the database in memory, so this session never writes the database.
 set ::clock_tree_built 1
+set ::constraints_later 1
 set input $::env(BUILD_DIR)/5_route.odb
 source flow/scripts/open.tcl
 source flow/scripts/names.tcl

@@ -1,4 +1,5 @@
 set ::clock_tree_built 1
+set ::constraints_later 1
 set input $::env(BUILD_DIR)/5_eco.odb
 source flow/scripts/open.tcl
 set_thread_count $finish(threads)
@@ -42,6 +43,7 @@ write_spef $build/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final.spef
 }
+read_flow_constraints
 set_case_analysis 0 [get_ports scan_en]
 set summary $reports/final_summary.txt
 report_design_area > $summary

@@ -46,10 +46,12 @@ foreach lib [$db getLibs] {
 }
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
-set width [expr {round(sqrt($core_area * $floorplan(aspect)) / $site_width) * $site_width}]
-set height [expr {round($core_area / $width / $row_height) * $row_height}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $width $height]
+set width [expr {round($floorplan(core_width) / $site_width) * $site_width}]
+set height [expr {round($floorplan(core_height) / $row_height) * $row_height}]
+if {abs($width - $floorplan(core_width)) > 1e-3 || abs($height - $floorplan(core_height)) > 1e-3} {
+  error "core $floorplan(core_width) x $floorplan(core_height) um is off the site grid"
+}
+puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, starting utilization %.1f%%" $cell_area $macro_area $width $height [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
 set margin $floorplan(core_margin)
 initialize_floorplan -site $kit(site) -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]

@@ -62,6 +62,26 @@ proc check_constraints {} {
   }
 }
 
+# the specification's typical-corner slew limit at the clock pins of flip-flops, latches and clock gates,
+# carried to the slow corner by the last tree's slew ratio
+proc check_clock_pin_slew {} {
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $::kit(macros)} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set slowest [get_full_name $pin]
+    }
+  }
+  puts [format "clock pin slew at most %.1f ps, at %s" $worst $slowest]
+  if {$worst > $::cts(clock_pin_slew)} {
+    error [format "clock pin slew %.1f ps at %s over %.1f ps" $worst $slowest $::cts(clock_pin_slew)]
+  }
+}
+
 # macros sit inside the core and apart from each other
 proc check_macros {} {
   set block [ord::get_db_block]
@@ -100,10 +120,21 @@ proc check_supplies {} {
   }
 }
 
-read_constraints constraints/func.sdc
+# the port budgets count from the registers' mean clock arrival, which the parasitics move, so a stage that has
+# a clock tree reads the constraints once its parasitics are in place, as the sign-off does
+proc read_flow_constraints {} {
+  read_constraints constraints/func.sdc
+  # scan_en is left free in the flow so that its tree is buffered and the shift paths are repaired; sign-off holds it by case analysis.
+  # It switches only in shift, so it gets the shift budget: 6 ns of the 10 ns period once the tester's 4 ns are taken.
+  unset_case_analysis [get_ports scan_en]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_input_delay 0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
+  } else {
+    set_input_delay 0 -clock core_clk [get_ports scan_en]
+  }
+  set_max_delay 6000 -from [get_ports scan_en]
+}
 
-# scan_en is left free in the flow so that its tree is buffered and the shift paths are repaired; sign-off holds it by case analysis.
-# It switches only in shift, so it gets the shift budget: 6 ns of the 10 ns period once the tester's 4 ns are taken.
-unset_case_analysis [get_ports scan_en]
-set_input_delay 0 -clock core_clk [get_ports scan_en]
-set_max_delay 6000 -from [get_ports scan_en]
+if {![info exists ::constraints_later] || !$::constraints_later} {
+  read_flow_constraints
+}

@@ -12,9 +12,3 @@ proc read_liberty {file} {
 source flow/scripts/load.tcl
 rename read_liberty {}
 rename read_liberty_corner read_liberty
-
-# once the tree is built, scan_en counts from the registers' mean clock arrival like the other ports,
-# or every scan enable pin shows a false hold miss of a whole insertion delay
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_input_delay 0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
-}

@@ -1,4 +1,3 @@
-set ::clock_tree_built 1
 set input $::env(BUILD_DIR)/4_cts.odb
 source flow/scripts/open.tcl
 set_thread_count $route(threads)
@@ -18,29 +17,40 @@ set_routing_layers -signal $place(route_min_layer)-$place(route_max_layer) -cloc
 set_global_routing_layer_adjustment $place(route_min_layer)-$place(route_max_layer) $place(layer_adjustment)
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 
-# repair against the global routes
-# placement estimates read the row unit's adder paths about 150 ps faster than the routes do
+# constraints against the global routes
+# the clocks stay ideal until here, and the port budgets are read once the routes' parasitics are estimated
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_flow_constraints
+
+# repair against the global routes
+# placement estimates read the row unit's adder paths about 150 ps faster than the routes do, and the
+# extracted wires read slews, loads and hold slacks worse than these estimates, so each repair keeps a margin
 global_route -start_incremental
+repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
 repair_timing -setup -setup_margin $route(setup_margin)
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-repair_timing -hold -hold_margin $cts(hold_margin)
+repair_timing -hold -hold_margin $route(hold_margin)
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $kit(dont_use)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
 
-# timing at global route
+# timing and design rules at global route
 estimate_parasitics -global_routing
 set setup_slack [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
 set hold_slack [expr {1e12 * min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
 set summary [open $reports/route_summary.txt w]
-puts $summary [format "global route: setup wns %.1f ps (slow), hold wns %.1f ps" $setup_slack $hold_slack]
+puts $summary [format "global route: setup wns %.1f ps (slow), hold wns %.1f ps, %d slew and %d capacitance misses" $setup_slack $hold_slack $slew_misses $cap_misses]
 close $summary
 report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -digits 1 > $reports/route_setup_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -digits 1 > $reports/route_hold_fast.txt
-if {$setup_slack < $route(setup_floor) || $hold_slack < $route(hold_floor)} {
-  error [format "timing at global route is not close enough to start detailed routing: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.txt
+check_clock_pin_slew
+if {$setup_slack < $route(setup_floor) || $hold_slack < 0 || $slew_misses > 0 || $cap_misses > 0} {
+  error [format "global route is not ready for detailed routing: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" $setup_slack $hold_slack $slew_misses $cap_misses]
 }
 
 # detailed route

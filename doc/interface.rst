@@ -284,10 +284,10 @@ APB registers
 
 The APB port follows AMBA APB with wait states. Addresses are byte addresses and
 bits 1:0 are ignored. Registers marked "snapshot" live on ``core_clk``, so a
-read of one of them waits while the value crosses, typically 6 to 10 ``pclk``
-cycles. A write to ``CONTROL`` waits likewise. Other registers answer without a
-wait state. The engine decodes a transfer from ``s_apb_psel`` in its setup
-cycle and never reads ``s_apb_penable``. Because ``s_apb_pready`` is
+read of one of them, like a write to ``CONTROL``, crosses to the core and back
+and has wait states. Every other access completes without a wait state
+outside a reset. The engine decodes a transfer from ``s_apb_psel`` in its
+setup cycle and never reads ``s_apb_penable``. Because ``s_apb_pready`` is
 registered, it is first asserted in the access cycle.
 
 .. list-table::
@@ -352,10 +352,68 @@ registered, it is first asserted in the access cycle.
      - 0
      - end-of-batch words sent
 
-Counters are 32 bits wide and wrap. Each snapshot read copies every
-core-domain value at one instant. A read of any other address returns 0 with
+Counters are 32 bits wide and wrap. A snapshot read copies the addressed
+register alone, at the ``core_clk`` edge at which the core takes the request,
+so a counter that is counting reads as its whole value at that edge. Two reads
+are two instants. A read of any other address returns 0 with
 ``s_apb_pslverr`` 1, and so does a write to any register but ``CONTROL``,
 which then has no effect.
+
+APB wait states
+~~~~~~~~~~~~~~~
+
+Edges here are rising clock edges. A transfer whose setup cycle ends at
+``pclk`` edge ``S`` has ``N`` wait states when ``s_apb_pready`` rises at edge
+``S + N``, so that the master samples it at edge ``S + N + 1``. The APB
+registers are in reset from the third ``pclk`` edge that sees ``presetn`` low
+up to the second edge that sees it high, and the core likewise on
+``core_clk`` and ``core_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - wait states at the rated clocks
+   * - read of ``ID``, ``CONTROL`` or an unmapped address, write to any
+       register but ``CONTROL``
+     - 0
+   * - snapshot read, ``CONTROL`` write
+     - 4
+   * - first access after an APB reset whose setup cycle ends at the first or
+       second edge that sees ``presetn`` high
+     - 2 or 1, and 8 or 7 for a snapshot read or ``CONTROL`` write
+   * - snapshot read or ``CONTROL`` write whose setup cycle ends at the third,
+       fourth or fifth edge that sees ``presetn`` high
+     - 6, 5 or 4
+   * - snapshot read or ``CONTROL`` write that meets a core reset
+     - 4 or more, from rule 4 below
+
+These counts follow from five rules, which hold at any clock ratio:
+
+1. The APB side takes a transfer up at edge ``S``, or at the first later edge
+   at which it is out of reset.
+2. An access that does not cross raises ``s_apb_pready`` at that edge.
+3. A snapshot read or ``CONTROL`` write raises a request at the first edge
+   after the take-up at which the APB side has been out of reset for three
+   edges (the sixth edge that sees ``presetn`` high at the earliest), and has
+   seen the acknowledge of the previous crossing fall. An edge of one clock
+   sees a signal of the other clock from the third edge after it changes,
+   because of the two-flip-flop synchronizer.
+4. The core takes the request at the third ``core_clk`` edge after it rises,
+   once its previous acknowledge has fallen, and not before the eighteenth
+   edge that sees ``core_rst_n`` high. At that edge it copies the register or
+   clears the counters, and raises the acknowledge.
+5. ``s_apb_pready`` rises at the third ``pclk`` edge after the acknowledge
+   rises, and the request falls at the same edge. The acknowledge falls at the
+   third ``core_clk`` edge after the request falls, or in a core reset.
+
+At the rated clocks the core takes a request and drops its acknowledge within
+one ``pclk`` cycle, so a crossing access with no reset nearby has exactly four
+wait states, back-to-back accesses included. With ``core_clk`` at half rate
+(2.5 ns) it has four to six. The wait after an APB reset in rule 3 lets the
+acknowledge of a request cut by the reset fall first. The wait after a core
+reset in rule 4 lets an acknowledge cut short by the reset leave the APB side
+before the next one rises.
 
 Resets at the ports
 -------------------
@@ -377,8 +435,8 @@ be held low for at least four cycles of that domain's clock.
      - 0 over the same edges; buffered results are lost
      - unchanged
    * - ``s_apb_pready``
-     - a snapshot read or ``CONTROL`` write waits until the core leaves reset,
-       then returns reset values
+     - a snapshot read or ``CONTROL`` write waits for the core, as given under
+       APB wait states
      - 0 from the third ``pclk`` edge after the fall until the third edge after
        the rise
    * - ``s_apb_prdata``, ``s_apb_pslverr``
@@ -387,5 +445,84 @@ be held low for at least four cycles of that domain's clock.
 
 A beat transferred before the reset takes effect is discarded with the rest of
 the engine's contents. After a core reset the profile size reads as ``W - 1``
-of 0 and a profile must be loaded before the next sequence. After an APB reset
-the first access may wait a few cycles while the handshake returns to idle.
+of 0 and a profile must be loaded before the next sequence. The first accesses
+after either reset wait as given under APB wait states.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one address or
+resource. Where it says that the order is free, either outcome can occur and a
+user must not rely on one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - ``CONTROL`` clear while a batch runs
+     - Every counter and both sticky error bits are zeroed at the
+       ``core_clk`` edge at which the core takes the request (rule 4 of APB
+       wait states), and count again from the next cycle. An event in the
+       cycle of that edge is discarded with the old counts. Sequences, the
+       loaded profile, ``W - 1`` in ``STATUS`` and both streams are not
+       affected.
+   * - snapshot read of a counter while it counts
+     - The read returns the value at the edge at which the core takes the
+       request. Successive reads of one counter never decrease, until it
+       wraps or is cleared. ``SEQ_COUNT`` and ``BATCH_COUNT`` count a word
+       when it enters the two-word output buffer, so they can lead the words
+       accepted at the port by two.
+   * - reads of two registers
+     - Each has its own instant. ``RUN_COUNT`` and ``HOLD_COUNT`` read one
+       after the other add up to the ``core_clk`` cycles since the counters
+       were zeroed only while the engine is idle, when ``RUN_COUNT`` stands
+       still.
+   * - profile header behind running or finishing sequences
+     - The header waits at the head of the packet queue until both slots are
+       free and every earlier result has entered the score buffer. Sequences
+       ahead of it are scored with the old profile, those behind it with the
+       new one, and the results leave in packet order. A stalled output
+       delays the load.
+   * - end-of-batch word behind queued headers
+     - The word waits in the packet queue behind the headers before it. It is
+       served at the head of the queue when both slots are free, and leaves
+       after every earlier result and before any later one. Sequence headers
+       behind it wait, so the other slot runs empty while the last sequences
+       of the batch finish.
+   * - two sequences finishing at one row-pair boundary
+     - Slot A's result leaves first.
+   * - results finishing into a stalled output
+     - A sequence reserves its score buffer entry before its last row, and the
+       compute side holds while no entry is free, so no result is lost and
+       every held cycle is counted in ``HOLD_COUNT``.
+   * - input beats of a third sequence while two fill the ring
+     - ``s_axis_tready`` stays low until the older sequence frees ring space.
+       A cut sequence beyond 3,072 residues has its rest discarded.
+   * - core reset during a stream transfer
+     - Beats accepted before the reset takes effect are discarded with the
+       rest of the engine's contents, and so are the words in the output
+       buffer. The source restarts with a profile.
+   * - core reset during a snapshot read or ``CONTROL`` write
+     - The access completes without error. The order is free: a read returns
+       the value from before the reset or one from after it, and a clear acts
+       on the old counters or on the zeroed ones.
+   * - APB reset during a snapshot read or ``CONTROL`` write
+     - The transfer never completes and the APB master must repeat it. The
+       core and both streams go on unchanged. A ``CONTROL`` clear whose
+       request rose before the reset took hold on the APB side (the third
+       ``pclk`` edge that sees ``presetn`` low) still takes effect, unless
+       the core is in reset or in its first 15 cycles after one, and one
+       whose request had not risen has none. For a transfer that started
+       with the handshake idle and the APB side settled, the request rises at
+       the edge after the setup cycle, so such a clear takes effect.
+   * - both resets together during a read
+     - Both domains reset. The next access completes by the rules of APB wait
+       states.
+   * - transfer whose setup cycle falls inside an APB reset
+     - It is taken up at the first edge out of reset (rule 1 of APB wait
+       states).
+   * - snapshot read or ``CONTROL`` write right after another
+     - The request waits until the APB side has seen the previous
+       acknowledge fall (rule 3 of APB wait states).

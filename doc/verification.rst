@@ -15,8 +15,11 @@ Testbench
 ``core_clk`` runs at the period given by ``+period_ns`` (1.25 ns by default)
 and ``pclk`` at 5.018 ns. The APB clock is set slightly off four core periods
 so that the phase between the two clocks moves through every value during a
-run. Both resets are low from time zero. ``core_rst_n`` rises after about seven
-core cycles and ``presetn`` about two ``pclk`` cycles later.
+run. Rising edges of ``core_clk`` fall on odd picoseconds and those of
+``pclk`` on even ones, so the two clocks never have an edge at the same time
+and every synchronizer has one defined outcome. Both resets are low from time
+zero. ``core_rst_n`` rises after about seven core cycles and ``presetn`` about
+two ``pclk`` cycles later.
 
 The stream driver offers the beats of a case in order and keeps each beat
 stable until it is accepted. It can insert idle cycles before a beat, either
@@ -51,6 +54,13 @@ The following checks are active in every run from the first core reset on.
    * - APB reset window
      - ``s_apb_pready``, ``s_apb_prdata`` and ``s_apb_pslverr`` are 0 over the
        same edges of ``pclk`` and ``presetn``.
+   * - APB wait states
+     - At every ``pclk`` edge ``s_apb_pready`` equals the value that an
+       expected handshake in the testbench gives. It applies the five rules
+       of APB wait states in the interface specification to the port
+       signals and both resets, so every access, whether it completes or is
+       cut by a reset, has exactly its stated wait states. A run prints the
+       wait states it saw for each kind of access.
    * - port timing
      - ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and
        ``m_axis_tdata`` change only at the time of a ``core_clk`` rising edge,
@@ -62,6 +72,14 @@ The following checks are active in every run from the first core reset on.
        ``CODE_COUNT``, ``LONG_COUNT``, ``BATCH_COUNT``, ``STATUS`` and
        ``RUN_COUNT`` are read over APB and compared with the model's values.
        ``RUN_COUNT`` must equal the model's row pairs times ``2W + 14``.
+   * - cycle accounting
+     - On an idle engine, ``RUN_COUNT`` and then ``HOLD_COUNT`` are read, and
+       their sum must equal the ``core_clk`` cycles strictly between the edge
+       that last zeroed the counters (the last edge of a core reset, or the
+       edge at which the core took a ``CONTROL`` clear) and the edge at which
+       it took the ``HOLD_COUNT`` read, both from the expected handshake. Every cycle is
+       thus counted once, as un-held or held. This follows every register
+       check.
    * - watchdog
      - A run fails after 100,000 core cycles without an accepted beat, an
        accepted word or a completed APB transfer.
@@ -199,7 +217,8 @@ plusargs. The seed sets ``$urandom`` for gaps, stalls and reset times.
        cycle of a stall of 1 to 64 cycles.
      - Results and registers of both passes. ``RUN_COUNT`` is equal in both,
        and ``HOLD_COUNT`` grows under stalls.
-     - hold scope (design review, row 1), un-held cycle count
+     - acceptance case: exact scores under random gaps and backpressure, and
+       one cycle for each held cycle; hold scope (design review, row 1)
    * - ``+test=hold_scope +seed=3``
      - ``hold_scope`` with gaps inside sequence packets: 300 cycles after
        every tenth header, up to 100 after other headers, and up to 40 before
@@ -218,10 +237,21 @@ plusargs. The seed sets ``$urandom`` for gaps, stalls and reset times.
      - Results, end-of-batch words in order, registers.
      - batch end and reload order (design review, row 2)
    * - ``+test=reload +seed=6``
-     - ``reload``. ``m_axis_tready`` is low for 800 cycles before the last
-       two results ahead of every end-of-batch word and every reload.
-     - Results, so that each batch is scored with its own profile only.
-     - reload with a stalled collector (design review, row 9)
+     - ``reload`` twice. ``m_axis_tready`` is low for 800 cycles before the
+       last two results ahead of every end-of-batch word and every reload.
+       In the first pass ``SEQ_COUNT``, ``BATCH_COUNT``, ``RUN_COUNT`` and
+       ``HOLD_COUNT`` are read in turn while the case runs. In the second a
+       ``CONTROL`` clear is written after 2 to 11 results.
+     - Results of both passes, so that each batch is scored with its own
+       profile only. A read while counting lies between the words accepted
+       before and after its transfer (``SEQ_COUNT`` and ``BATCH_COUNT`` may
+       lead by two), is not below the read before it, and ``RUN_COUNT`` stays
+       within the case's. After the clear, ``SEQ_COUNT`` and ``BATCH_COUNT``
+       lie between the words accepted after the clear ended (less two) and
+       after it began, ``RUN_COUNT`` is below the case's, and the cycle
+       accounting holds.
+     - reload with a stalled collector (design review, row 9), counters read
+       while counting, clear while running
    * - ``+test=rescale``
      - ``rescale``.
      - Results and scale totals.
@@ -229,22 +259,32 @@ plusargs. The seed sets ``$urandom`` for gaps, stalls and reset times.
    * - ``+test=resets +seed=1``, ``+test=resets +seed=3``
      - ``resets_traffic`` with 10% gaps and stalls while ``presetn`` is low
        for four ``pclk`` cycles from each of the first twelve cycles of a
-       transfer, alternately a ``SEQ_COUNT`` read and a ``CONTROL`` write of 0.
-       ``resets_small`` while ``core_rst_n`` is low for four core cycles from
-       each of the first twelve ``pclk`` cycles of a ``SEQ_COUNT`` read. A
-       core reset of an idle engine. Four core resets of 4 to 9 cycles at
-       random points of ``resets_traffic`` with 20% gaps and stalls. Three
-       resets of both ports together during a snapshot read. After every
-       core reset the case restarts with its profile, offered in the first
-       cycle after ``core_rst_n`` rises. After every APB reset a read starts
-       in the first cycle after ``presetn`` rises.
-     - Both reset windows and port timing. Results up to a core reset match
-       the start of the case and results after it match the whole case. The
-       core keeps its results and counters through APB resets. A read that
-       spans a core reset completes without error and returns at most the
-       case's result count. The first read after an APB reset completes, and
-       ``ID`` reads 0x46570100. After the idle core reset ``STATUS``,
-       ``SEQ_COUNT``, ``RESIDUE_COUNT`` and ``BATCH_COUNT`` read 0.
+       transfer, alternately a ``SEQ_COUNT`` read and a ``CONTROL`` write of
+       0. ``resets_small`` while ``core_rst_n`` is low for four core cycles
+       from each of the first twelve ``pclk`` cycles of a ``SEQ_COUNT`` read,
+       then from each of the first six of a ``CONTROL`` clear. Sixteen core
+       resets of the idle engine, each followed at once by a counter read.
+       Four core resets of 4 to 9 cycles at random points of
+       ``resets_traffic`` with 20% gaps and stalls. Three resets of both
+       ports together during a snapshot read. After every core reset the
+       case restarts with its profile, offered in the first cycle after
+       ``core_rst_n`` rises. After every APB reset a read starts in the first
+       cycle after ``presetn`` rises. Last, on the idle engine, eight
+       ``CONTROL`` clears each start in the first cycle after an APB reset
+       and are cut by a second APB reset 0 to 7 cycles after their setup
+       cycle.
+     - Both reset windows, port timing and wait states, so also the first
+       access after each reset. Results up to a core reset match the start
+       of the case and results after it match the whole case. The core keeps
+       its results and counters through APB resets. A read that spans a core
+       reset completes without error and returns at most the case's result
+       count, and a clear that spans one completes without error. The first
+       read after an APB reset completes, and ``ID`` reads 0x46570100. After
+       the idle core resets the counters read 0, and then ``STATUS``,
+       ``SEQ_COUNT``, ``RESIDUE_COUNT`` and ``BATCH_COUNT`` too. The cycle
+       accounting after each cut clear shows that it took effect exactly when
+       the expected handshake raised its request before the second reset,
+       and both outcomes occur.
      - resets and port timing (design review, rows 4 and 10)
    * - ``+test=ring``
      - ``ring``.
@@ -262,16 +302,110 @@ plusargs. The seed sets ``$urandom`` for gaps, stalls and reset times.
 
 The APB accesses of the ``edges`` run are: ``ID`` at 0x000 and 0x003 with no
 wait state; reads of 0x00C, 0x02C, 0x100 and 0xFFC, which must return 0 with
-``s_apb_pslverr``; writes to ``ID``, ``SEQ_COUNT``, ``STATUS`` and 0x030, which
-must return ``s_apb_pslverr`` and change nothing; a ``CONTROL`` write with
-bit 0 clear, which must change nothing; and a ``CONTROL`` read, which must
-return 0. Then twelve reads of ``ID`` and the snapshot registers follow as one
-burst, with neighbouring values that differ, first at the rated clocks and then
-with ``core_clk`` at half rate (2.5 ns). At half rate the acknowledge of one
-read is still falling when the next read starts, which checks that the
-handshake waits for it. Each read must return the register's value without
-``s_apb_pslverr``. After the ``CONTROL`` clear of the ``edges`` run, every
-counter reads 0, both error bits are clear and ``W - 1`` is kept.
+``s_apb_pslverr``; writes to ``ID``, ``SEQ_COUNT``, ``STATUS`` and 0x030,
+which must return ``s_apb_pslverr`` and change nothing; a ``CONTROL`` write
+with bit 0 clear, which must change nothing; and a ``CONTROL`` read, which
+must return 0 without ``s_apb_pslverr``. Then twelve reads of ``ID`` and the
+snapshot registers follow as one burst, with neighbouring values that differ,
+first at the rated clocks and then with ``core_clk`` at half rate (2.5 ns). At
+half rate the acknowledge of one read is still falling when the next read
+starts, which checks that the handshake waits for it. Each read must return
+the register's value without ``s_apb_pslverr``. After the ``CONTROL`` clear of
+the ``edges`` run, every counter reads 0, both error bits are clear and
+``W - 1`` is kept.
+
+Requests that meet
+------------------
+
+Each entry of the table of requests that meet in the interface specification
+is checked as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - checked by
+   * - ``CONTROL`` clear while a batch runs
+     - ``reload`` run, second pass. The cycle accounting shows that the
+       run-or-held event of the clear's own cycle is discarded.
+   * - snapshot read of a counter while it counts
+     - ``reload`` run, first pass, and the cycle accounting of every run,
+       which reads ``HOLD_COUNT`` while it counts on an idle engine
+   * - reads of two registers
+     - cycle accounting of every run
+   * - profile header behind running or finishing sequences
+     - ``batches`` (a reload directly behind five sequences), ``reload``
+       (with the output stalled before every reload), ``stalls`` and
+       ``codes`` (the ``operands`` profiles), by exact results
+   * - end-of-batch word behind queued headers
+     - ``batches`` (400 idle cycles before every end-of-batch word, exact
+       order and ``tlast``), ``hold_scope``, ``stalls``
+   * - two sequences finishing at one row-pair boundary
+     - ``workload``, whose sequence lengths let both slots finish together
+   * - results finishing into a stalled output
+     - ``hold_scope`` (1,500-cycle stalls), ``stalls`` (``RUN_COUNT``
+       unchanged, ``HOLD_COUNT`` grows)
+   * - input beats of a third sequence while two fill the ring
+     - ``ring`` and ``edges_c``, by exact results and the watchdog
+   * - core reset during a stream transfer
+     - ``resets``, four core resets at random points of ``resets_traffic``
+   * - core reset during a snapshot read or ``CONTROL`` write
+     - ``resets``, a core reset in each of the first twelve cycles of a read
+       and the first six of a clear: completion without error, exact wait
+       states, a read value within the case's result count, and registers
+       and cycle accounting after the case
+   * - APB reset during a snapshot read or ``CONTROL`` write
+     - ``resets``, an APB reset in each of the first twelve cycles of a read
+       or a ``CONTROL`` write of 0 under traffic, with the core's results and
+       registers unchanged, and the eight cut ``CONTROL`` clears
+   * - both resets together during a read
+     - ``resets``, three times
+   * - transfer whose setup cycle falls inside an APB reset
+     - ``resets``, the read after every APB reset, by the wait-state check
+   * - snapshot read or ``CONTROL`` write right after another
+     - ``edges``, the bursts at the rated clocks and with ``core_clk`` at half
+       rate, by the wait-state check
+
+Gate-level runs
+---------------
+
+A full sign-off run takes the same twelve runs through three models of the
+design. The gate-level runs have no delays, take their cells from Liberty, and
+start once from all ones and three times from random values, which also fill
+the memories and the testbench's variables that have no initial value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - model
+     - source
+     - runs
+   * - RTL
+     - the RTL files of the design description
+     - every run once, and again for coverage and for each mutant
+   * - synthesized netlist
+     - ``build/flow/1_synth.v``
+     - every run from four starts
+   * - final netlist
+     - written by the sign-off from the routed database
+       ``build/flow/6_final.odb``, after fill and the ECO stage
+     - every run from four starts
+
+The acceptance case, exact scores under 30% random input gaps and output
+backpressure with ``RUN_COUNT`` unchanged, is the second pass of the two
+``stalls`` runs, so a full sign-off runs it eight times on the final netlist.
+In run ``signoff-3`` every run passed on both netlists of the ``route-3``
+build, with the testbench as it stood before the wait-state check and the
+cycle accounting were added. With the present testbench, both ``stalls``
+runs, both ``resets`` runs and the ``edges`` run were repeated by hand on the
+final netlist exported in run ``signoff-3``, in six simulations from random
+values or all ones (the first ``stalls`` run from both). All six passed with
+the wait states seen on the RTL. The other runs have not yet been repeated on
+gates with this testbench. The ``make signoff`` target adds the reset check
+on the synthesized and final netlists and the scan shift on the final one
+(see Own checks).
 
 Figures
 -------
@@ -295,7 +429,9 @@ Run times
 
 The runs were built with Verilator 5.046 (``--binary --timing``, ``-O1``) and
 a behavioural model of the ICGx1 clock-gate cell, and run on one thread. All
-twelve pass on the current RTL and take about 11 s together.
+twelve pass on the current RTL. The times below are from the sign-off's bench
+check of this testbench, on a machine shared with other jobs, and add up to
+about 13 s.
 
 .. list-table::
    :header-rows: 1
@@ -306,64 +442,68 @@ twelve pass on the current RTL and take about 11 s together.
      - wall time
    * - ``test=workload``
      - 173,877
-     - 2.6 s
+     - 3.1 s
    * - ``test=stalls,seed=1``
      - 65,187
-     - 0.8 s
+     - 1.4 s
    * - ``test=stalls,seed=2``
      - 66,781
-     - 1.1 s
+     - 1.2 s
    * - ``test=hold_scope,seed=3``
      - 12,779
-     - 0.2 s
+     - 0.5 s
    * - ``test=codes,seed=4``
      - 16,247
-     - 0.3 s
+     - 0.5 s
    * - ``test=batches,seed=5``
      - 7,083
-     - 0.1 s
+     - 0.3 s
    * - ``test=reload,seed=6``
-     - 6,553
-     - 0.1 s
+     - 13,225
+     - 0.5 s
    * - ``test=rescale``
      - 25,216
-     - 0.6 s
+     - 0.5 s
    * - ``test=resets,seed=1``
-     - 64,296
-     - 1.4 s
+     - 62,678
+     - 1.2 s
    * - ``test=resets,seed=3``
-     - 64,127
-     - 1.1 s
+     - 56,347
+     - 1.5 s
    * - ``test=ring``
      - 51,133
-     - 1.0 s
+     - 1.4 s
    * - ``test=edges,seed=9``
-     - 69,034
-     - 1.2 s
+     - 69,036
+     - 1.5 s
 
 The ``workload`` run reaches 3.58 cells per cycle, and ``RUN_COUNT`` equals
-the model's row-pair cycles in every case.
+the model's row-pair cycles in every case. Every snapshot read and ``CONTROL``
+write at the rated clocks and away from a reset had four wait states, and
+every other access none. The ``resets`` runs saw 4 to 9 wait states on
+crossing accesses and 1 or 2 on the others after an APB reset, and the
+``edges`` run 4 to 6 with ``core_clk`` at half rate, each as the expected
+handshake gave.
 
 Limits
 ------
 
-A snapshot read that spans a core reset is only checked to complete without
-error and to return no more than the case's result count, because the instant
-of the snapshot is not visible at the ports. The value of ``s_apb_pslverr`` on
-a ``CONTROL`` read is not checked yet, although the interface specification now
-states that the read returns 0 without error. Scan shift mode is not
-exercised, and ``scan_out`` is not checked. The runs start from registers at
-zero, and only gate-level simulation repeats them from random values.
+A snapshot read that spans a core reset is checked for its wait states, for
+completing without error and for a value no larger than the case's result
+count. Whether the value comes from before or after the reset is free, as the
+interface specification allows. Counters read while the engine runs are
+checked against bounds from the words at the ports, because a result is
+counted when it enters the output buffer, which the ports do not show. The
+event discarded in the cycle of a ``CONTROL`` clear is seen only for the
+un-held and held cycle counts. Counters are never run up to their wrap at
+2^32. Scan shift mode is not exercised, and ``scan_out`` is not checked. The
+runs start from registers at zero, and only gate-level simulation repeats
+them from random values.
 
-Two pieces of logic change no port at the rated clocks, so the mutation check
-of the sign-off keeps one survivor in each. The two-entry result store of the
-score output never holds a result, because the sequencer pushes a sequence's
-tag a row pair before its result arrives and an end-of-batch tag never stands
-ahead of an unfinished result, so every result leaves in the cycle it arrives.
-The three-cycle settle wait after an APB reset only delays the first snapshot
-access, because the core side drops its acknowledge within the four ``pclk``
-cycles of the reset itself. Its effect is one of latency, which the testbench
-does not check.
+The expected handshake of the wait-state check applies the rules of the
+interface specification, so it finds every departure of the engine from those
+rules but not a fault in the rules themselves. It relies on the two clocks
+never having an edge at the same time.
 
 Own checks
 ----------

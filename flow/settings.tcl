@@ -66,7 +66,8 @@ set cts(clock_layer) M5
 set cts(root_buffer) BUFx12_ASAP7_75t_L
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(setup_margin) 0
-set cts(hold_margin) 10
+# the global-route margin already here, where repair is quick, so that global route repairs only what the routes move
+set cts(hold_margin) 16
 set cts(slvt_limit) 0.28
 # 60 ps at the typical corner times the least slow-to-typical slew ratio of the route-3 tree (1.07), less 15% for estimates
 set cts(clock_pin_slew) 55

@@ -1,70 +1,357 @@
-Integration notes
-=================
+Bastrop-FWD engine integration
+==============================
 
-The engine is a flat hard block with two asynchronous clock domains, seven SRAM
-macros inside, signal routing on M1 to M7 and its supply pins on M9. The chip
-places 128 copies. This page collects what the chip integrator needs beyond
-the interface specification.
+The engine is delivered as one flat hard block, ``fwd_engine``, of 229.554 by
+164.7 um. It has two clock domains, seven SRAM macros inside, signal pins on
+M4 and M5, signal routing on M1 to M7 and its supply pins on M9. The ports and their protocols are given in the interface specification
+and the floorplan in the engine specification. This manual gives what the chip
+needs to place, connect, time and test the block. Figures of the layout are
+those of the final database of run ``route-3``.
 
-Placement at the top
---------------------
+Hand-off views
+--------------
 
-The input stream enters on the west edge, where the dispatcher abuts the
-block. The score stream leaves on the east edge towards the collector at the
-row's far end. The APB port and ``pclk`` are on the south edge. ``scan_in``
-and ``scan_en`` are on the west edge and ``scan_out`` on the east edge, so a
-row of engines can chain their scan ports from west to east.
+``make views`` writes the views of the final database into the build's
+``views`` folder.
 
-The block keeps a 15 by 15 um opening, centred 40% in from its west edge on its
-horizontal centre line, free of cells and of wiring on M1 to M4. The process
-and droop monitor of the chip is placed there.
+.. list-table::
+   :header-rows: 1
 
-Port timing
------------
+   * - file
+     - contents
+   * - ``fwd_engine.gds``
+     - layout, with the ASAP7 cells merged in
+   * - ``fwd_engine.v``
+     - netlist
+   * - ``fwd_engine.lef``
+     - abstract with outline, pins and obstructions
+   * - ``fwd_engine.spef``
+     - parasitics
+   * - ``fwd_engine_func.sdc``, ``fwd_engine_shift.sdc``
+     - constraints of both modes, written back by the timer with every port
+       delay resolved against a register clock pin of the built tree
+   * - ``fwd_engine_slow.lib``, ``fwd_engine_fast.lib``
+     - late timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - ``fwd_engine_slow_early.lib``, ``fwd_engine_fast_early.lib``
+     - early timing models at the same corners
+   * - ``fwd_engine.png``
+     - picture of the layout
+
+Pins
+----
+
+Every signal pin is one 0.084 by 0.024 um shape that touches the outline. Pins
+on the west and east edges are on M4, and pins on the south edge are on M5.
+The north edge has no pins. The bits of a bus are not in order along the edge,
+so the abstract gives the place of each bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - span (um from the south-west corner)
+   * - west
+     - M4
+     - ``core_rst_n``, ``s_axis_tdata[63:0]``, ``s_axis_tkeep[7:0]``,
+       ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``,
+       ``s_axis_tready``, ``scan_en``
+     - y = 78.6 to 86.1
+   * - west
+     - M4
+     - ``core_clk``, ``scan_in[7:0]``
+     - y = 163.1 to 163.9
+   * - east
+     - M4
+     - ``m_axis_tdata[63:0]``, ``m_axis_tlast``, ``m_axis_tvalid``,
+       ``m_axis_tready``, ``scan_out[7:0]``
+     - y = 78.8 to 86.0
+   * - south
+     - M5
+     - ``pclk``, ``presetn``, ``s_apb_psel``, ``s_apb_penable``,
+       ``s_apb_pwrite``, ``s_apb_paddr[11:0]``, ``s_apb_pwdata[31:0]``,
+       ``s_apb_prdata[31:0]``, ``s_apb_pready``, ``s_apb_pslverr``
+     - x = 59.3 to 116.9
+   * - top
+     - M9
+     - ``VDD``, ``VSS``
+     - 11 straps each, from y = 1.071 to 163.629
+
+``core_clk`` and ``pclk`` are marked as clock pins. The abstract obstructs M1
+to M9 and the threshold-voltage implants over the whole outline, but leaves
+the monitor keep-out open on M1 to M4 and on the implants.
+
+Abutment
+--------
+
+The input dispatcher abuts the west edge and drives the input stream. The
+score collector abuts the east edge and takes the score stream. The APB port
+and ``pclk`` are reached from the south. Every port is registered next to its
+edge, so the handshake outputs change only on a clock edge.
+
+The constraints give each neighbour a budget of the clock period, counted from
+the mean clock arrival at the block's registers. The hand-off constraints name
+the register clock pin that stands for this mean. The budgets therefore hold
+at the chip only when the neighbour's port registers are clocked at the same
+time as the block's registers, that is with the block's clock tree latency
+after the clock reaches the block's clock pin.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - budget inside the block
-   * - ``s_axis_*`` inputs, ``s_axis_tready``
+     - neighbour's budget
+     - block's share
+   * - ``s_axis_*`` inputs
      - ``core_clk``
-     - 500 ps input delay and 500 ps output delay are left to the dispatcher
-   * - ``m_axis_*`` outputs, ``m_axis_tready``
+     - 500 ps for the dispatcher's clock to output and wire
+     - 750 ps less 40 ps uncertainty
+   * - ``s_axis_tready``
      - ``core_clk``
-     - 625 ps each way are left to the collector
-   * - ``s_apb_*``
+     - 500 ps for the dispatcher's wire and setup
+     - 750 ps less 40 ps uncertainty
+   * - ``m_axis_*`` outputs
+     - ``core_clk``
+     - 625 ps for the collector's wire and setup
+     - 625 ps less 40 ps uncertainty
+   * - ``m_axis_tready``
+     - ``core_clk``
+     - 625 ps for the collector's clock to output and wire
+     - 625 ps less 40 ps uncertainty
+   * - ``s_apb_*`` inputs and outputs
      - ``pclk``
-     - 2.25 ns each way
-   * - every port in ``shift``
-     - both clocks at 100 MHz
-     - 4 ns each way
+     - 2,250 ps each way
+     - 2,750 ps less 150 ps uncertainty
+   * - ``scan_in[7:1]``, ``scan_out[7:0]``
+     - ``core_clk``
+     - 500 ps in, 625 ps out
+     - the rest of the period
+   * - ``scan_in[0]``
+     - ``pclk``
+     - 500 ps
+     - the rest of the period
 
-The delays count from the mean clock arrival at the block's port registers.
-Every port is registered next to its edge, so the handshake outputs change only
-on a clock edge.
+These are the ``func`` budgets. In ``shift`` every port has 4 ns of the 10 ns
+period outside the block. The early budgets are 0 ps in both modes. A
+neighbour's output can change right at the mean clock arrival, and the block's
+outputs do not change before it. The constraints drive every input with a
+BUFx4 cell and load every output with 5 fF.
 
-Resets
+Supply
 ------
 
-``core_rst_n`` and ``presetn`` may be driven from any source, asynchronously.
-Each is synchronized inside the block for both assertion and release and must
-be held low for at least four cycles of its own clock. The interface
-specification gives what each reset does at each port.
+``VDD`` and ``VSS`` are the M9 straps of the block's grid, 1.6 um wide on a
+21.6 um pitch, with each VSS strap 2.4 um west of its VDD strap. The grid
+carries the supply down through straps on M8 to M5 and rails on M1 and M2, and
+each macro's M4 supply pins are joined to M5. The chip connects to the M9
+straps from above. The block has no other supply and no power switch.
+
+The static IR drop depends on where the chip feeds the straps. The analysis
+assumes bumps 50 um apart for each rail, with the VSS bumps offset from the VDD
+bumps by 25 um in both directions, and each pad feeding the nearest M9 strap
+of its rail at three points. On this assumption run ``signoff-2`` gives a drop
+of 3.58% on VDD and 4.16% on VSS, both at the centre register files, against
+the block's budget of 2% per rail. Final figures will follow from the chip's
+bump plan.
+
+Monitor keep-out
+----------------
+
+The block keeps a 15 by 15 um opening free of cells and of wiring on M1 to M4
+for the chip's process and droop monitor. The opening is centred 40% of the
+core width in from the core's west edge, on the horizontal centre line, and
+spans x = 84.538 to 99.538 um and y = 74.85 to 89.85 um. The block's signal
+and supply wiring on M5 to M9 passes over it. Note that the abstract leaves no
+layer on which a wire can reach the opening from outside the block.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - uncertainty, setup and hold
+   * - ``core_clk``
+     - 1.25 ns
+     - 10 ns
+     - 40 ps and 10 ps
+   * - ``pclk``
+     - 5 ns
+     - 10 ns
+     - 150 ps and 10 ps
+
+Each clock has a buffered tree inside the block, rooted at its pin. In
+``func`` the two clocks are asynchronous, and every crossing between them ends
+on a synchronizer or on data that waits for a synchronized handshake inside
+the block. In ``shift`` they come from one source in phase, as given under
+Test, and the uncertainty of a path between them grows by 500 ps.
+
+``core_rst_n`` and ``presetn`` are asynchronous, active low, and synchronized
+inside the block for assertion and release. Each must be held low for at
+least four cycles of its own clock, which is 5 ns of ``core_clk`` and 20 ns of
+``pclk`` in ``func``. The constraints bound each reset input to one period of
+its clock, without the clock latency and without a hold check.
 
 Test
 ----
 
-In ``shift`` mode the tester drives ``core_clk`` and ``pclk`` at 100 MHz with
-``scan_en`` at 1. Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``.
-The scan flip-flops have only an inverting output, so each chain inverts the
-data at every stage.
+In ``shift`` mode ``scan_en`` is 1 and eight chains run from ``scan_in[7:0]``
+to ``scan_out[7:0]``. The engine specification (section Clocks, resets, modes
+and scan) states how the tester drives the clocks:
 
-Chain 0 starts with the 45 ``pclk`` flip-flops near the south edge and passes
-a lockup latch on ``pclk`` before its ``core_clk`` part, so ``scan_in[0]`` is
-timed on ``pclk`` and every other scan port on ``core_clk``. The chains are
-balanced to within one flip-flop, and their lengths are printed by the floorplan
-check and the scan shift simulation of each build. The tester pulses both
-clocks together in every shift cycle, so the latch holds the last ``pclk`` bit
-while ``core_clk`` takes it.
+   In ``shift`` the tester drives ``core_clk`` and ``pclk`` from one clock
+   source at 100 MHz, in phase, with the same period and the same edges
+   (rising at 0 ns and falling at 5 ns of each 10 ns cycle). At the block's
+   pins every edge of ``pclk`` must lie within 500 ps of the same edge of
+   ``core_clk``, early or late, and the integration must hold this skew
+   through the tester, board and package. The two clocks are then
+   synchronous, so paths between them are timed at setup and hold, and the
+   500 ps is added to the uncertainty of the capturing clock on those paths.
+
+Chain 0 starts with the 45 ``pclk`` flip-flops and passes the lockup latch
+``scan_lockup_0`` on ``pclk`` before its ``core_clk`` part, so ``scan_in[0]``
+is timed on ``pclk`` and every other scan port on ``core_clk``. The latch
+passes each bit on the falling edge of ``pclk``. In run
+``signoff-2`` chains 0 and 1 hold 887 flip-flops and chains 2 to 7 hold 888.
+The scan flip-flops have only an inverting output, so a chain of 887 stages
+inverts its data and a chain of 888 does not.
+
+Timing models
+-------------
+
+The timing models describe the block in ``func`` mode at its pins, for a
+static timer that places the block as one cell. Each corner has a late model
+for max analysis and an early model for min analysis, which differ only in
+their output delays, because a Liberty arc has one delay for both analyses.
+In OpenSTA, for example:
+
+.. code-block:: tcl
+
+   read_liberty -max fwd_engine_slow.lib
+   read_liberty -min fwd_engine_slow_early.lib
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - arcs
+   * - ``s_axis_*`` inputs, ``m_axis_tready``, ``scan_in[7:1]``
+     - setup and hold to the rising edge of ``core_clk``
+   * - ``s_apb_psel``, ``s_apb_penable``, ``s_apb_pwrite``, ``s_apb_paddr``,
+       ``s_apb_pwdata``, ``scan_in[0]``
+     - setup and hold to the rising edge of ``pclk``, on the bits that reach a
+       register
+   * - ``core_rst_n``, ``presetn``
+     - setup to the rising edge of their clock, with the clock latency left
+       out as in the constraints' bound, and no hold
+   * - ``m_axis_*`` outputs, ``s_axis_tready``, ``scan_out``
+     - delay from the rising edge of ``core_clk``, against the load
+   * - ``s_apb_prdata``, ``s_apb_pready``, ``s_apb_pslverr``
+     - delay from the rising edge of ``pclk``, against the load
+   * - ``VDD``, ``VSS``
+     - supply pins at the corner's voltage
+
+Setup and hold values count from the clock edge at the block's clock pin, so
+they contain the clock tree latency. Every value and every output delay
+contains the constraints' derates, 5% on cells and wires and 10% on the
+memories, so the chip times the block's instance without a further derate.
+The clock uncertainty is not in the models and is the chip's to apply. Each
+input's pin capacitance is the whole capacitance of its net inside the block.
+The driving cell of the constraints is not in the models, because the chip
+computes its own driver's delay into that capacitance.
+
+The models leave out:
+
+* the ``shift`` mode, and ``scan_en``, which is held at 0 in ``func``
+* any dependence on the input transition, because the setup and hold values
+  were taken with an ideal transition at the data and clock pins, and the
+  output delays depend on the load only
+* the paths inside the block, the clock crossings among them
+* the clock tree latency as a figure of its own, except in the
+  ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which are nominal
+  and carry no derate
+* power, leakage, noise and design-rule limits on the pins
+
+A check of the project times each model in a session of its own and compares
+it with the block's timing at the same corner: setup and hold at every input,
+and the latest and earliest arrival at every output, with input and output
+delays of 0 ps, the constraints' clock uncertainty, reset bounds and 5 fF
+load, and no driving cell. A figure that differs by more than 3 ps fails the
+check. On the final database of run ``route-3`` each of the 414 figures of
+each model agrees with the block's within 0.01 ps. The worst figures of each
+group follow, in ps from the clock edge at the block's clock pin, with the
+clock uncertainty included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - SS
+     - FF
+   * - ``s_axis_*`` inputs
+     - setup, hold
+     - 250.7, 235.2
+     - 155.1, 170.0
+   * - ``m_axis_tready``
+     - setup, hold
+     - 90.2, 242.2
+     - 86.9, 173.2
+   * - ``s_apb_*`` inputs
+     - setup, hold
+     - 420.3, 15.1
+     - 311.2, 19.9
+   * - ``scan_in``
+     - setup, hold
+     - 272.3, 300.7
+     - 230.1, 189.9
+   * - ``core_rst_n``, ``presetn``
+     - setup
+     - 31.1
+     - 15.5
+   * - ``m_axis_*`` outputs
+     - latest, earliest arrival
+     - 505.3, 413.9
+     - 301.7, 251.0
+   * - ``s_axis_tready``
+     - latest, earliest arrival
+     - 486.8, 420.1
+     - 292.0, 255.4
+   * - ``s_apb_*`` outputs
+     - latest, earliest arrival
+     - 225.5, 160.2
+     - 120.2, 87.6
+   * - ``scan_out``
+     - latest, earliest arrival
+     - 537.5, 385.9
+     - 312.9, 229.9
+
+The spread between the latest and the earliest arrival at the ``m_axis_*``
+outputs (91 ps at SS) is what a timer that reads the late model alone for hold
+analysis would miss at the collector.
+
+Parasitics
+----------
+
+The SPEF holds the parasitics of the final database, extracted by OpenRCX
+with the one set of extraction rules of the ASAP7 kit. The rules describe
+nominal wires, so the same SPEF serves SS and FF, and the models of both
+corners rest on it. Nets are named through a name map, times are in ns,
+capacitance in pF and resistance in ohm, and pin capacitance is not included.
+The sign-off extracts its own parasitics with the same rules.
+
+Estimates
+---------
+
+The SRAM macros have a typical view only. The constraints derate their delays
+by 10% early and late at every corner in place of the missing SS and FF views.
+Every figure that rests on the macros is therefore an estimate. This covers
+the timing of every path into or out of a macro and the power. It covers the
+Liberty models as well. No path behind a figure of the models passes a macro,
+but the clock trees in their figures also drive the macros' clock pins, whose
+load comes from the typical view.

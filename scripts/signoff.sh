@@ -30,6 +30,7 @@ step signoff verdict
 step floorplan env CHECK_DB=build/flow/3_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 step layout env CHECK_DB=build/flow/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 step scan scripts/scan_shift.sh build/flow/6_final.v
+step views openroad -no_init -no_splash -exit scripts/check_views.tcl
 step reset-synth scripts/reset_xcheck.sh build/flow/1_synth.v
 step reset-final scripts/reset_xcheck.sh build/flow/6_final.v
 

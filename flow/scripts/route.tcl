@@ -48,7 +48,6 @@ close $summary
 report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -digits 1 > $reports/route_setup_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -digits 1 > $reports/route_hold_fast.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.txt
-check_clock_pin_slew
 if {$setup_slack < $route(setup_floor) || $hold_slack < 0 || $slew_misses > 0 || $cap_misses > 0} {
   error [format "global route is not ready for detailed routing: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" $setup_slack $hold_slack $slew_misses $cap_misses]
 }

@@ -4,27 +4,75 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-names=()
+# cores per step, at most 15 at once: synthesis takes one, and floorplan to
+# placement take kit(threads) of flow/settings.tcl, eight
+function_cores=7
+early_cores=6
 
+logs=build/check
+rm -rf "$logs"
+mkdir -p "$logs"
+
+# one step, its output in its own log and its result in a status file
 step() {
     local name=$1
     shift
+    local start=$SECONDS
     echo "== $name: $*"
-    if "$@"; then
+    "$@" > "$logs/$name.log" 2>&1
+    local status=$?
+    echo "$status $((SECONDS - start))" > "$logs/$name.status"
+    echo "== $name: exit $status after $((SECONDS - start)) s"
+}
+
+# a step that can't run because an earlier one failed is a failure of its own
+not_run() {
+    local name=$1
+    shift
+    echo "not run: $*" > "$logs/$name.log"
+    echo "1 0" > "$logs/$name.status"
+    echo "== $name: not run, $*"
+}
+
+# functional checks, beside the flow
+step model python3 model/check_model.py &
+step function signoff run signoff/fwd_engine.toml -j "$function_cores" --only lock,design,bench,coverage,mutants --out build/signoff-function &
+
+# the flow through placement, then the two checks of the placed database side by side
+(
+    step place make place
+    if [ "$(cut -d' ' -f1 "$logs/place.status")" = 0 ]; then
+        step floorplan make check-floorplan &
+        step early signoff run signoff/fwd_engine.toml -j "$early_cores" --early build/flow/3_place.odb --out build/signoff-early &
+        wait
+    else
+        not_run floorplan "placement failed"
+        not_run early "placement failed"
+    fi
+) &
+
+wait
+
+# every step's log in a fixed order, then the summary
+passed=0
+failed=0
+names=()
+for name in model function place floorplan early; do
+    status=1
+    seconds=0
+    if [ -f "$logs/$name.status" ]; then
+        read -r status seconds < "$logs/$name.status"
+    fi
+    if [ "$status" = 0 ]; then
         passed=$((passed + 1))
+        echo "== $name: passed in $seconds s, $logs/$name.log"
     else
         failed=$((failed + 1))
         names+=("$name")
+        echo "== $name: FAILED after $seconds s, $logs/$name.log"
     fi
-}
-
-step model python3 model/check_model.py
-step function signoff run signoff/fwd_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
-step place make place
-step floorplan make check-floorplan
-step early signoff run signoff/fwd_engine.toml --early build/flow/3_place.odb --out build/signoff-early
+    cat "$logs/$name.log" 2>/dev/null || echo "no log"
+done
 
 if [ ${#names[@]} -gt 0 ]; then
     echo "failed: ${names[*]}"

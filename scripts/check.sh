@@ -4,9 +4,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# cores per step, at most 15 at once: synthesis takes one, and floorplan to
-# placement take kit(threads) of flow/settings.tcl, eight
-function_cores=7
+# cores per step, at most 15 at once: synthesis and the formal check take one each,
+# and floorplan to placement take kit(threads) of flow/settings.tcl, eight
+function_cores=6
 early_cores=6
 
 logs=build/check
@@ -36,6 +36,7 @@ not_run() {
 
 # functional checks, beside the flow
 step model python3 model/check_model.py &
+step formal sh -c 'cd tests/formal && sby -f --prefix ../../build/check/formal/score_depth score_depth.sby' &
 step function signoff run signoff/fwd_engine.toml -j "$function_cores" --only lock,design,bench,coverage,mutants --out build/signoff-function &
 
 # the flow through placement, then the two checks of the placed database side by side
@@ -57,7 +58,7 @@ wait
 passed=0
 failed=0
 names=()
-for name in model function place floorplan early; do
+for name in model formal function place floorplan early; do
     status=1
     seconds=0
     if [ -f "$logs/$name.status" ]; then

@@ -528,12 +528,14 @@ once on a deliberately broken input and failed.
      - ``FAULT=1``, a rounding tie sent to odd (13,995,555 mismatches)
    * - ``scripts/check_floorplan.tcl``
      - the placed or routed design and the flow settings against the floorplan
-       and scan targets: outline aspect, utilization without fill, SLVT share
+       and scan targets: the outline fixed at RTL freeze, its aspect,
+       utilization without fill, SLVT share
        of at most 28% of cells, keep-out, pin sides, macro orientation, eight
        chains balanced to one flip-flop with a lockup latch at each change of
        clock, and signal routing up to M7
-     - the keep-out moved by 10 um, a missing database, and the clock tree
-       database of run ``cts-1``, whose chains hold 45 to 1,009 flip-flops
+     - the keep-out moved by 10 um, a missing database, the clock tree
+       database of run ``cts-1``, whose chains hold 45 to 1,009 flip-flops, and
+       a placed database of another design, whose core is 7.506 x 7.290 um
        (each exits 1)
    * - ``scripts/scan_shift.sh``
      - a shift of a pseudo-random sequence through all eight chains of a
@@ -553,9 +555,32 @@ once on a deliberately broken input and failed.
      - a netlist whose ``m_axis_tvalid`` flip-flop holds its own output (1,694
        unknown samples), and a missing netlist
 
+   * - ``tests/formal/score_depth.sby``
+     - the sequencer and score unit together: at most two tags wait and no
+       result waits a cycle (task ``prove``), and both tag entries fill
+       (task ``cover``)
+     - a credit the sequencer gets without a return, and a result that
+       arrives unrequested (tasks ``extra_credit`` and ``free_result``, each
+       kept as a task that must fail)
+   * - ``scripts/check_views.tcl``
+     - the abstract LEF's pins, supplies, obstructions and keep-out, and each
+       Liberty model at SS and FF against the block's own timing at its ports,
+       in a session of its own per corner, within 3 ps
+     - the fast models in place of the slow ones (408 misses), the abstract
+       and the models that the views stage wrote before its fix (9 and 798
+       misses)
+   * - ``check_clock_pin_slew`` in the clock tree stage
+     - the slew at every flip-flop, latch and clock gate clock pin at the slow
+       corner against 55 ps, the typical limit of 60 ps carried over by the
+       least slow-to-typical ratio of the last tree (1.07) less 15% for
+       estimates
+     - the clock tree database of run ``route-3``, whose memories hung on
+       register leaves (113.4 ps at ``u_unpack.tr_addr[1]/CLK``)
+
 ``make signoff`` runs the floorplan check on the placed and on the routed
-database, the scan shift on the routed netlist, and the reset check on the
-synthesized and the routed netlist.
+database, the scan shift on the routed netlist, the reset check on the
+synthesized and the routed netlist, and the views check on the hand-off views.
+``make check`` runs the formal check.
 
 The scan shift has no delays, so it proves the connection of the chains but
 not the lockup latch's phase or the shift-mode hold margins, which rest on the

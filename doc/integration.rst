@@ -142,19 +142,27 @@ BUFx4 cell and load every output with 5 fF.
 Supply
 ------
 
-``VDD`` and ``VSS`` are the M9 straps of the block's grid, 1.6 um wide on a
-21.6 um pitch, with each VSS strap 2.4 um west of its VDD strap. The grid
-carries the supply down through straps on M8 to M5 and rails on M1 and M2, and
-each macro's M4 supply pins are joined to M5. The chip connects to the M9
-straps from above. The block has no other supply and no power switch.
+``VDD`` and ``VSS`` are the M9 straps of the block's grid, 2.0 um wide on a
+7.2 um pitch for each rail, with 1.6 um between a VDD strap and the VSS strap
+beside it. The grid carries the supply down through straps on M8 to M5 and
+rails on M1 and M2, and each macro's M4 supply pins are joined to M5 straps
+on a 1.08 um pitch over the macro. The chip connects to the M9 straps from
+above. The block has no other supply and no power switch.
 
-The static IR drop depends on where the chip feeds the straps. The analysis
-assumes bumps 50 um apart for each rail, with the VSS bumps offset from the VDD
-bumps by 25 um in both directions, and each pad feeding the nearest M9 strap
-of its rail at three points. On this assumption run ``signoff-2`` gives a drop
-of 3.58% on VDD and 4.16% on VSS, both at the centre register files, against
-the block's budget of 2% per rail. Final figures will follow from the chip's
-bump plan.
+The static IR drop depends on where the chip feeds the straps, so the feed
+points are a requirement on the integration. The analysis assumes ideal
+supplies at bumps 50 um apart for each rail, with the VSS bumps offset from
+the VDD bumps by 25 um in both directions, and each 16 um pad landing on the
+nearest M9 strap of its rail and feeding it at three points 6 um apart. The
+chip must place its bumps over the block at this pitch and offset or denser.
+On this assumption the grid drops 0.99% on VDD and 1.31% on VSS on the
+netlist and power of run ``route-3`` (run ``grid-1``), against the block's
+budget of 2% per rail, and the worst point of VSS is the register file
+``u_prev_i.u_macro`` on the centre line (x = 116 um), where the M8 and M9 mesh
+takes 6.4 mV of the 9.1 mV. The block uses the whole 2% budget, so any drop
+between a bump and the M9 pad belongs to the chip's own budget. A sparser or
+shifted bump array, or a missing bump near the centre line, was not analysed
+and can take VSS over its limit.
 
 Monitor keep-out
 ----------------

@@ -65,6 +65,10 @@ set cts(threads) 6
 set cts(clock_layer) M5
 set cts(root_buffer) BUFx12_ASAP7_75t_L
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# leaves of 10 sinks at most: the tool chose 20 to 30 on this netlist (68.1 ps at a flop clock pin, slow corner),
+# and 10 where it met 35.8 ps on route-3's placement
+set cts(cluster_size) 10
+set cts(cluster_diameter) 40
 set cts(setup_margin) 0
 # the global-route margin already here, where repair is quick, so that global route repairs only what the routes move
 set cts(hold_margin) 16

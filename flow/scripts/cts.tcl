@@ -23,7 +23,9 @@ foreach iterm $memory_pins {
 
 # clock trees
 set_wire_rc -clock -layer $cts(clock_layer)
-clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -sink_clustering_enable -repair_clock_nets -apply_ndr none
+# leaf clusters are bounded, because the tool's own choice of up to 30 sinks over 50 um left flop clock pins past the slew gate
+clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -sink_clustering_enable \
+  -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter) -repair_clock_nets -apply_ndr none
 
 # memories onto leaves of their own
 # hung straight on a register leaf, a memory's clock pins (25 fF each) and their wire slowed that leaf's
@@ -111,9 +113,9 @@ if {$slvt_share > $cts(slvt_limit)} {
   error [format "slvt share %.3f over %.2f" $slvt_share $cts(slvt_limit)]
 }
 
-check_clock_pin_slew
-
+# saved ahead of the slew gate so that a failed tree can be read; make reruns the stage all the same
 write_db $build/4_cts.odb
+check_clock_pin_slew
 
 # reports in functional mode
 set_case_analysis 0 [get_ports scan_en]

@@ -98,6 +98,11 @@ set eco(paths) 2000
 set eco(setup_guard) 30
 set eco(hold_guard) 10
 set eco(sequential) {^(DFF|SDF|DHL|DLL|ASYNC)}
+# the flow read the worst port path's hold 2 ps more optimistic than the sign-off (run eco-1)
+set eco(hold_trigger) 2
+set eco(hold_buffer) BUFx2_ASAP7_75t_L
+set eco(buffer_rounds) 3
+set eco(end_iteration) 5
 
 # finish
 set finish(threads) 6

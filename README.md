@@ -110,21 +110,24 @@ Open, not measured by the sign-off command or not yet done:
 
 ## Using it
 
-Tools: the `signoff` sign-off command, Yosys with `read_slang`, OpenROAD,
-Verilator, Icarus Verilog, KLayout, GNU make and Python 3, with the ASAP7 platform at
+Tools: the `signoff` sign-off command, Yosys with `read_slang`, SymbiYosys
+with ABC and Yices, OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make,
+Python 3 and NumPy, with the ASAP7 platform at
 `$FLOW_HOME/platforms/asap7`. Only a run of `signoff` that ends in SIGNOFF PASS
 signs the block off.
 
 | command | does |
 |---|---|
-| `make check` | the test command: model self-check, `signoff` on bench, coverage and mutants, the flow through placement, the floorplan check and the early sign-off |
+| `make check` | the test command: model self-check, the score unit's formal check and `signoff` on bench, coverage and mutants beside the flow through placement, then the floorplan check and the early sign-off; logs in `build/check/` |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
-| `make cts route eco finish` | clock trees, routing, the threshold-voltage swap ECO on the routed database, final database and GDS |
+| `make cts route eco finish` | clock trees, routing, the ECO stage on the routed database (threshold-voltage swaps, then cell repair with incremental routing where a miss is left), final database and GDS |
 | `make views` | hand-off views in `build/flow/views/` |
-| `make signoff` | every stage to the views, then `signoff run` and the project's own checks; fails unless the verdict is SIGNOFF PASS and every own check passes |
+| `make signoff` | every stage to the views, then `signoff run` and the project's own checks (floorplan on the placed and final databases, scan shift, reset on two netlists, views); fails unless the verdict is SIGNOFF PASS and every own check passes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make -C tests/arith` | exhaustive operator check (about 20 minutes on four threads) |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the reference model |
+| `python3 scripts/ir_map.py` | draws a drop map from the sign-off's `ir/*.voltage.csv` |
+| `GAP_DB=... GAP_PARASITICS=... GAP_OUT=... openroad -exit scripts/parasitics_gap.tcl` | slack and slew of a routed database on global-route estimates or extracted parasitics, for the route stage's margins |
 
 The engine specification (the plan), the interface specification, the design
 review, the test plan and the integration notes are in `doc/`. Run records are

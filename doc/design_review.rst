@@ -134,7 +134,10 @@ shift-mode constraints after layout.
        ``u_apb`` crossings that end on deselected D inputs or on a
        synchronizer's first stage.
      - sign-off checks ``slack``, ``sdc``, ``constrained`` and
-       ``exceptions`` in run ``so-1`` (output folder
-       ``/var/cache/bastrop/shift/so-1``). The handover to
-       ``u_lane1.t_mm1[0]/SI`` has 4.55 ns setup and 4.29 ns hold slack at
-       SS in that run. The shift simulation still runs without delays.
+       ``exceptions`` of run ``signoff-4``, in ``shift`` at SS, TT and FF:
+       the handover from ``scan_lockup_0/Q`` to ``u_lane1.t_ii1[10]/SI`` has
+       4.55 ns setup and 4.30 ns hold slack at SS, and 4.53 ns and 4.36 ns at
+       FF. This follows a partial
+       run of those checks on the ``route-3`` build, where the handover to
+       ``u_lane1.t_mm1[0]/SI`` had 4.55 ns setup and 4.29 ns hold slack at SS.
+       The shift simulation still runs without delays.

@@ -155,11 +155,11 @@ supplies at bumps 50 um apart for each rail, with the VSS bumps offset from
 the VDD bumps by 25 um in both directions, and each 16 um pad landing on the
 nearest M9 strap of its rail and feeding it at three points 6 um apart. The
 chip must place its bumps over the block at this pitch and offset or denser.
-On this assumption the grid drops 0.99% on VDD and 1.31% on VSS on the
-netlist and power of run ``route-3`` (run ``grid-1``), against the block's
-budget of 2% per rail, and the worst point of VSS is the register file
+On this assumption the final layout drops 0.95% (6.67 mV) on VDD and 1.29%
+(9.05 mV) on VSS at the typical corner (run ``signoff-4``), against the
+block's budget of 2% per rail, and the worst point of VSS is the register file
 ``u_prev_i.u_macro`` on the centre line (x = 116 um), where the M8 and M9 mesh
-takes 6.4 mV of the 9.1 mV. The block uses the whole 2% budget, so any drop
+takes about 6.4 mV (run ``grid-1``). The block uses the whole 2% budget, so any drop
 between a bump and the M9 pad belongs to the chip's own budget. A sparser or
 shifted bump array, or a missing bump near the centre line, was not analysed
 and can take VSS over its limit.

@@ -117,12 +117,59 @@ and macros over the core. A stage not reached is marked with a dash.
      - -
      - -
      - 77,174 cells, 9,190.01 um2 (before placement)
+   * - ``grid-1``
+     - 4682b17
+     - new power grid on the route-3 database, the sign-off's ir check: 0.99% and 1.31%
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - ``gap-1``
+     - 45e5c16
+     - route-3 timed on global-route estimates and on extraction, for the route stage's margins
+     - +23.5 / +45.2
+     - 0
+     - -2.3 / -8.2
+     - -
+     - -
+     - -
+   * - ``eco-1``
+     - 25dc809
+     - ECO cell path on route-3: 185 cells, first incremental routing pass with 17 markers; second pass not reached
+     - +45.2
+     - 0
+     - +10.0 (stage's own)
+     - -
+     - 17 markers
+     - -
+   * - ``closure-1``
+     - 05ca952 to 25dc809
+     - every stage from synthesis to the views, in one build
+     - +30.1
+     - 0
+     - +4.2
+     - 0
+     - 0 after eight router passes
+     - 54.8% routed
+   * - ``signoff-4``
+     - 35e6a70
+     - whole ``make signoff`` on the build of ``closure-1``, empty pending list: SIGNOFF FAIL on clock pin slew only
+     - +30.1
+     - 0
+     - +3.9
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 54.8% routed
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.
 Those of ``route-3`` are the finish stage's, on parasitics extracted from the
 routed wires (hold +6.0 ps at SS, +3.4 ps at FF). Those of ``signoff-1`` to
-``signoff-3`` are the sign-off command's, worst over both modes and SS, TT and FF.
+``signoff-3``, and from ``signoff-4`` on, are the sign-off command's, worst
+over both modes and SS, TT and FF. Those of ``closure-1`` are the ECO stage's, on
+extracted parasitics. ``gap-1`` gives estimate / extraction.
 Function runs of the sign-off command
 are recorded in ``function-1``. The picture ``placed.png`` is the placed database of
 ``place-3``, written by ``flow/scripts/picture.py`` and reduced to 800 pixels

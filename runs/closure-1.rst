@@ -174,6 +174,31 @@ The drop map of signoff-4 is in ``closure-1-ir.png`` (VDD left, VSS right,
 drawn by ``scripts/ir_map.py`` from the sign-off's voltage files), and the
 layout in ``layout.png``.
 
+Sign-off: signoff-5
+-------------------
+
+With the clock slew row in ``signoff/pending`` (commit 0b4e273),
+``SIGNOFF_FLAGS=--record make signoff`` ran again at 16:07 on the same build.
+Every stage was unchanged, the command took 1,109 s, and its figures equal
+those of ``signoff-4``. It wrote ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF OPEN fwd_engine (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: bench_workload_start_ns=2291.9 bench_workload_end_ns=2.1694e+05 bench_cells_per_cycle=3.5795 bench_cycles=1.7388e+05 synth_cells=76835 die_area_um2=37808 core_area_um2=36961 cell_area_um2=10539 wire_length_um=4.9554e+05 power_mw=76.175 period_ns=1.25 setup_slack_ns=0.030101 hold_slack_ns=0.003869 timed_endpoints=31004 exceptions=18 excepted_endpoints=886 max_delays_ns=16.25
+   floorplan check passed: 843 items                 (placed database)
+   floorplan check passed: 843 items                 (final database)
+   scan_shift: 1200 shift cycles, 7033 flip-flops on 8 chains
+   scan_shift: PASS on build/flow/6_final.v in 75 s
+   views check passed                                (tolerance 3.0 ps)
+   reset_xcheck: PASS on build/flow/1_synth.v in 38 s
+   reset_xcheck: PASS on build/flow/6_final.v in 48 s
+   signoff: 6 passed, 1 failed
+
+All six own checks pass. ``make signoff`` still fails, because only SIGNOFF
+PASS counts. The record check is not applicable in a run that writes the
+record.
+
 What stays open
 ---------------
 

@@ -162,6 +162,15 @@ and macros over the core. A stage not reached is marked with a dash.
      - 0
      - 0 in the routing check and in the deck's judged rules
      - 54.8% routed
+   * - ``signoff-5``
+     - 0b4e273
+     - whole ``make signoff`` on the build of ``closure-1``, clock pin slew listed: SIGNOFF OPEN, six own checks pass, ``signoff.csv`` recorded
+     - +30.1
+     - 0
+     - +3.9
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 54.8% routed
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.

@@ -3,16 +3,16 @@ fwd_engine,bench_cells_per_cycle,3.5795
 fwd_engine,bench_cycles,173877
 fwd_engine,bench_workload_end_ns,216939
 fwd_engine,bench_workload_start_ns,2291.88
-fwd_engine,cell_area_um2,10827.8
+fwd_engine,cell_area_um2,10538.5
 fwd_engine,core_area_um2,36960.6
 fwd_engine,die_area_um2,37807.5
-fwd_engine,excepted_endpoints,1180
+fwd_engine,excepted_endpoints,886
 fwd_engine,exceptions,18
-fwd_engine,hold_slack_ns,-0.010301
+fwd_engine,hold_slack_ns,0.003869
 fwd_engine,max_delays_ns,16.25
 fwd_engine,period_ns,1.25
-fwd_engine,power_mw,78.4089
-fwd_engine,setup_slack_ns,0.045228
-fwd_engine,synth_cells,80844
-fwd_engine,timed_endpoints,31280
-fwd_engine,wire_length_um,501153
+fwd_engine,power_mw,76.1745
+fwd_engine,setup_slack_ns,0.030101
+fwd_engine,synth_cells,76835
+fwd_engine,timed_endpoints,31004
+fwd_engine,wire_length_um,495543

@@ -11,102 +11,99 @@ on its own clock. It is a flat ASAP7 block closed at 800 MHz at SS (0.63 V,
 
 ![routed engine](runs/layout.png)
 
-The picture is the final GDS of run `signoff-2` (commit 9635099), drawn by
+The picture is the final GDS of run `closure-1`, drawn by
 `flow/scripts/layout_picture.py`: emission macros north and transition macros
 south at both ends, the previous-row register files in the centre, the monitor
-keep-out (the square west of centre), and the M9 straps over all. The placed
-database of run `place-3` is in `runs/placed.png`.
+keep-out (the square west of centre), and the M9 straps over all. Its static
+drop map is `runs/closure-1-ir.png`.
 
 ## Targets and results
 
-Figures come from run `signoff-2`, a whole `make signoff` on commit 9635099
-(on the build of run `route-3`, commit 36380d5), unless a row names another
-run; its figures equal those of the first whole run, `signoff-1` (commit
-bd9b0bf). The block is not signed off. `signoff-2` passed 21 checks, left
-four open (ir, slack, clocks, electrical: every failed item is in
-`signoff/pending` with its figure), and failed routing, drc and lvs only on
-the pending rows of `signoff-1` under which nothing failed any more; those rows
-are removed. A run of the sign-off command alone on the same build with
-the renewed list (`signoff-3`, commit d499401) ended in SIGNOFF OPEN: 25
-checks passed, the record check among them, and ir, slack, clocks and
-electrical open. The runs are recorded in `runs/signoff-1.rst` and
-`runs/signoff-2.rst`.
+Figures come from run `closure-1` (build of commits 05ca952 to 25dc809; the
+stages' checksums equal those of the closing commit) and its sign-off runs
+`signoff-4` and `signoff-5`, unless a row names another run. The block is
+**not signed off**: the sign-off command ends in SIGNOFF OPEN, with one item
+class listed in `signoff/pending`, the clock pin slew at TT. Every other check
+passes or has nothing to judge. Figures that rest on the SRAM macros (paths
+through them, power, and the Liberty models' arcs) are estimates, because the
+macros have a typical view only; a 10% cell derate on the macros stands in
+for the missing corners.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput at M = 256 | at least 3.5 cells per cycle | 3.5795 | `signoff-2` (bench workload) |
-| clock at SS | 1.25 ns, 40 ps uncertainty, 5% OCV | setup +45.2 ps; hold -10.3 ps at SS, -6.5 ps at TT, -6.2 ps at FF on one path (`scan_in[1]` to the first flip-flop of chain 1), in both modes | `signoff-2` |
-| size | about 50,000 cells planned, ceiling 100,000 | 80,844 synthesized, 88,868 placed in the final database; planned size corrected to about 81,000 | `signoff-2` |
-| outline | near 1.4:1 at 53% starting utilization | 227.4 x 162.5 um (1.399), 53.1% placed, 55.5% routed | `signoff-2` (floorplan checks) |
-| monitor keep-out | 15 x 15 um, 40% from west, centre line, placement and M1-M4 | in place, held by the floorplan check on the placed and final databases | `signoff-2` |
-| Vt mix | SLVT at most 28% of cells | 21.1% placed, 18.9% final | `signoff-2` |
-| scan | eight chains | eight chains of 887 or 888 flip-flops, one lockup latch; the scan shift simulation passes on the final netlist | `signoff-2` |
-| reset | no control output unknown after reset | four-state simulation passes on the synthesized and final netlists | `signoff-2` |
-| coverage | 90% of lines and branches | 98.8% and 98.7% | `signoff-2`, and CI |
-| mutants | 85% of all, 70% of control | 96.7% and 95% | `signoff-2` |
+| throughput at M = 256 | at least 3.5 cells per cycle | 3.5795 | `signoff-4` (bench workload) |
+| clock at SS | 1.25 ns, 40 ps uncertainty, 5% OCV | setup +30.1 ps; hold +6.8 ps at SS, +6.4 ps at TT, +3.9 ps at FF, in both modes | `signoff-4` |
+| size | about 50,000 cells planned, ceiling 100,000 | 76,835 synthesized, 86,539 placed in the final database | `signoff-4` |
+| outline | fixed at RTL freeze, die area 37,400 to 38,200 um2 | 229.554 x 164.700 um (37,807.5 um2), core 227.394 x 162.540 um; 51.9% of it at the start, 54.8% routed | `signoff-4` (goals), `closure-1` |
+| monitor keep-out | 15 x 15 um, 40% from west, centre line, placement and M1-M4 | in place, held by the floorplan check on the placed and final databases | `signoff-5` |
+| Vt mix | SLVT at most 28% of cells | 26.7% placed, 23.0% final | `closure-1` |
+| scan | eight chains | eight chains of 879 or 880 flip-flops, one lockup latch; the shift handover is timed in `shift` mode | `closure-1`, `signoff-4` |
+| coverage | 90% of lines and branches | 98.8% and 98.9% | `signoff-4`, and CI |
+| mutants | 85% of all, 70% of control | 100% and 100% of the drawn sample | `signoff-4` |
 | operators | bit-exact to the specification | all 2^32 pairs of each operator pass | `make -C tests/arith` |
-| routing | M1-M7 signals, no DRC marker | the router ended with 0 markers after five passes; the sign-off's routing check finds 0 violations, opens and shorts, and the DRC deck nothing in its judged rules over its sample of 79 of 391 windows. In `signoff-1` the ECO stage's extraction had dropped the router's patch metal (33,236 routing markers, 28,513 deck markers, 8 shapes missing from the GDS) | `route-3`, `signoff-1`, `signoff-2` |
-| clock tree | clock pins at most 60 ps at typical; port registers near the mean | 27 of 7,111 clock pins over, worst 73.6 ps; port registers within 13.4 ps of the mean | `signoff-2` |
-| design rules | Liberty and SDC slew and capacitance | 18 to 33 pins over 320 ps, 2 to 4 outputs over capacitance, in each corner | `signoff-2` |
-| IR drop | 2% per rail | 3.58% on VDD, 4.16% on VSS, at the centre register files | `signoff-2` |
-| power | reported at the workload | 78.4 mW on the workload test at TT, `func` mode | `signoff-2` |
-| LVS, equivalence, gate-level, RTL match, crossings | pass | all pass; ASAP7 has no LVS deck, so LVS traces the GDS's metal and vias to the cells' pins (0 opens, 0 shorts, every port labelled) and extracts no device | `signoff-2` |
+| routing | M1-M7 signals, no DRC marker | 0 markers after eight router passes; the routing check finds 0 violations, opens and shorts, and the DRC deck nothing in its judged rules | `closure-1`, `signoff-4` |
+| clock tree | clock pins at most 60 ps at TT; port registers near the mean | **6 of 7,042 clock pins over, worst 70.7 ps (open)**; port registers within 22.6 ps of the mean at SS (limit 62.5) | `signoff-4` |
+| design rules | Liberty and SDC slew and capacitance | 0 pins over; worst 272.5 ps and 18.2 fF | `signoff-4` |
+| IR drop | 2% per rail, at the feed points of the integration notes | 0.95% on VDD, 1.29% on VSS | `signoff-4` |
+| power | reported at the workload | 76.2 mW on the workload test at TT, `func` mode (estimate, see above) | `signoff-4` |
+| LVS, equivalence, gate-level, RTL match, crossings | pass | all pass; ASAP7 has no LVS deck, so LVS traces the GDS's metal and vias to the cells' pins and extracts no device | `signoff-4` |
+| hand-off models | Liberty at SS and FF agree with the block's own timing | within 3 ps at every port (own check) | `signoff-5` |
 
 ## What is closed and what is open
 
 Closed:
 - Specification, interface, review table, reference model and full-size RTL.
-  The RTL is frozen at commit e64b5ad; a later RTL change needs a reason from a
-  report, a review row or a failing test, given in its commit message.
+  The RTL was frozen at commit e64b5ad. One change followed, with its reason
+  in the commit message (cd86eef): the score unit's result store, which a
+  formal check showed that no input reaches, is removed.
 - The self-checking testbench: twelve runs pass, including every finding of
-  the plan's review and the three cases of the second review. Coverage and
-  mutants run in CI.
-- Constraints for the `func` and `shift` modes; the sign-off's sdc, constrained,
-  exceptions and corners checks pass.
+  the plan's review. Every APB access is held to the stated wait states, the
+  first after each reset included, and the places where requests meet on one
+  register or resource each have a run that checks their outcome. Coverage
+  and mutants run in CI, and no drawn mutant survives.
+- Constraints for the `func` and `shift` modes. In `shift` both clocks come
+  from one source in phase, so chain 0's handover through its lockup latch is
+  timed at setup and hold.
 - The flow from RTL to GDS, one checkpointed script per stage driven by make:
-  synthesis, floorplan, power grid, placement with scan stitching, clock
-  trees, global and detailed routing with fill (clean from the router after
-  five passes on 14 threads), an ECO stage of footprint-equal
-  threshold-voltage swaps on the routed database, GDS through KLayout, and the
+  synthesis (repeatable from any checkout path), floorplan on the outline
+  fixed at RTL freeze, a power grid sized for the IR budget, placement with
+  scan stitching, clock trees with the memories on leaves of their own,
+  global routing with design-rule, setup and hold repair against margins
+  measured on the extracted wires, detailed routing with fill, an ECO stage
+  that swaps threshold voltages and, where a miss is left, adds and resizes
+  cells and routes only the changed nets, GDS through KLayout, and the
   hand-off views.
+- Hand-off views with Liberty models that match the block's own timing at
+  its ports at SS and FF (own check), an abstract LEF with every pin, the M9
+  supplies and the keep-out, and integration notes.
 - Whole `make signoff` runs to a verdict on the routed GDS in both modes at
-  SS, TT and FF (`signoff-1`, `signoff-2`), with the misses in
-  `signoff/pending`. Routing, DRC and LVS pass since the ECO stage keeps the
-  router's patch metal (commit 9635099).
-- The project's own checks of `make signoff`, all passing in `signoff-1` and
-  `signoff-2`:
-  floorplan, outline, utilization and SLVT share on the placed and final
-  databases, a scan shift through every chain of the final netlist, and a
-  four-state reset check on the synthesized and final netlists. Each was seen
-  to fail on a broken input.
+  SS, TT and FF: `signoff-4` failed only the clock pin slew at TT with an
+  empty pending list, and `signoff-5`, with that item listed, ends in SIGNOFF
+  OPEN and recorded `runs/signoff.csv`. Hold, slew and capacitance, and IR drop
+  pass since `closure-1`.
+- The project's own checks of `make signoff`: floorplan and outline on the
+  placed and final databases, a scan shift through every chain of the final
+  netlist, a four-state reset check on the synthesized and final netlists, and
+  the views check. Each was seen to fail on a broken input (test plan).
+- Synthesis repeats exactly from any checkout path (`synth-repeat`).
 
-Open (each in `signoff/pending`):
-- One hold miss of 6 to 10 ps on `scan_in[1]`, which needs a delay cell and so
-  an ECO that moves wires; the threshold-voltage swap ECO cannot make it.
-- Clock pin slew at TT (27 pins over 60 ps), transition and capacitance limits
-  on a few dozen pins (no design-rule repair runs after global routing), and
-  IR drop of 3.6% and 4.2% against 2%.
-
-Open, not measured by the sign-off command or not yet done:
-- The SDC sets no slew limit on clock paths, so no clock slew script of the
-  project's own exists; the sign-off's clock check holds clock pins to 60 ps at
-  typical.
+Open:
+- Clock pin slew at TT (in `signoff/pending`): 6 pins on two leaves of
+  `u_lane1.pipe_clk`, whose sinks stand on both sides of the register-file
+  column, read up to 70.7 ps against 60 ps. Three trees have missed this bar;
+  an obstruction-aware tree was not tried.
+- The ECO stage's cell path (hold and design-rule repair with incremental
+  routing) ran on `route-3` to its first routing pass (17 markers left, record
+  `eco-1`); its second pass, fill and a sign-off of its result were not
+  reached. The closing run needed no cell change.
+- CI takes about 51 minutes against the aim of 20 (`ci-1`), because it runs
+  synthesis and the whole placement stage; placement's first timing-driven
+  iteration alone takes 22 minutes.
+- The scan shift check has no delays, and the reset check runs on gates
+  because Icarus cannot elaborate the RTL. The test plan lists both.
 - The ASAP7 technology LEF has no antenna rules, so the antenna check is not
   applicable and nothing was measured.
-- Two mutants survive. One sits in the score buffer's result store, which the
-  sequencer's early credit reservation never fills, so that store is logic no
-  input reaches. The other only shortens the first APB read after an APB reset.
-  Both are described in the test plan.
-- The design is about 81,000 cells against the plan's 50,000, because the 73
-  operators are mapped for speed at about 740 cells each.
-- Synthesis does not repeat exactly: a clean checkout's netlist differed from
-  the build folder's in about 3,000 lines from the same inputs, and placed 78,692
-  cells against 78,666 (CI on 6e0a796 against `route-1`). The cause has not been
-  found.
-- The scan shift check has no delays, so the lockup latch's phase rests on
-  timing of the `shift` mode, and the reset check runs on gates because Icarus
-  cannot elaborate the RTL. The test plan lists both.
-- CI takes 55 to 75 minutes (a clean clone of 03a245e took 73 minutes beside a sign-off run), because it places the whole design.
+- Release 1.0 is not made, because the block is not signed off.
 
 ## Using it
 

@@ -103,7 +103,11 @@ Open:
   because Icarus cannot elaborate the RTL. The test plan lists both.
 - The ASAP7 technology LEF has no antenna rules, so the antenna check is not
   applicable and nothing was measured.
-- Release 1.0 is not made, because the block is not signed off.
+- Release 1.0 is not made. The release bars (`signoff run --release`, run
+  `release-1` on commit ad4955f and the `closure-1` build) pass 28 checks and
+  fail only the clock pin slew at TT, which nothing may leave open there. No
+  tag is set. The best routed database is that of `closure-1`, and its views
+  are built by `make views`; a rebuild from a clean checkout was not run.
 
 ## Using it
 

@@ -396,14 +396,11 @@ the memories and the testbench's variables that have no initial value.
 The acceptance case, exact scores under 30% random input gaps and output
 backpressure with ``RUN_COUNT`` unchanged, is the second pass of the two
 ``stalls`` runs, so a full sign-off runs it eight times on the final netlist.
-In run ``signoff-3`` every run passed on both netlists of the ``route-3``
-build, with the testbench as it stood before the wait-state check and the
-cycle accounting were added. With the present testbench, both ``stalls``
-runs, both ``resets`` runs and the ``edges`` run were repeated by hand on the
-final netlist exported in run ``signoff-3``, in six simulations from random
-values or all ones (the first ``stalls`` run from both). All six passed with
-the wait states seen on the RTL. The other runs have not yet been repeated on
-gates with this testbench. The ``make signoff`` target adds the reset check
+In run ``signoff-5``, the closing sign-off run on the ``closure-1`` build with
+the present testbench, all twelve runs passed on the synthesized and on the
+final netlist, each from three random starts and from all ones (24 gate-level
+items), and the RTL runs passed with coverage and mutants. The acceptance case
+therefore passed eight times on the routed netlist. The ``make signoff`` target adds the reset check
 on the synthesized and final netlists and the scan shift on the final one
 (see Own checks).
 

@@ -69,6 +69,8 @@ set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # and 10 where it met 35.8 ps on route-3's placement
 set cts(cluster_size) 10
 set cts(cluster_diameter) 40
+# sinks moved onto one leaf from leaves that reach across a macro, so that a leaf drives at most cluster_size + 3
+set cts(leaf_sinks_moved) 3
 set cts(setup_margin) 0
 # the global-route margin already here, where repair is quick, so that global route repairs only what the routes move
 set cts(hold_margin) 16

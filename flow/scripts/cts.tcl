@@ -3,6 +3,95 @@ source flow/scripts/open.tcl
 set_thread_count $cts(threads)
 set block [ord::get_db_block]
 
+# macro outlines, abutting ones joined into one wall, in database units
+proc macro_walls {} {
+  set walls {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend walls [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 1
+  while {$joined} {
+    set joined 0
+    for {set i 0} {$i < [llength $walls] && !$joined} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $walls] && !$joined} {incr j} {
+        lassign [lindex $walls $i] ax0 ay0 ax1 ay1
+        lassign [lindex $walls $j] bx0 by0 bx1 by1
+        set column [expr {$ax0 == $bx0 && $ax1 == $bx1 && ($ay1 == $by0 || $by1 == $ay0)}]
+        set row [expr {$ay0 == $by0 && $ay1 == $by1 && ($ax1 == $bx0 || $bx1 == $ax0)}]
+        if {$column || $row} {
+          set union [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
+          set walls [lreplace [lreplace $walls $j $j] $i $i $union]
+          set joined 1
+        }
+      }
+    }
+  }
+  return $walls
+}
+
+# whether a wall lies across the box of two points, so that any route between them must leave that box
+proc across_wall {walls ax ay bx by} {
+  set x0 [expr {min($ax, $bx)}]
+  set x1 [expr {max($ax, $bx)}]
+  set y0 [expr {min($ay, $by)}]
+  set y1 [expr {max($ay, $by)}]
+  foreach wall $walls {
+    lassign $wall wx0 wy0 wx1 wy1
+    if {($wx0 >= $x0 && $wx1 <= $x1 && $wy0 <= $y0 && $wy1 >= $y1) || ($wy0 >= $y0 && $wy1 <= $y1 && $wx0 <= $x0 && $wx1 >= $x1)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the centre of an instance, in database units
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# clock sinks that a macro wall separates from the buffer that drives them, as {sink_iterm leaf_net} pairs:
+# a leaf wire to such a sink goes round the wall's end (closure-1: 70.7 ps at TT at u_lane1.beta3[5]/CLK,
+# twice its neighbours' slew), so the tree stage moves them and fails where one is left
+proc sinks_across_walls {} {
+  set walls [macro_walls]
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [inst_centre $driver] dx dy
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [inst_centre [$iterm getInst]] sx sy
+      if {[across_wall $walls $dx $dy $sx $sy]} {
+        lappend found [list $iterm $net]
+      }
+    }
+  }
+  return $found
+}
+
+proc check_leaves_across_walls {} {
+  set found [sinks_across_walls]
+  foreach pair $found {
+    lassign $pair iterm net
+    puts "clock sink [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName] lies across a macro from its leaf buffer"
+  }
+  if {[llength $found]} {
+    error "[llength $found] clock sinks lie across a macro from their leaf buffer"
+  }
+  puts "no clock sink lies across a macro from its leaf buffer"
+}
+
 # memories off the tree
 # the tree builder would put the memories on a macro tree of their own, clocked well ahead of the flops,
 # so their clock pins leave the net now and join the leaf of the nearest ungated flop once the tree is built
@@ -72,6 +161,50 @@ foreach name $memories {
     puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName], from [$parent getName] beside [$leaf getName]"
   }
 }
+
+# leaves on one side of the macros
+# the tree builder clusters sinks by distance alone, so a leaf could take flops on both sides of the register-file
+# column, and its wire to the far side went round the column's end (closure-1: 35 such sinks, six of them over
+# the typical clock-pin slew limit). Each such sink moves to the nearest leaf of the same clock whose buffer stands
+# on its side, up to cts(leaf_sinks_moved) sinks a leaf; the gate after it fails where one is left.
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> clock]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict lappend leaves $clock [list $net {*}[inst_centre [$iterm getInst]]]
+      }
+    }
+  }
+}
+set walls [macro_walls]
+array set added {}
+foreach pair [sinks_across_walls] {
+  lassign $pair iterm from
+  regexp {^clknet_leaf_[0-9]+_(.+)$} [$from getName] -> clock
+  lassign [inst_centre [$iterm getInst]] x y
+  set best ""
+  foreach leaf [dict get $leaves $clock] {
+    lassign $leaf net leaf_x leaf_y
+    set name [$net getName]
+    if {[across_wall $walls $x $y $leaf_x $leaf_y]} continue
+    if {[info exists added($name)] && $added($name) >= $cts(leaf_sinks_moved)} continue
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set to $net
+    }
+  }
+  if {$best eq ""} {
+    puts "no leaf of $clock on the side of [[$iterm getInst] getName]"
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $to
+  incr added([$to getName])
+  puts [format "%s/%s from %s to %s, %.1f um from its buffer" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$from getName] [$to getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+}
+check_leaves_across_walls
 
 # constraints against the built tree, read once its parasitics are estimated
 set_propagated_clock [all_clocks]

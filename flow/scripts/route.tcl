@@ -48,6 +48,9 @@ close $summary
 report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -digits 1 > $reports/route_setup_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -digits 1 > $reports/route_hold_fast.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.txt
+# the tree stage's estimates miss a leaf wire that goes round a macro, and these read it (closure-1's tree: 119.6 ps at
+# u_lane1.md7[7]/CLK, one of 19 flop clock pins over 60 ps; the tree with leaves on one side of the macros: 39.2 ps)
+check_clock_pin_slew
 if {$setup_slack < $route(setup_floor) || $hold_slack < 0 || $slew_misses > 0 || $cap_misses > 0} {
   error [format "global route is not ready for detailed routing: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" $setup_slack $hold_slack $slew_misses $cap_misses]
 }

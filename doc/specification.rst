@@ -377,10 +377,15 @@ Clocks, resets, modes and scan
        with it in ``shift``
 
 Each clock gets a buffered tree of LVT BUFx4 to BUFx12 cells, rooted at its
-port on the west or south edge. The SRAM clock pins are taken off the clock
-net while the tree is built and then joined to the leaf net of the nearest
-ungated flip-flop, so that the memories are clocked with the registers rather
-than ahead of them. Clock nets are routed on M4 to M7 with double spacing.
+port on the west or south edge. Leaves hold at most 10 sinks within 40 um.
+The SRAM clock pins are taken off the clock net while the tree is built, and
+each memory then gets a leaf buffer of its own, fed from the net that feeds
+the leaf of the nearest ungated flip-flop, so that the memories are clocked
+with the registers rather than ahead of them. No leaf reaches across a macro:
+a sink that a macro stands between and its leaf buffer moves to the nearest
+leaf of the same clock on its own side (at most three such sinks a leaf), since
+a leaf wire round the register-file column's end read twice the clock-pin slew
+of its neighbours. Clock nets are routed on M4 to M7 with double spacing.
 Port budgets count from the mean clock arrival at the registers, so the
 constraints are read again once the tree exists.
 

@@ -3,16 +3,16 @@ fwd_engine,bench_cells_per_cycle,3.5795
 fwd_engine,bench_cycles,173877
 fwd_engine,bench_workload_end_ns,216939
 fwd_engine,bench_workload_start_ns,2291.88
-fwd_engine,cell_area_um2,10538.5
+fwd_engine,cell_area_um2,10512
 fwd_engine,core_area_um2,36960.6
 fwd_engine,die_area_um2,37807.5
 fwd_engine,excepted_endpoints,886
 fwd_engine,exceptions,18
-fwd_engine,hold_slack_ns,0.003869
+fwd_engine,hold_slack_ns,0.003783
 fwd_engine,max_delays_ns,16.25
 fwd_engine,period_ns,1.25
-fwd_engine,power_mw,76.1745
-fwd_engine,setup_slack_ns,0.030101
+fwd_engine,power_mw,76.0464
+fwd_engine,setup_slack_ns,0.029618
 fwd_engine,synth_cells,76835
 fwd_engine,timed_endpoints,31004
-fwd_engine,wire_length_um,495543
+fwd_engine,wire_length_um,492620

@@ -137,6 +137,8 @@ shift-mode constraints after layout.
        ``exceptions`` of run ``signoff-4``, in ``shift`` at SS, TT and FF:
        the handover from ``scan_lockup_0/Q`` to ``u_lane1.t_ii1[10]/SI`` has
        4.55 ns setup and 4.30 ns hold slack at SS, and 4.53 ns and 4.36 ns at
+       FF. In run ``signoff-6`` (build ``closure-2``) the same checks
+       pass, and the handover has 4.54 ns setup slack at SS and 4.53 ns at
        FF. This follows a partial
        run of those checks on the ``route-3`` build, where the handover to
        ``u_lane1.t_mm1[0]/SI`` had 4.55 ns setup and 4.29 ns hold slack at SS.

@@ -155,8 +155,8 @@ supplies at bumps 50 um apart for each rail, with the VSS bumps offset from
 the VDD bumps by 25 um in both directions, and each 16 um pad landing on the
 nearest M9 strap of its rail and feeding it at three points 6 um apart. The
 chip must place its bumps over the block at this pitch and offset or denser.
-On this assumption the final layout drops 0.95% (6.67 mV) on VDD and 1.29%
-(9.05 mV) on VSS at the typical corner (run ``signoff-4``), against the
+On this assumption the final layout drops 0.95% (6.64 mV) on VDD and 1.29%
+(9.04 mV) on VSS at the typical corner (run ``signoff-6``), against the
 block's budget of 2% per rail, and the worst point of VSS is the register file
 ``u_prev_i.u_macro`` on the centre line (x = 116 um), where the M8 and M9 mesh
 takes about 6.4 mV (run ``grid-1``). The block uses the whole 2% budget, so any drop
@@ -225,9 +225,9 @@ Chain 0 starts with the 45 ``pclk`` flip-flops and passes the lockup latch
 ``scan_lockup_0`` on ``pclk`` before its ``core_clk`` part, so ``scan_in[0]``
 is timed on ``pclk`` and every other scan port on ``core_clk``. The latch
 passes each bit on the falling edge of ``pclk``. In run
-``signoff-2`` chains 0 and 1 hold 887 flip-flops and chains 2 to 7 hold 888.
-The scan flip-flops have only an inverting output, so a chain of 887 stages
-inverts its data and a chain of 888 does not.
+``closure-2`` chains 0 to 6 hold 879 flip-flops and chain 7 holds 880.
+The scan flip-flops have only an inverting output, so a chain of 879 stages
+inverts its data and a chain of 880 does not.
 
 Timing models
 -------------
@@ -290,9 +290,9 @@ it with the block's timing at the same corner: setup and hold at every input,
 and the latest and earliest arrival at every output, with input and output
 delays of 0 ps, the constraints' clock uncertainty, reset bounds and 5 fF
 load, and no driving cell. A figure that differs by more than 3 ps fails the
-check. On the final database of run ``route-3`` each of the 414 figures of
-each model agrees with the block's within 0.01 ps. The worst figures of each
-group follow, in ps from the clock edge at the block's clock pin, with the
+check. On the final database of run ``closure-2`` (``make signoff`` of run
+``signoff-6``) each of the 414 figures of each model agrees with the block's
+within 0.05 ps. The worst figures of each group follow, in ps from the clock edge at the block's clock pin, with the
 clock uncertainty included.
 
 .. list-table::
@@ -304,43 +304,43 @@ clock uncertainty included.
      - FF
    * - ``s_axis_*`` inputs
      - setup, hold
-     - 250.7, 235.2
-     - 155.1, 170.0
+     - 185.4, 221.3
+     - 88.0, 164.6
    * - ``m_axis_tready``
      - setup, hold
-     - 90.2, 242.2
-     - 86.9, 173.2
+     - 235.3, 204.7
+     - 130.6, 157.8
    * - ``s_apb_*`` inputs
      - setup, hold
-     - 420.3, 15.1
-     - 311.2, 19.9
+     - 517.0, 8.1
+     - 342.3, 14.0
    * - ``scan_in``
      - setup, hold
-     - 272.3, 300.7
-     - 230.1, 189.9
+     - 304.5, 284.8
+     - 256.2, 180.5
    * - ``core_rst_n``, ``presetn``
      - setup
-     - 31.1
-     - 15.5
+     - 33.0
+     - 16.8
    * - ``m_axis_*`` outputs
      - latest, earliest arrival
-     - 505.3, 413.9
-     - 301.7, 251.0
+     - 518.5, 401.6
+     - 312.2, 247.1
    * - ``s_axis_tready``
      - latest, earliest arrival
-     - 486.8, 420.1
-     - 292.0, 255.4
+     - 492.7, 423.4
+     - 295.5, 258.2
    * - ``s_apb_*`` outputs
      - latest, earliest arrival
-     - 225.5, 160.2
-     - 120.2, 87.6
+     - 208.5, 158.1
+     - 112.5, 86.7
    * - ``scan_out``
      - latest, earliest arrival
-     - 537.5, 385.9
-     - 312.9, 229.9
+     - 557.7, 407.7
+     - 328.5, 246.2
 
 The spread between the latest and the earliest arrival at the ``m_axis_*``
-outputs (91 ps at SS) is what a timer that reads the late model alone for hold
+outputs (117 ps at SS) is what a timer that reads the late model alone for hold
 analysis would miss at the collector.
 
 Parasitics

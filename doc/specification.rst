@@ -582,7 +582,8 @@ macros, which was then fed from its ends only and dropped 11.9 mV (run
 On the netlist and power of ``route-3``, this grid drops 6.9 mV (0.99%) on VDD
 and 9.1 mV (1.31%) on VSS at the sign-off's feed points, against 25.1 mV and
 29.1 mV with the old one (run ``grid-1``), and on the final layout 6.67 mV
-(0.95%) and 9.05 mV (1.29%) (run ``signoff-4``). The figure depends on the bump
+(0.95%) and 9.05 mV (1.29%) (run ``signoff-4``), and 6.64 mV and 9.04 mV on
+the rebuilt layout (run ``signoff-6``). The figure depends on the bump
 array above. The register file ``u_prev_i`` remains the worst point of VSS,
 where the mesh takes 6.4 mV, over its 4.0 mV share, because the nearest VSS
 bumps are 16 um to either side of the column. The vias and straps below M8

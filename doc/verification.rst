@@ -396,8 +396,8 @@ the memories and the testbench's variables that have no initial value.
 The acceptance case, exact scores under 30% random input gaps and output
 backpressure with ``RUN_COUNT`` unchanged, is the second pass of the two
 ``stalls`` runs, so a full sign-off runs it eight times on the final netlist.
-In run ``signoff-5``, the closing sign-off run on the ``closure-1`` build with
-the present testbench, all twelve runs passed on the synthesized and on the
+In run ``signoff-6``, the closing sign-off run, from a clean checkout of
+fb3f990 (build ``closure-2``) with the present testbench, all twelve runs passed on the synthesized and on the
 final netlist, each from three random starts and from all ones (24 gate-level
 items), and the RTL runs passed with coverage and mutants. The acceptance case
 therefore passed eight times on the routed netlist. The ``make signoff`` target adds the reset check

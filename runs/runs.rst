@@ -171,13 +171,58 @@ and macros over the core. A stage not reached is marked with a dash.
      - 0
      - 0 in the routing check and in the deck's judged rules
      - 54.8% routed
+   * - ``release-1``
+     - ad4955f
+     - ``signoff run --release`` on the build of ``closure-1``: SIGNOFF FAIL on clock pin slew only, no release
+     - +30.1
+     - 0
+     - +3.9
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 54.8% routed
+   * - ``closure-2``
+     - ecf6db1 to fb3f990, clean clone
+     - leaves on one side of the macros; every stage from synthesis to the views in a clean clone
+     - +29.6
+     - 0
+     - +4.2
+     - 0
+     - 0 after seven router passes
+     - 54.7% routed
+   * - ``signoff-6``
+     - fb3f990
+     - whole ``make signoff`` in the clean clone of ``closure-2``, empty pending list: SIGNOFF PASS, six own checks pass, ``signoff.csv`` recorded
+     - +29.6
+     - 0
+     - +3.8
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 54.7% routed
+   * - ``release-2``
+     - 125b4b1 (tag ``v1.0``)
+     - ``signoff run --release`` on the build of ``closure-2``: SIGNOFF PASS, 29 passed; release 1.0
+     - +29.6
+     - 0
+     - +3.8
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 54.7% routed
+   * - ``quick-place-1``
+     - fb3f990, placement script edited, not committed
+     - placement for wire length alone, for CI: 4 min 41 s, floorplan check failed on SLVT 31.1%
+     - -97.9
+     - -
+     - -
+     - -
+     - -
+     - 53.2%
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.
 Those of ``route-3`` are the finish stage's, on parasitics extracted from the
 routed wires (hold +6.0 ps at SS, +3.4 ps at FF). Those of ``signoff-1`` to
 ``signoff-3``, and from ``signoff-4`` on, are the sign-off command's, worst
-over both modes and SS, TT and FF. Those of ``closure-1`` are the ECO stage's, on
+over both modes and SS, TT and FF. Those of ``closure-1`` and ``closure-2`` are the ECO stage's, on
 extracted parasitics. ``gap-1`` gives estimate / extraction.
 Function runs of the sign-off command
 are recorded in ``function-1``. The picture ``placed.png`` is the placed database of

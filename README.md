@@ -11,43 +11,58 @@ on its own clock. It is a flat ASAP7 block closed at 800 MHz at SS (0.63 V,
 
 ![routed engine](runs/layout.png)
 
-The picture is the final GDS of run `closure-1`, drawn by
+The picture is the GDS of release 1.0 (run `closure-2`), drawn by
 `flow/scripts/layout_picture.py`: emission macros north and transition macros
 south at both ends, the previous-row register files in the centre, the monitor
 keep-out (the square west of centre), and the M9 straps over all. Its static
-drop map is `runs/closure-1-ir.png`.
+drop map is `runs/closure-2-ir.png`.
 
 ## Targets and results
 
-Figures come from run `closure-1` (build of commits 05ca952 to 25dc809; the
-stages' checksums equal those of the closing commit) and its sign-off runs
-`signoff-4` and `signoff-5`, unless a row names another run. The block is
-**not signed off**: the sign-off command ends in SIGNOFF OPEN, with one item
-class listed in `signoff/pending`, the clock pin slew at TT. Every other check
-passes or has nothing to judge. Figures that rest on the SRAM macros (paths
-through them, power, and the Liberty models' arcs) are estimates, because the
-macros have a typical view only; a 10% cell derate on the macros stands in
-for the missing corners.
+Figures come from run `closure-2`, the build that `make signoff` made from a
+clean checkout of commit fb3f990, and from its sign-off run `signoff-6`,
+unless a row names another run. The block is **signed off**: `signoff-6`
+ends in SIGNOFF PASS with an empty `signoff/pending`, and every own check of
+`make signoff` passes. Figures that rest on the SRAM macros (paths through
+them, power, and the Liberty models' arcs) are estimates, because the macros
+have a typical view only; a 10% cell derate on the macros stands in for the
+missing corners.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput at M = 256 | at least 3.5 cells per cycle | 3.5795 | `signoff-4` (bench workload) |
-| clock at SS | 1.25 ns, 40 ps uncertainty, 5% OCV | setup +30.1 ps; hold +6.8 ps at SS, +6.4 ps at TT, +3.9 ps at FF, in both modes | `signoff-4` |
-| size | about 50,000 cells planned, ceiling 100,000 | 76,835 synthesized, 86,539 placed in the final database | `signoff-4` |
-| outline | fixed at RTL freeze, die area 37,400 to 38,200 um2 | 229.554 x 164.700 um (37,807.5 um2), core 227.394 x 162.540 um; 51.9% of it at the start, 54.8% routed | `signoff-4` (goals), `closure-1` |
-| monitor keep-out | 15 x 15 um, 40% from west, centre line, placement and M1-M4 | in place, held by the floorplan check on the placed and final databases | `signoff-5` |
-| Vt mix | SLVT at most 28% of cells | 26.7% placed, 23.0% final | `closure-1` |
-| scan | eight chains | eight chains of 879 or 880 flip-flops, one lockup latch; the shift handover is timed in `shift` mode | `closure-1`, `signoff-4` |
-| coverage | 90% of lines and branches | 98.8% and 98.9% | `signoff-4`, and CI |
-| mutants | 85% of all, 70% of control | 100% and 100% of the drawn sample | `signoff-4` |
+| throughput at M = 256 | at least 3.5 cells per cycle | 3.5795 | `signoff-6` (bench workload) |
+| clock at SS | 1.25 ns, 40 ps uncertainty, 5% OCV | setup +29.6 ps; hold +4.6 ps at SS, +5.7 ps at TT, +3.8 ps at FF, in both modes | `signoff-6` |
+| size | about 50,000 cells planned, ceiling 100,000 | 76,835 synthesized, 86,196 placed in the final database | `signoff-6` |
+| outline | fixed at RTL freeze, die area 37,400 to 38,200 um2 | 229.554 x 164.700 um (37,807.5 um2), core 227.394 x 162.540 um; 51.9% of it at the start, 54.7% routed | `signoff-6` (goals), `closure-2` |
+| monitor keep-out | 15 x 15 um, 40% from west, centre line, placement and M1-M4 | in place, held by the floorplan check on the placed and final databases | `signoff-6` |
+| Vt mix | SLVT at most 28% of cells | 26.7% placed, 23.1% final | `signoff-6` (floorplan check) |
+| scan | eight chains | seven chains of 879 flip-flops and one of 880, one lockup latch; the shift handover is timed in `shift` mode (4.54 ns setup slack at SS) | `closure-2`, `signoff-6` |
+| coverage | 90% of lines and branches | 98.8% and 98.9% | `signoff-6`, and CI |
+| mutants | 85% of all, 70% of control | 100% and 100% of the drawn sample | `signoff-6` |
 | operators | bit-exact to the specification | all 2^32 pairs of each operator pass | `make -C tests/arith` |
-| routing | M1-M7 signals, no DRC marker | 0 markers after eight router passes; the routing check finds 0 violations, opens and shorts, and the DRC deck nothing in its judged rules | `closure-1`, `signoff-4` |
-| clock tree | clock pins at most 60 ps at TT; port registers near the mean | **6 of 7,042 clock pins over, worst 70.7 ps (open)**; port registers within 22.6 ps of the mean at SS (limit 62.5) | `signoff-4` |
-| design rules | Liberty and SDC slew and capacitance | 0 pins over; worst 272.5 ps and 18.2 fF | `signoff-4` |
-| IR drop | 2% per rail, at the feed points of the integration notes | 0.95% on VDD, 1.29% on VSS | `signoff-4` |
-| power | reported at the workload | 76.2 mW on the workload test at TT, `func` mode (estimate, see above) | `signoff-4` |
-| LVS, equivalence, gate-level, RTL match, crossings | pass | all pass; ASAP7 has no LVS deck, so LVS traces the GDS's metal and vias to the cells' pins and extracts no device | `signoff-4` |
-| hand-off models | Liberty at SS and FF agree with the block's own timing | within 3 ps at every port (own check) | `signoff-5` |
+| routing | M1-M7 signals, no DRC marker | 0 markers after seven router passes; the routing check finds 0 violations, opens and shorts, and the DRC deck nothing in its judged rules | `closure-2`, `signoff-6` |
+| clock tree | clock pins at most 60 ps at TT; port registers near the mean | 0 of 7,042 clock pins over, worst 30.6 ps; port registers within 21.9 ps of the mean at SS (limit 62.5) | `signoff-6` |
+| design rules | Liberty and SDC slew and capacitance | 0 pins over; worst 270.3 ps and 18.4 fF | `signoff-6` |
+| IR drop | 2% per rail, at the feed points of the integration notes | 0.95% on VDD, 1.29% on VSS | `signoff-6` |
+| power | reported at the workload | 76.0 mW on the workload test at TT, `func` mode (estimate, see above) | `signoff-6` |
+| LVS, equivalence, gate-level, RTL match, crossings | pass | all pass; ASAP7 has no LVS deck, so LVS traces the GDS's metal and vias to the cells' pins and extracts no device | `signoff-6` |
+| hand-off models | Liberty at SS and FF agree with the block's own timing | every figure within 0.05 ps, against a 3 ps tolerance (own check) | `signoff-6` |
+
+## Release 1.0
+
+Release 1.0 is commit 125b4b1, tagged `v1.0` in this repository. Its RTL,
+constraints, flow scripts and settings are those of fb3f990, from whose clean
+checkout `make signoff` built every stage and the hand-off views and signed
+them off (`signoff-6`); 125b4b1 adds only that run's `runs/signoff.csv` and
+the pictures. On that build, `signoff run signoff/fwd_engine.toml --release`
+(run `release-2`) ends in SIGNOFF PASS: 29 checks passed, lock and record
+included, with frozen, antenna, rebuilt, levels and faults not applicable
+for the reasons the record gives, and every figure equal to those in the
+table above. The views (`build/flow/views`: GDS, abstract LEF, netlist, SPEF,
+SDC for `func` and `shift`, and Liberty models at SS and FF, each with an
+early model for hold) are not committed; `make views` rebuilds them, and
+`runs/release-2.rst` lists their checksums. What stays open at the release
+is listed below under Open.
 
 ## What is closed and what is open
 
@@ -67,47 +82,46 @@ Closed:
 - The flow from RTL to GDS, one checkpointed script per stage driven by make:
   synthesis (repeatable from any checkout path), floorplan on the outline
   fixed at RTL freeze, a power grid sized for the IR budget, placement with
-  scan stitching, clock trees with the memories on leaves of their own,
-  global routing with design-rule, setup and hold repair against margins
-  measured on the extracted wires, detailed routing with fill, an ECO stage
-  that swaps threshold voltages and, where a miss is left, adds and resizes
-  cells and routes only the changed nets, GDS through KLayout, and the
-  hand-off views.
-- Hand-off views with Liberty models that match the block's own timing at
-  its ports at SS and FF (own check), an abstract LEF with every pin, the M9
-  supplies and the keep-out, and integration notes.
-- Whole `make signoff` runs to a verdict on the routed GDS in both modes at
-  SS, TT and FF: `signoff-4` failed only the clock pin slew at TT with an
-  empty pending list, and `signoff-5`, with that item listed, ends in SIGNOFF
-  OPEN and recorded `runs/signoff.csv`. Hold, slew and capacitance, and IR drop
-  pass since `closure-1`.
+  scan stitching, clock trees with the memories on leaves of their own and no
+  leaf reaching across a macro, global routing with design-rule, setup and
+  hold repair against margins measured on the extracted wires, detailed
+  routing with fill, an ECO stage that swaps threshold voltages and, where a
+  miss is left, adds and resizes cells and routes only the changed nets, GDS
+  through KLayout, and the hand-off views.
+- Closure: `make signoff` from a clean checkout of fb3f990 ends in SIGNOFF
+  PASS in both modes at SS, TT and FF, and all six own checks pass
+  (`signoff-6`, which recorded `runs/signoff.csv`). The clock pin slew, open
+  after three trees, closed with the fourth: leaves no longer reach across
+  the register-file column (`closure-2`). Synthesis and placement of the
+  clean checkout equal those of the earlier build bit for bit.
+- Hand-off views, built by `make views` in the same clean checkout: GDS,
+  netlist, SPEF, SDC for both modes, an abstract LEF with every pin, the M9
+  supplies and the keep-out, and Liberty models at SS and FF that match the
+  block's own timing at its ports (own check); integration notes.
 - The project's own checks of `make signoff`: floorplan and outline on the
   placed and final databases, a scan shift through every chain of the final
   netlist, a four-state reset check on the synthesized and final netlists, and
   the views check. Each was seen to fail on a broken input (test plan).
-- Synthesis repeats exactly from any checkout path (`synth-repeat`).
 
 Open:
-- Clock pin slew at TT (in `signoff/pending`): 6 pins on two leaves of
-  `u_lane1.pipe_clk`, whose sinks stand on both sides of the register-file
-  column, read up to 70.7 ps against 60 ps. Three trees have missed this bar;
-  an obstruction-aware tree was not tried.
 - The ECO stage's cell path (hold and design-rule repair with incremental
-  routing) ran on `route-3` to its first routing pass (17 markers left, record
-  `eco-1`); its second pass, fill and a sign-off of its result were not
-  reached. The closing run needed no cell change.
-- CI takes about 51 minutes against the aim of 20 (`ci-1`), because it runs
-  synthesis and the whole placement stage; placement's first timing-driven
-  iteration alone takes 22 minutes.
+  routing) has not yet changed a database that went on to sign-off. No
+  release build needed it.
+  The trial `eco-1` on the `route-3` database added 185 cells and left 17
+  markers after its first routing pass; a second trial on that database,
+  `eco-2`, routed the marked nets again, and its end is recorded there.
+- CI takes about 43 minutes against the aim of 20 (`ci-1`, and 2,604 s at the
+  last landing), because it runs synthesis and the whole placement stage;
+  placement's first timing-driven iteration alone takes about 20 minutes. A
+  placement for wire length alone took 4 min 41 s on the same netlist, but its
+  SLVT share of 31.1% fails the floorplan check's 28% bar, which the
+  timing-driven stage meets (26.7%), so CI keeps the full stage.
 - The scan shift check has no delays, and the reset check runs on gates
   because Icarus cannot elaborate the RTL. The test plan lists both.
 - The ASAP7 technology LEF has no antenna rules, so the antenna check is not
   applicable and nothing was measured.
-- Release 1.0 is not made. The release bars (`signoff run --release`, run
-  `release-1` on commit ad4955f and the `closure-1` build) pass 28 checks and
-  fail only the clock pin slew at TT, which nothing may leave open there. No
-  tag is set. The best routed database is that of `closure-1`, and its views
-  are built by `make views`; a rebuild from a clean checkout was not run.
+- The commit message of a052509 says that the tree stage moved 45 sinks; its
+  log lists 35 (`closure-2`).
 
 ## Using it
 

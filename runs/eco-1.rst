@@ -135,9 +135,6 @@ nets, which carry the double-spacing rule. The router cannot move a net that has
 guides, so these stay until the second pass routes both nets of each marker
 from their own guides.
 
-Pin access covers every cell and the first pass visits the whole block however
-few nets it routes, so the router's time is set by the block's size.
-
 Before and after
 ----------------
 

@@ -207,6 +207,15 @@ and macros over the core. A stage not reached is marked with a dash.
      - 0
      - 0 in the routing check and in the deck's judged rules
      - 54.7% routed
+   * - ``eco-2``
+     - ecf6db1, four threads
+     - ECO cell path on route-3 to its end: 185 cells, 377 nets routed again, 19 markers and 14 slew or capacitance misses left
+     - +45.2
+     - 0
+     - +10.0 (stage's own)
+     - -
+     - 19 markers
+     - -
    * - ``quick-place-1``
      - fb3f990, placement script edited, not committed
      - placement for wire length alone, for CI: 4 min 41 s, floorplan check failed on SLVT 31.1%

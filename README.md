@@ -105,11 +105,13 @@ Closed:
 
 Open:
 - The ECO stage's cell path (hold and design-rule repair with incremental
-  routing) has not yet changed a database that went on to sign-off. No
-  release build needed it.
-  The trial `eco-1` on the `route-3` database added 185 cells and left 17
-  markers after its first routing pass; a second trial on that database,
-  `eco-2`, routed the marked nets again, and its end is recorded there.
+  routing) is not usable as it stands. Run to its end on the `route-3`
+  database (`eco-2`), it added 185 cells and routed only 377 of 89,619 nets
+  again, but left 19 router markers (M2 shorts between changed nets and their
+  neighbours) and 14 pins over a slew or capacitance limit, which its
+  `repair_design` did not see, and it exited without failing. The release
+  build needed no cell change, so its ECO stage took the threshold-voltage
+  swap path only.
 - CI takes about 43 minutes against the aim of 20 (`ci-1`, and 2,604 s at the
   last landing), because it runs synthesis and the whole placement stage;
   placement's first timing-driven iteration alone takes about 20 minutes. A

@@ -185,3 +185,13 @@ logs. With the placed database of the before run copied in, the model check
 made to exit with an error and the floorplan check broken, both failed while
 the early sign-off passed beside the floorplan check, giving
 ``check: 3 passed, 2 failed`` and exit status 2 from ``make check``.
+
+Later measurements
+------------------
+
+The landing of ecf6db1 passed CI in 2,604 s. A clean clone of 2b5b107 under
+``.ci/run`` took 2,067 s (34 min 27 s), with an ECO trial on four threads
+sharing the machine for its first 20 minutes: model 5 s, formal check 150 s,
+function checks 190 s, placement (from synthesis) 1,946 s, floorplan check
+117 s and early sign-off 95 s, side by side as above. Placement stays the
+critical path; ``quick-place-1`` records why CI keeps the whole stage.

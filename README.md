@@ -112,8 +112,9 @@ Open:
   `repair_design` did not see, and it exited without failing. The release
   build needed no cell change, so its ECO stage took the threshold-voltage
   swap path only.
-- CI takes about 43 minutes against the aim of 20 (`ci-1`, and 2,604 s at the
-  last landing), because it runs synthesis and the whole placement stage;
+- CI takes 34 to 43 minutes against the aim of 20 (`ci-1`: 2,604 s at the
+  landing of ecf6db1, 2,067 s for a clean clone of 2b5b107 on a quieter
+  machine), because it runs synthesis and the whole placement stage;
   placement's first timing-driven iteration alone takes about 20 minutes. A
   placement for wire length alone took 4 min 41 s on the same netlist, but its
   SLVT share of 31.1% fails the floorplan check's 28% bar, which the

@@ -301,15 +301,16 @@ registered, it is first asserted in the access cycle.
    * - 0x000
      - ``ID``
      - read
-     - 0x46570100
-     - block identifier and version
+     - 0x46570100 (1.0), 0x46570101 (1.1)
+     - block identifier and revision
    * - 0x004
      - ``STATUS``
      - read, snapshot
      - 0x00000000
      - bit 0 busy (a slot running, a packet queued or a load in progress),
-       bit 1 ``PROFILE_ERROR``, bit 2 ``OPCODE_ERROR``, bits 22:16 ``W - 1``
-       of the loaded profile
+       bit 1 ``PROFILE_ERROR``, bit 2 ``OPCODE_ERROR``, bit 3
+       ``OUTPUT_VALID`` (1.1 only, 0 in 1.0), bits 22:16 ``W - 1`` of the
+       loaded profile
    * - 0x008
      - ``CONTROL``
      - write
@@ -351,6 +352,15 @@ registered, it is first asserted in the access cycle.
      - read, snapshot
      - 0
      - end-of-batch words sent
+
+The ``ID`` register gives the revision in its low byte (0x00 for 1.0, 0x01
+for 1.1). Revision 1.1 differs from 1.0 in ``ID`` and in ``STATUS`` bit 3
+alone. ``OUTPUT_VALID`` is the value of ``m_axis_tvalid`` at the ``core_clk``
+edge at which the core takes the request, like the other ``STATUS`` bits, so a
+word that leaves at that edge reads as 1. It is 0 after a core reset. Read
+together with busy, it tells an engine that waits on its collector
+(``OUTPUT_VALID`` 1 over successive reads) from one that computes (busy 1,
+``OUTPUT_VALID`` 0).
 
 Counters are 32 bits wide and wrap. A snapshot read copies the addressed
 register alone, at the ``core_clk`` edge at which the core takes the request,
@@ -474,6 +484,20 @@ user must not rely on one.
        wraps or is cleared. ``SEQ_COUNT`` and ``BATCH_COUNT`` count a word
        when it enters the two-word output buffer, so they can lead the words
        accepted at the port by two.
+   * - ``STATUS`` read while a word leaves (1.1)
+     - ``OUTPUT_VALID`` is ``m_axis_tvalid`` at the edge at which the core
+       takes the request (rule 4 of APB wait states). A word accepted at that
+       edge reads as 1, and 0 is read only if ``m_axis_tvalid`` was low at
+       it. With the output stalled and a word waiting, every read returns 1.
+       With no word waiting it returns 0. Where words leave and arrive
+       within the access, the value read is that of one of the edges between
+       the setup cycle and the rise of ``s_apb_pready``.
+   * - ``STATUS`` read across a core reset (1.1)
+     - The order is free, as for any snapshot read that meets a core reset.
+       The read returns ``OUTPUT_VALID`` from before the reset, or 0 if the
+       core takes the request in or after the reset, together with the other
+       bits of the same instant. The first ``STATUS`` read after a core reset
+       returns 0 in bit 3 until a result reaches the output.
    * - reads of two registers
      - Each has its own instant. ``RUN_COUNT`` and ``HOLD_COUNT`` read one
        after the other add up to the ``core_clk`` cycles since the counters

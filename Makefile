@@ -62,3 +62,19 @@ check:
 # every stage to the hand-off views, then the sign-off command and the project's own checks; takes hours
 signoff: views
 	scripts/signoff.sh
+
+# ECO 1 on the release 1.0 database: the patched sources in a copy, their synthesis as the reference netlist
+ECO1 = build/eco1
+ECO1_RTL = $(addprefix $(ECO1)/src/,$(RTL))
+
+.PHONY: eco1-src eco1-synth
+
+eco1-src:
+	@rm -rf $(ECO1)/src
+	@mkdir -p $(ECO1)/src
+	@cp -r --parents rtl tb model tests/cases $(ECO1)/src
+	@for patch in $(sort $(wildcard eco/eco1-*.patch)); do patch -s -d $(ECO1)/src -p1 < $$patch || exit 1; done
+	@echo "eco1-src: $(ECO1)/src patched with $(sort $(wildcard eco/eco1-*.patch))"
+
+eco1-synth: eco1-src
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO1) RTL="$(ECO1_RTL)"

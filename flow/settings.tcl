@@ -110,3 +110,6 @@ set eco(end_iteration) 5
 set finish(threads) 6
 set finish(cell_gds) [list $kit(platform)/gds/asap7sc7p5t_28_L_220121a.gds $kit(platform)/gds/asap7sc7p5t_28_SL_220121a.gds]
 set finish(empty_cells) {fake.*}
+
+# eco1
+set eco1(threads) 4

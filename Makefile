@@ -9,20 +9,20 @@ OPENROAD = openroad -no_init -no_splash -exit
 
 # A stage runs again only when the content of one of its inputs, or of its own and earlier
 # stages' settings, has changed. Dates are useless here because every checkout is new, and the
-# build folder's name stays out of the sum so that a build folder can be renamed.
+# build folder's name stays out of the sum so that a build folder can be renamed. The sixth argument, where
+# given, is a build folder other than BUILD.
 define stage
-	@mkdir -p $(BUILD)
+	@mkdir -p $(or $(6),$(BUILD))
 	@sum=$$({ sha256sum $(3) | cut -d' ' -f1; grep -E '^set (kit|$(subst $(eval) ,|,$(4)))\(' $(SETTINGS); } | sha256sum | cut -d' ' -f1); \
-	if [ -f $(BUILD)/$(2) ] && [ "$$sum" = "$$(cat $(BUILD)/$(1).sha256 2>/dev/null)" ]; then \
+	if [ -f $(or $(6),$(BUILD))/$(2) ] && [ "$$sum" = "$$(cat $(or $(6),$(BUILD))/$(1).sha256 2>/dev/null)" ]; then \
 		echo "$(1): unchanged"; \
 	else \
-		rm -f $(BUILD)/$(1).sha256 $(BUILD)/$(2); \
-		echo "$(1): running, log in $(BUILD)/$(1).log"; \
-		$(5) > $(BUILD)/$(1).log 2>&1 || { tail -n 30 $(BUILD)/$(1).log; exit 1; }; \
-		echo $$sum > $(BUILD)/$(1).sha256; \
+		rm -f $(or $(6),$(BUILD))/$(1).sha256 $(or $(6),$(BUILD))/$(2); \
+		echo "$(1): running, log in $(or $(6),$(BUILD))/$(1).log"; \
+		$(5) > $(or $(6),$(BUILD))/$(1).log 2>&1 || { tail -n 30 $(or $(6),$(BUILD))/$(1).log; exit 1; }; \
+		echo $$sum > $(or $(6),$(BUILD))/$(1).sha256; \
 	fi
 endef
-
 .PHONY: synth floorplan pdn place cts route eco finish views check-floorplan check signoff
 
 synth:
@@ -49,11 +49,23 @@ eco: route
 finish: eco
 	$(call stage,finish,6_final.gds,$(BUILD)/5_eco.odb flow/scripts/finish.tcl flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts route eco finish,$(OPENROAD) flow/scripts/finish.tcl)
 
+# views in the build folder given as BUILD_DIR
+VIEWS_COMMAND = { VIEW_CORNER=slow $(OPENROAD) flow/scripts/views.tcl && VIEW_CORNER=fast $(OPENROAD) flow/scripts/views.tcl && VIEW_MODE=func $(OPENROAD) flow/scripts/views_sdc.tcl && VIEW_MODE=shift $(OPENROAD) flow/scripts/views_sdc.tcl && klayout -zz -r flow/scripts/layout_picture.py -rd gds=$$BUILD_DIR/6_final.gds -rd picture=$$BUILD_DIR/views/fwd_engine.png; }
+
 views: finish
-	$(call stage,views,views/fwd_engine_fast.lib,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.v $(BUILD)/6_final.gds flow/scripts/views.tcl flow/scripts/views_sdc.tcl flow/scripts/layout_picture.py constraints/func.sdc constraints/shift.sdc,synth floorplan pdn place cts route finish,{ VIEW_CORNER=slow $(OPENROAD) flow/scripts/views.tcl && VIEW_CORNER=fast $(OPENROAD) flow/scripts/views.tcl && VIEW_MODE=func $(OPENROAD) flow/scripts/views_sdc.tcl && VIEW_MODE=shift $(OPENROAD) flow/scripts/views_sdc.tcl && klayout -zz -r flow/scripts/layout_picture.py -rd gds=$(BUILD)/6_final.gds -rd picture=$(BUILD)/views/fwd_engine.png; })
+	$(call stage,views,views/fwd_engine_fast.lib,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.v $(BUILD)/6_final.gds flow/scripts/views.tcl flow/scripts/views_sdc.tcl flow/scripts/layout_picture.py constraints/func.sdc constraints/shift.sdc,synth floorplan pdn place cts route finish,$(VIEWS_COMMAND))
 
 check-floorplan: place
 	CHECK_DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# global placement alone, for continuous integration: the placement stage's global placement and scan chains
+.PHONY: gpl check-floorplan-gpl
+
+gpl: pdn
+	$(call stage,gpl,3_1_gpl.odb,$(BUILD)/2_2_pdn.odb flow/scripts/global_place.tcl flow/scripts/place.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place,$(OPENROAD) flow/scripts/global_place.tcl)
+
+check-floorplan-gpl: gpl
+	CHECK_DB=$(BUILD)/3_1_gpl.odb CHECK_GLOBAL=1 $(OPENROAD) scripts/check_floorplan.tcl
 
 # the project's test command, run by continuous integration
 check:
@@ -78,3 +90,16 @@ eco1-src:
 
 eco1-synth: eco1-src
 	@$(MAKE) --no-print-directory synth BUILD=$(ECO1) RTL="$(ECO1_RTL)"
+
+.PHONY: eco1 eco1-views signoff-eco1
+
+# the ECO database, from the release 1.0 database and its extracted wires
+eco1: finish eco1-synth
+	$(call stage,eco1,6_final.odb,$(BUILD)/6_final.odb flow/scripts/eco1.sh flow/scripts/eco1.tcl flow/scripts/eco_place.tcl flow/scripts/eco_route.tcl flow/scripts/eco1_repair.tcl flow/scripts/eco1_check.tcl flow/scripts/finish.tcl flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc constraints/shift.sdc,finish eco1 route,BUILD_DIR=$(ECO1) ECO_BASE=$(BUILD) flow/scripts/eco1.sh,$(ECO1))
+
+eco1-views: eco1
+	$(call stage,views,views/fwd_engine_fast.lib,$(ECO1)/6_final.odb $(ECO1)/6_final.spef $(ECO1)/6_final.v $(ECO1)/6_final.gds flow/scripts/views.tcl flow/scripts/views_sdc.tcl flow/scripts/layout_picture.py constraints/func.sdc constraints/shift.sdc,finish,export BUILD_DIR=$(ECO1); $(VIEWS_COMMAND),$(ECO1))
+
+# the ECO database's sign-off and the project's own checks on it
+signoff-eco1: eco1-views
+	SIGNOFF_NAME=fwd_engine_eco1 SIGNOFF_BUILD=$(ECO1) scripts/signoff.sh

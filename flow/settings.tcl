@@ -113,3 +113,6 @@ set finish(empty_cells) {fake.*}
 
 # eco1
 set eco1(threads) 4
+set eco1(rounds) 3
+set eco1(setup_margin) 0
+set eco1(hold_margin) 5

@@ -15,7 +15,7 @@ fail() {
 }
 
 netlist=${1:-build/flow/1_synth.v}
-work=build/xcheck
+work=${CHECK_WORK:-build/xcheck}
 bench=tests/xcheck/fwd_engine_xcheck.sv
 library=$FLOW_HOME/platforms/asap7/lib/NLDM
 

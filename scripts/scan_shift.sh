@@ -10,7 +10,7 @@ fail() {
 
 [ $# -eq 1 ] || fail "usage: scripts/scan_shift.sh NETLIST"
 netlist=$1
-work=build/scan
+work=${CHECK_WORK:-build/scan}
 library=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 for tool in python3 yosys iverilog vvp timeout; do

@@ -1,7 +1,14 @@
 #!/usr/bin/env bash
-# the sign-off command on the built design, then the project's own checks beyond it
+# the sign-off command on the built design, then the project's own checks beyond it.
+# SIGNOFF_NAME picks the configuration (fwd_engine, or fwd_engine_eco1 for the ECO database) and
+# SIGNOFF_BUILD its build folder.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+
+name=${SIGNOFF_NAME:-fwd_engine}
+build=${SIGNOFF_BUILD:-build/flow}
+work=build/check-$name
+mkdir -p $work
 
 passed=0
 failed=0
@@ -22,17 +29,20 @@ step() {
 # only SIGNOFF PASS counts, so an open verdict fails here too
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 verdict() {
-    signoff run signoff/fwd_engine.toml --out build/signoff/fwd_engine ${SIGNOFF_FLAGS:-} | tee build/signoff.log
-    tail -n 1 build/signoff.log | grep -q '^SIGNOFF PASS'
+    signoff run signoff/$name.toml --out build/signoff/$name ${SIGNOFF_FLAGS:-} | tee build/signoff-$name.log
+    tail -n 1 build/signoff-$name.log | grep -q '^SIGNOFF PASS'
 }
 
 step signoff verdict
-step floorplan env CHECK_DB=build/flow/3_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-step layout env CHECK_DB=build/flow/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-step scan scripts/scan_shift.sh build/flow/6_final.v
-step views openroad -no_init -no_splash -exit scripts/check_views.tcl
-step reset-synth scripts/reset_xcheck.sh build/flow/1_synth.v
-step reset-final scripts/reset_xcheck.sh build/flow/6_final.v
+# the ECO adds cells to the final database alone, so it has no placed database of its own
+if [ -f $build/3_place.odb ]; then
+    step floorplan env CHECK_DB=$build/3_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+fi
+step layout env CHECK_DB=$build/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+step scan env CHECK_WORK=$work/scan scripts/scan_shift.sh $build/6_final.v
+step views env CHECK_BUILD=$build CHECK_WORK=$work/views openroad -no_init -no_splash -exit scripts/check_views.tcl
+step reset-synth env CHECK_WORK=$work/xcheck-synth scripts/reset_xcheck.sh $build/1_synth.v
+step reset-final env CHECK_WORK=$work/xcheck-final scripts/reset_xcheck.sh $build/6_final.v
 
 if [ ${#names[@]} -gt 0 ]; then
     echo "failed: ${names[*]}"

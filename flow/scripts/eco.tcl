@@ -359,7 +359,9 @@ puts $summary "stage: [expr {([clock seconds] - $started) / 60}] min"
 close $summary
 puts [exec cat $reports/eco_summary.txt]
 write_reports
-# markers left do not stop the flow, as in the route stage: the sign-off's routing and drc checks are the gate
-if {$violations > 0} {
-  puts "warning: eco routing is not clean: $violations violations on $marked"
+# the database is written above so that a failed stage can be read
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+if {$violations > 0 || $slew_misses > 0 || $cap_misses > 0} {
+  error "eco stage not clean: $violations router markers on $marked, $slew_misses slew and $cap_misses capacitance misses"
 }

@@ -55,6 +55,7 @@ proc port_net {name} {
 }
 
 set idle_n [pin_net u_apb.apb_state\[0\] QN]
+set wait_ack_n [pin_net u_apb.apb_state\[2\] QN]
 set pready_n [pin_net u_apb.s_apb_pready* QN]
 set apb_reset [pin_net u_apb_reset_sync.stage2_q QN]
 set psel [port_net s_apb_psel]
@@ -89,12 +90,14 @@ proc cell {name master pins} {
 }
 set eco_cells {}
 
-# ID bit 0 reads 1: an ID read taken up in the idle state, out of reset, loads it
+# ID bit 0 reads 1: an ID read taken up in the idle state, out of reset, loads it.
+# Equivalence compares next states in every state, reachable or not, so the idle state is decoded as the
+# resynthesized RTL decodes it: bit 0 of the one-hot state set and bit 2 clear.
 set index_low [cell eco1_index_low OR5x1_ASAP7_75t_L [dict create A [lindex $paddr 0] B [lindex $paddr 1] C [lindex $paddr 2] D [lindex $paddr 3] E [lindex $paddr 4] Y ""]]
 set index_high [cell eco1_index_high OR5x1_ASAP7_75t_L [dict create A [lindex $paddr 5] B [lindex $paddr 6] C [lindex $paddr 7] D [lindex $paddr 8] E [lindex $paddr 9] Y ""]]
 set index_zero [cell eco1_index_zero NOR2x1_ASAP7_75t_L [dict create A $index_low B $index_high Y ""]]
 set idle_read [cell eco1_idle_read NOR3x1_ASAP7_75t_L [dict create A $idle_n B $pwrite C $apb_reset Y ""]]
-set id_read [cell eco1_id_read AND4x1_ASAP7_75t_L [dict create A $psel B $pready_n C $index_zero D $idle_read Y ""]]
+set id_read [cell eco1_id_read AND5x1_ASAP7_75t_L [dict create A $psel B $pready_n C $index_zero D $idle_read E $wait_ack_n Y ""]]
 set old_prdata [[$prdata_bit findITerm D] getNet]
 [$prdata_bit findITerm D] disconnect
 set id_bit [cell eco1_id_bit OR2x2_ASAP7_75t_L [dict create A $old_prdata B $id_read Y ""]]

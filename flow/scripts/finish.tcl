@@ -31,21 +31,51 @@ file delete -force $build/6_final.gds
 set ::env(GDS_ALLOW_EMPTY) $finish(empty_cells)
 exec klayout -zz -rd design_name=$synth(top) -rd in_def=$build/6_final.def -rd in_files=[join $finish(cell_gds)] \
   -rd seal_file= -rd out_file=$build/6_final.gds -rd tech_file=$build/klayout.lyt -rd layer_map= \
-  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+  -rd merge_script=$::env(FLOW_HOME)/util/def2stream.py -r flow/scripts/stream.py >@ stdout 2>@ stderr
 if {![file exists $build/6_final.gds]} {
   error "klayout wrote no $build/6_final.gds"
+}
+
+# undated headers
+set file [open $build/6_final.gds rb]
+set fields [binary scan [read $file 34] x6x2SS12 record date]
+close $file
+if {$fields != 2 || $record != 0x0102 || [lsort -unique $date] ne "0"} {
+  error "$build/6_final.gds: the library header is dated or missing"
 }
 
 # extracted timing in functional mode; the database, DEF and GDS are written above, since extraction drops
 # the router's patch metal from the database in memory
 extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
-write_spef $build/6_final.spef
+
+# write_spef dates the header with the time of the run, so the date is left empty to let a rebuild match byte for byte
+write_spef $build/6_final_dated.spef
+set dated [open $build/6_final_dated.spef rb]
+set spef [open $build/6_final.spef wb]
+set header 0
+set line ""
+while {$header < 20 && [gets $dated line] >= 0} {
+  incr header
+  if {[string match {\*DATE *} $line]} {
+    puts $spef {*DATE ""}
+    break
+  }
+  puts $spef $line
+}
+if {![string match {\*DATE *} $line]} {
+  error "no *DATE line in the header of $build/6_final_dated.spef"
+}
+fcopy $dated $spef
+close $dated
+close $spef
+file delete $build/6_final_dated.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final.spef
 }
 read_flow_constraints
 set_case_analysis 0 [get_ports scan_en]
 set summary $reports/final_summary.txt
+file delete -force $summary
 report_design_area > $summary
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]

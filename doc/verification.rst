@@ -502,6 +502,53 @@ interface specification, so it finds every departure of the engine from those
 rules but not a fault in the rules themselves. It relies on the two clocks
 never having an edge at the same time.
 
+Revision 1.1 (ECO 1)
+--------------------
+
+Revision 1.1 is made as an ECO on the release 1.0 database, so the released
+testbench, cases and model stay as they are and the 1.1 bench is a patch of
+them (``eco/eco1-bench.patch``), applied with the RTL and model patch to a
+copy by ``make eco1-src``. The ECO's sign-off configuration runs the patched
+bench, coverage and mutants on the patched RTL, and the gate-level runs on
+the resynthesized patched RTL and on the ECO database's netlist. The cases
+are those of 1.0, since the model's registers at the end of every case are
+the same in both revisions.
+
+The patched bench reads ``ID`` as 0x46570101 wherever it reads ``ID``. At
+every ``STATUS`` read it records ``m_axis_tvalid`` at each ``core_clk`` edge
+from the setup cycle to the rise of ``s_apb_pready``, and bit 3 must equal
+one of those values. Every other bit is checked as in 1.0. The runs add
+these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - added checks
+   * - ``stalls``
+     - ``STATUS`` read while results flow, with no word waiting (bit 3 0),
+       and three reads while ``m_axis_tready`` is held low with a word
+       waiting (bit 3 1). The run fails if either kind of read is missing.
+   * - ``resets``
+     - The first ``STATUS`` read after an APB reset alone, with a word held
+       at the output (bit 3 1), and after a core reset alone and both resets
+       (bit 3 0). Eight ``STATUS`` reads across a core reset with a word held,
+       each returning the value read before the reset or one with bit 3 0.
+       Both outcomes occurred.
+   * - every run
+     - ``ID`` and bit 3 of every ``STATUS`` read, as above.
+
+On the 1.0 RTL the patched bench fails in ``stalls``, ``resets`` and
+``edges``, for example ``edges_b: ID after writes reads 46570100, expected
+46570101``. The checks that 1.0 cannot trip, bit 3 at 0 after a reset or
+with no word waiting, failed in all twelve runs on a copy of the bench that
+forced bit 3 to 1. On the patched RTL, the bench, coverage (98.8% of lines,
+98.9% of branches) and mutants (30 of 30, and 20 of 20 in control logic)
+pass. No drawn mutant lies on the new bit. The bench does not model the exact
+edge at which the core takes a request, so a bit 3 taken one edge early or
+late within the access is not caught.
+
 Own checks
 ----------
 

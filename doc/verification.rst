@@ -580,7 +580,9 @@ once on a deliberately broken input and failed.
      - the keep-out moved by 10 um, a missing database, the clock tree
        database of run ``cts-1``, whose chains hold 45 to 1,009 flip-flops, and
        a placed database of another design, whose core is 7.506 x 7.290 um
-       (each exits 1)
+       (each exits 1); a global placement checked without ``CHECK_GLOBAL=1``
+       (74,223 cells off their sites) and one without scan chains (10 items
+       failed)
    * - ``scripts/scan_shift.sh``
      - a shift of a pseudo-random sequence through all eight chains of a
        gate-level netlist in Icarus, with both clocks pulsed together and
@@ -621,10 +623,48 @@ once on a deliberately broken input and failed.
      - the clock tree database of run ``route-3``, whose memories hung on
        register leaves (113.4 ps at ``u_unpack.tr_addr[1]/CLK``)
 
-``make signoff`` runs the floorplan check on the placed and on the routed
-database, the scan shift on the routed netlist, the reset check on the
-synthesized and the routed netlist, and the views check on the hand-off views.
-``make check`` runs the formal check.
+Continuous integration runs ``make check`` on a clean checkout, and
+``make signoff`` runs on a full build. The table gives where each check runs.
+CI takes the flow only to global placement (``make gpl``), whose cells are not
+yet on their sites. The floorplan check therefore runs there with
+``CHECK_GLOBAL=1``, which skips three items and prints each of them: legal
+placement, the cells' connection to the rails, and no cell inside the
+keep-out. ``make signoff`` holds the placed database to all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``make check`` (CI)
+     - ``make signoff``
+   * - ``model/check_model.py``
+     - yes
+     - no
+   * - ``tests/formal/score_depth.sby``
+     - yes
+     - no
+   * - sign-off lock, design, bench, coverage and mutants
+     - yes, in the release 1.0 configuration
+     - yes, in the whole sign-off run
+   * - sign-off lock, design and bench of ECO 1
+     - yes, on the sources that ``make eco1-src`` patches
+     - in ``make signoff-eco1``
+   * - the flow's checks of constraints, macros and supplies
+     - in global placement
+     - in the placement stage
+   * - ``scripts/check_floorplan.tcl``
+     - on the global placement, with three items skipped
+     - on the placed and the routed database, every item
+   * - early sign-off (lock, SDC, constrained endpoints, exceptions, taps)
+     - on the global placement
+     - the same checks within the whole sign-off run
+   * - ``scripts/scan_shift.sh``, ``scripts/reset_xcheck.sh``,
+       ``scripts/check_views.tcl``
+     - no
+     - yes
+   * - ``make -C tests/arith``
+     - no, run by hand
+     - no
 
 The scan shift has no delays, so it proves the connection of the chains but
 not the lockup latch's phase or the shift-mode hold margins, which rest on the

@@ -225,6 +225,15 @@ and macros over the core. A stage not reached is marked with a dash.
      - -
      - -
      - 53.2%
+   * - ``ci-2``
+     - ee85ffd with the global placement stage, clean clone
+     - CI through global placement, supply pins off while it runs: the same placement in 305 s against 1,420 s; ``.ci/run`` 881 s, 8 checks pass
+     - +90.6
+     - 0
+     - -
+     - -
+     - -
+     - 19,213 um2 (52%)
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.

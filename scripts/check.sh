@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# the project's test command: bench, mutants and coverage by sign-off, the flow
-# through placement with its own checks, and the early sign-off on the placed design
+# the project's test command: model, formal and function checks beside the flow through global placement,
+# then the floorplan check and the early sign-off on the globally placed design
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# cores per step, at most 15 at once: synthesis and the formal check take one each,
-# and floorplan to placement take kit(threads) of flow/settings.tcl, eight
+# cores per step, at most 15 at once: the model check, the formal check and synthesis take one each,
+# floorplan to global placement take kit(threads) of flow/settings.tcl, eight
 function_cores=6
 early_cores=6
 
@@ -34,21 +34,35 @@ not_run() {
     echo "== $name: not run, $*"
 }
 
+succeeded() {
+    [ "$(cut -d' ' -f1 "$logs/$1.status")" = 0 ]
+}
+
 # functional checks, beside the flow
 step model python3 model/check_model.py &
 step formal sh -c 'cd tests/formal && sby -f --prefix ../../build/check/formal/score_depth score_depth.sby' &
-step function signoff run signoff/fwd_engine.toml -j "$function_cores" --only lock,design,bench,coverage,mutants --out build/signoff-function &
 
-# the flow through placement, then the two checks of the placed database side by side
+# release 1.0, then ECO 1 on its patched copy of the sources, one after the other on the same cores
 (
-    step place make place
-    if [ "$(cut -d' ' -f1 "$logs/place.status")" = 0 ]; then
-        step floorplan make check-floorplan &
-        step early signoff run signoff/fwd_engine.toml -j "$early_cores" --early build/flow/3_place.odb --out build/signoff-early &
+    step function signoff run signoff/fwd_engine.toml -j "$function_cores" --only lock,design,bench,coverage,mutants --out build/signoff-function
+    step eco1-source make --no-print-directory eco1-src
+    if succeeded eco1-source; then
+        step eco1-function signoff run signoff/fwd_engine_eco1.toml -j "$function_cores" --only lock,design,bench --out build/signoff-function-eco1
+    else
+        not_run eco1-function "the ECO 1 sources could not be made"
+    fi
+) &
+
+# the flow through global placement, then the two checks of its database side by side
+(
+    step place make gpl
+    if succeeded place; then
+        step floorplan make check-floorplan-gpl &
+        step early signoff run signoff/fwd_engine.toml -j "$early_cores" --early build/flow/3_1_gpl.odb --out build/signoff-early &
         wait
     else
-        not_run floorplan "placement failed"
-        not_run early "placement failed"
+        not_run floorplan "global placement failed"
+        not_run early "global placement failed"
     fi
 ) &
 
@@ -58,7 +72,7 @@ wait
 passed=0
 failed=0
 names=()
-for name in model formal function place floorplan early; do
+for name in model formal function eco1-source eco1-function place floorplan early; do
     status=1
     seconds=0
     if [ -f "$logs/$name.status" ]; then

@@ -1,4 +1,5 @@
 # usage: openroad -no_init -exit scripts/check_floorplan.tcl, with CHECK_DB naming the database (default build/flow/3_place.odb)
+# and CHECK_GLOBAL=1 for a global placement, whose cells are not yet legal
 source flow/settings.tcl
 set frozen_core {227.394 162.540}
 set utilization_window {0.50 0.66}
@@ -13,6 +14,8 @@ set aspect_window {1.35 1.45}
 set slvt_limit 0.28
 set failures {}
 set passed 0
+set skipped {}
+set global [expr {[info exists ::env(CHECK_GLOBAL)] && $::env(CHECK_GLOBAL) eq "1"}]
 
 proc expect {condition message} {
   if {[uplevel 1 [list expr $condition]]} {
@@ -169,7 +172,11 @@ proc check {path} {
       incr inside
     }
   }
-  expect {$inside == 0} "keep-out: $inside instances inside"
+  if {$::global} {
+    lappend ::skipped "no instance inside the keep-out ($inside overlap it before legalization), because the database is a global placement"
+  } else {
+    expect {$inside == 0} "keep-out: $inside instances inside"
+  }
 
   # pins
   set sides 0
@@ -230,7 +237,9 @@ proc check {path} {
       expect {[$box xMax] <= [$other_box xMin] || [$other_box xMax] <= [$box xMin] || [$box yMax] <= [$other_box yMin] || [$other_box yMax] <= [$box yMin]} "$unit overlaps $other"
     }
   }
-  if {$placed > 0} {
+  if {$placed > 0 && $::global} {
+    lappend ::skipped "legal placement (check_placement), because the database is a global placement"
+  } elseif {$placed > 0} {
     # check_placement raises an error on any illegal cell or macro
     check_placement -verbose
     incr ::passed
@@ -266,12 +275,15 @@ proc check {path} {
   expect {$open == 0} "$open supply pins unconnected"
   foreach name {VDD VSS} {
     # check_power_grid raises an error on an unconnected instance or a floating part of the grid
-    if {$placed > 0} {
+    if {$placed > 0 && !$::global} {
       check_power_grid -net $name
     } else {
       check_power_grid -net $name -floorplanning
     }
     incr ::passed
+  }
+  if {$placed > 0 && $::global} {
+    lappend ::skipped "cells on the rails (check_power_grid of the cells), because the database is a global placement"
   }
 
   # routing layers of signal wires
@@ -378,8 +390,11 @@ if {[catch {check $path} message]} {
 foreach failure $failures {
   puts "fail: $failure"
 }
+foreach item $skipped {
+  puts "skipped: $item"
+}
 if {[llength $failures]} {
-  puts "floorplan check FAILED: [llength $failures] failed, $passed passed"
+  puts "floorplan check FAILED: [llength $failures] failed, $passed passed, [llength $skipped] skipped"
   exit 1
 }
-puts "floorplan check passed: $passed items"
+puts "floorplan check passed: $passed items, [llength $skipped] skipped"

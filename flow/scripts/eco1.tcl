@@ -157,10 +157,14 @@ foreach inst $eco_cells {
     dict set anchors [$inst getName] [location $inst]
   }
 }
+set targets [dict create]
 dict for {name anchor} $anchors {
-  puts [format "%-20s anchor %.2f %.2f um" $name {*}[lmap value $anchor {expr {$value / 1000.0}}]]
+  dict set targets $name [lmap value $anchor {expr {double($value) / [$block getDbUnitsPerMicron]}}]
 }
-eco_place $eco_cells $anchors
+set removed_fill [eco_place $eco_cells $targets]
+filler_placement $route(fill)
+global_connect
+check_placement -verbose
 
 # nets to route: every net of a new cell, old nets included, since a net is routed whole
 set routed {}
@@ -187,8 +191,11 @@ set summary [open $reports/eco1_place.txt w]
 puts $summary "cells added: [llength $eco_cells]"
 foreach inst $eco_cells {
   lassign [$inst getLocation] x y
-  puts $summary [format "%-20s %-22s %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  lassign [dict get $targets [$inst getName]] target_x target_y
+  puts $summary [format "%-20s %-22s at %8.3f %8.3f um, %5.2f um from its target" [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {hypot($x / 1000.0 - $target_x, $y / 1000.0 - $target_y)}]]
 }
+puts $summary "fill and decap cells removed under them: [llength $removed_fill] ([join $removed_fill {, }])"
 puts $summary "nets to route: [llength $routed]"
 puts $summary "stage: [expr {[clock seconds] - $started}] s"
 close $summary

@@ -92,6 +92,7 @@ foreach inst $changed {
     }
   }
 }
+set targets [dict create]
 dict for {name points} $anchors {
   set x 0
   set y 0
@@ -99,9 +100,14 @@ dict for {name points} $anchors {
     incr x [lindex $point 0]
     incr y [lindex $point 1]
   }
-  dict set anchors $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  set dbu [$block getDbUnitsPerMicron]
+  dict set targets $name [list [expr {double($x) / [llength $points] / $dbu}] [expr {double($y) / [llength $points] / $dbu}]]
 }
-eco_place $changed $anchors
+set removed_fill [eco_place $changed $targets]
+puts "fill and decap cells removed: [join $removed_fill {, }]"
+filler_placement $route(fill)
+global_connect
+check_placement -verbose
 
 set routed {}
 foreach inst $changed {

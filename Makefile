@@ -95,7 +95,7 @@ eco1-synth: eco1-src
 
 # the ECO database, from the release 1.0 database and its extracted wires
 eco1: finish eco1-synth
-	$(call stage,eco1,6_final.odb,$(BUILD)/6_final.odb flow/scripts/eco1.sh flow/scripts/eco1.tcl flow/scripts/eco_place.tcl flow/scripts/eco_route.tcl flow/scripts/eco1_repair.tcl flow/scripts/eco1_check.tcl flow/scripts/finish.tcl flow/scripts/stream.py flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc constraints/shift.sdc,finish eco1 route,BUILD_DIR=$(ECO1) ECO_BASE=$(BUILD) flow/scripts/eco1.sh,$(ECO1))
+	$(call stage,eco1,6_final.odb,$(BUILD)/6_final.odb flow/scripts/eco1.sh flow/scripts/eco_picture.py flow/scripts/eco1.tcl flow/scripts/eco_place.tcl flow/scripts/eco_route.tcl flow/scripts/eco1_repair.tcl flow/scripts/eco1_check.tcl flow/scripts/finish.tcl flow/scripts/stream.py flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc constraints/shift.sdc,finish eco1 route,BUILD_DIR=$(ECO1) ECO_BASE=$(BUILD) flow/scripts/eco1.sh,$(ECO1))
 
 eco1-views: eco1
 	$(call stage,views,views/fwd_engine_fast.lib,$(ECO1)/6_final.odb $(ECO1)/6_final.spef $(ECO1)/6_final.v $(ECO1)/6_final.gds flow/scripts/views.tcl flow/scripts/views_sdc.tcl flow/scripts/layout_picture.py constraints/func.sdc constraints/shift.sdc,finish,export BUILD_DIR=$(ECO1); $(VIEWS_COMMAND),$(ECO1))

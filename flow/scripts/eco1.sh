@@ -32,6 +32,8 @@ for round in $(seq 1 "$rounds"); do
     echo "== eco1: extraction and timing, round $round"
     if check; then
         echo "eco1: no miss after round $round"
+        klayout -zz -r flow/scripts/eco_picture.py -rd gds=$build/6_final.gds -rd defin=$build/6_final.def \
+            -rd prefix=eco1_ -rd picture=$build/reports/eco1_cells.png
         exit 0
     fi
     if [ "$round" -eq "$rounds" ]; then

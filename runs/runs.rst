@@ -234,6 +234,15 @@ and macros over the core. A stage not reached is marked with a dash.
      - -
      - -
      - 19,213 um2 (52%)
+   * - ``eco-3``
+     - b03b93e, test ECO on the 1.0 final database, six threads
+     - ECO placement and window routing of a test ECO that is not a design change (26 cells, 52 nets): 0 markers after three router passes in 189 s, no failure check tripped
+     - not timed
+     - not timed
+     - not timed
+     - 2 gcells over by one track (window only)
+     - 0 router markers, and ``check_drc`` found the same 146 in the window box before and after
+     - -
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.

@@ -451,7 +451,7 @@ proc route_window {report} {
   foreach line [split $text \n] {
     if {[regexp {Complete pin access} $line]} {
       set phase "pin access"
-    } elseif {[regexp {Start (\d+)\S* optimization iteration} $line match pass]} {
+    } elseif {[regexp {Start (\d+)\S* .*iteration} $line match pass]} {
       set phase "pass $pass"
     } elseif {[regexp {Number of violations = (\d+)} $line match count]} {
       append phase ", $count markers"

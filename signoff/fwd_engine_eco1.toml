@@ -21,3 +21,12 @@ max = 60
 [[goal]]
 figure = "nets_rerouted"
 max = 500
+
+# Synthesis registers part of the hold flip-flop's next-state logic in three flip-flops of its own
+# (u_seq._8837_ to u_seq._8839_, fed by the boundary state and feeding only u_seq.hold_q), which have no RTL
+# name. On release 1.0 the check partners them; on the ECO netlist, whose u_seq is unchanged, it does not,
+# and hold_q then reads as different. What hold_q feeds therefore rests on random cycles, and equivalence
+# with the resynthesized patched RTL still proves every register.
+[[retimed]]
+registers = ["u_seq.hold_q"]
+reason = "synthesis gives the hold flip-flop's next-state logic three registers of its own (u_seq._8837_ to u_seq._8839_), which feed only u_seq.hold_q and have no RTL name"

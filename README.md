@@ -7,7 +7,8 @@ in odds-ratio space with a bit-exact 16-bit float. Four lanes of pipelined
 floating-point datapath share seven SRAM macros, two sequences alternate cycle
 by cycle, and results leave on a 64-bit AXI4-Stream with an APB register port
 on its own clock. It is a flat ASAP7 block closed at 800 MHz at SS (0.63 V,
-100 C).
+100 C). Revision 1.1 adds an output-valid status bit and is made as an ECO of
+12 cells on the routed release 1.0 database.
 
 ![routed engine](runs/layout.png)
 

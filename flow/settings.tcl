@@ -114,5 +114,7 @@ set finish(empty_cells) {fake.*}
 # eco1
 set eco1(threads) 4
 set eco1(rounds) 3
+# repair only where a slack is negative: release 1.0 itself holds by +3.8 ps, so a margin would send the repair
+# to endpoints that the ECO does not touch, whose cells it must not change
 set eco1(setup_margin) 0
-set eco1(hold_margin) 5
+set eco1(hold_margin) 0

@@ -30,20 +30,20 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set frozen_cells {}
+# database flags, since timing commands read the escaped names of the database as patterns
+set held {}
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $eco_cells $inst] < 0} {
-    lappend frozen_cells [$inst getName]
+  if {[lsearch -exact $eco_cells $inst] < 0 && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
   }
 }
-set frozen_nets {}
 foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && [$net getSigType] eq "SIGNAL"} {
-    lappend frozen_nets [$net getName]
+  if {![dict exists $touched [$net getName]] && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
   }
 }
-set_dont_touch [get_cells $frozen_cells]
-set_dont_touch [get_nets $frozen_nets]
 
 proc cell_states {} {
   set states [dict create]
@@ -54,10 +54,15 @@ proc cell_states {} {
 }
 set before [cell_states]
 
+# a fix that needs a buffer among the loads of an unchanged cell stops the resizer, and the stage with it
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-repair_design
-repair_timing -setup -setup_margin $eco1(setup_margin)
-repair_timing -hold -hold_margin $eco1(hold_margin)
+if {[catch {
+  repair_design
+  repair_timing -setup -setup_margin $eco1(setup_margin)
+  repair_timing -hold -hold_margin $eco1(hold_margin)
+} message]} {
+  error "repair stopped, so the misses of the last check stay: $message"
+}
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $kit(dont_use)
 
@@ -124,4 +129,7 @@ foreach inst $changed {
 set file [open $build/eco1_nets.txt w]
 puts $file [join [lsort $routed] \n]
 close $file
+foreach object $held {
+  $object setDoNotTouch 0
+}
 write_db $build/5_1_eco_place.odb

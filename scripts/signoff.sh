@@ -5,9 +5,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-name=${SIGNOFF_NAME:-fwd_engine}
+config=${SIGNOFF_NAME:-fwd_engine}
 build=${SIGNOFF_BUILD:-build/flow}
-work=build/check-$name
+work=build/check-$config
 mkdir -p $work
 
 passed=0
@@ -29,8 +29,8 @@ step() {
 # only SIGNOFF PASS counts, so an open verdict fails here too
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 verdict() {
-    signoff run signoff/$name.toml --out build/signoff/$name ${SIGNOFF_FLAGS:-} | tee build/signoff-$name.log
-    tail -n 1 build/signoff-$name.log | grep -q '^SIGNOFF PASS'
+    signoff run signoff/$config.toml --out build/signoff/$config ${SIGNOFF_FLAGS:-} | tee build/signoff-$config.log
+    tail -n 1 build/signoff-$config.log | grep -q '^SIGNOFF PASS'
 }
 
 step signoff verdict

@@ -12,7 +12,12 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the final database into the build's
-``views`` folder.
+``views`` folder. For revision 1.1, ``make eco1-views`` writes the same set
+from the ECO database into ``build/eco1/views``. Revision 1.1 changes the
+register map alone (``ID`` and ``STATUS`` bit 3, interface specification), so
+its abstract, pins, supplies, outline, keep-out and clock tree are those of
+1.0, and its port timing is within the tolerance of the views check. The GDS
+and SPEF carry no build time, so a rebuild gives the same bytes.
 
 .. list-table::
    :header-rows: 1

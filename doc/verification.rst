@@ -615,6 +615,25 @@ once on a deliberately broken input and failed.
      - the fast models in place of the slow ones (408 misses), the abstract
        and the models that the views stage wrote before its fix (9 and 798
        misses)
+   * - the end of the ECO stage's cell path (``eco.tcl``)
+     - no router marker and no slew or capacitance miss left
+     - the DRC report of run ``eco-2`` (19 markers)
+   * - ``flow/scripts/eco_route.tcl``
+     - no router marker in the routed window or left in the input on an
+       unrouted net, no open, no pin of a routed net under a held wire, no
+       routed shape outside the window, and every copied wire equal to the
+       routed one
+     - the ``eco-2`` database with two of its marked nets listed (18 markers
+       left in the input), and an M1 wire of another net laid on a new
+       cell's pin (1 pin shorted), run ``eco-3``
+   * - ``flow/scripts/eco1_check.tcl``
+     - the ECO database on its extracted wires, in one mode at both
+       corners: no negative setup or hold slack, no slew, capacitance or
+       fanout miss, and a clean ``check_setup`` in ``func``
+     - ECO_CHECK_RESULT
+   * - the undated GDS header in the finish stage
+     - a GDS whose library header carries no date
+     - the GDS of release 1.0, whose headers are dated, and an empty file
    * - ``check_clock_pin_slew`` in the clock tree stage
      - the slew at every flip-flop, latch and clock gate clock pin at the slow
        corner against 55 ps, the typical limit of 60 ps carried over by the
@@ -625,6 +644,10 @@ once on a deliberately broken input and failed.
 
 Continuous integration runs ``make check`` on a clean checkout, and
 ``make signoff`` runs on a full build. The table gives where each check runs.
+``make signoff-eco1`` runs the own checks of ``make signoff`` on the ECO
+database, its netlist and views and the resynthesized patched RTL, with the
+floorplan check on the final database alone, since the ECO has no placed
+database of its own.
 CI takes the flow only to global placement (``make gpl``), whose cells are not
 yet on their sites. The floorplan check therefore runs there with
 ``CHECK_GLOBAL=1``, which skips three items and prints each of them: legal
@@ -665,6 +688,9 @@ keep-out. ``make signoff`` holds the placed database to all three.
    * - ``make -C tests/arith``
      - no, run by hand
      - no
+   * - the ECO's route and timing checks (``eco_route.tcl``, ``eco1_check.tcl``)
+     - no
+     - in ``make eco1``, within ``make signoff-eco1``
 
 The scan shift has no delays, so it proves the connection of the chains but
 not the lockup latch's phase or the shift-mode hold margins, which rest on the

@@ -630,7 +630,10 @@ once on a deliberately broken input and failed.
      - the ECO database on its extracted wires, in one mode at both
        corners: no negative setup or hold slack, no slew, capacitance or
        fanout miss, and a clean ``check_setup`` in ``func``
-     - ECO_CHECK_RESULT
+     - the routed database of run ``route-3`` on its extraction (hold -8.2 ps
+       at SS and -4.4 ps at FF, 37 slew and 4 capacitance misses); the
+       database of run ``eco-2`` passes it, since its 14 misses were counted
+       on unextracted new nets
    * - the undated GDS header in the finish stage
      - a GDS whose library header carries no date
      - the GDS of release 1.0, whose headers are dated, and an empty file

@@ -2,13 +2,14 @@ eco1-1: ECO 1 on the release 1.0 database
 =========================================
 
 ``make signoff-eco1`` built the ECO database in run ``closure-3``, a clean
-checkout of commit 8e3f2ad whose 1.0 database equals that of ``closure-2``
-bit for bit. ``flow/scripts/eco1.sh`` took the 1.0 final database and its
-extracted wires and ran one round: logic and places, the windowed route,
-extraction with the finish stage, and timing of both modes at both corners.
-Two earlier builds of the same stage on a copy of the ``closure-2`` database,
-one before and one after the last edits of the placement and routing scripts,
-wrote the same database, DEF, netlist, GDS and SPEF byte for byte.
+checkout whose 1.0 database equals that of ``closure-2`` bit for bit.
+``flow/scripts/eco1.sh`` took the 1.0 final database and its extracted wires
+and ran one round: logic and places, the windowed route, extraction with the
+finish stage, and timing of both modes at both corners. Two earlier builds of
+the same stage on a copy of the ``closure-2`` database, one before and one
+after the last edits of the placement and routing scripts, wrote the same
+database, DEF, netlist, GDS and SPEF as ``closure-3`` byte for byte (sha256
+of the DEF 65da184c6f400f03, of the netlist 9f035e0ccdfc8a80).
 
 The patch
 ---------
@@ -72,20 +73,18 @@ old D-input nets and 26 nets that gained a load. From the stage's summary:
 
    nets routed: 40
    window, first cut: (100.320 0.000) to (229.554 96.900) um, 123571 cells and 41119 nets left out
-   window, second cut: 1385 tiles of 1.14 um, 10074 cells in the window (72530 more left out), 11475 nets left in all
-   nets held in place as obstructions: 11433
-   [INFO DRT-0199]   Number of violations = 15.
-   [INFO DRT-0199]   Number of violations = 5.
-   [INFO DRT-0199]   Number of violations = 3.
-   [INFO DRT-0199]   Number of violations = 0.
+   window, second cut: 1385 tiles of 1.14 um, 10074 cells in the window (72530 more left out), 11475 nets left in all, 171 obstructions a layer
+   nets held in place as obstructions: 11433, 13 s
+   detailed route: 111 s, 0 markers (pin access, 39 s; pass 0, 15 markers, 30 s; pass 1, 5 markers, 33 s; pass 2, 3 markers, 4 s; pass 3, 0 markers, 0 s)
    markers: 0 left by the router in the window, 0 of an earlier route in the input on nets not routed here
    open nets: 0
    pins of routed nets under held wires: 0
+   time: 176 s
 
-Pin access took 37 s and the detailed route 98 s on a quiet machine (72 s
-and 177 s beside other jobs), and the whole routing step 161 s. The stage,
-from the 1.0 database to the checked ECO database, took 11 min 38 s, most of
-it in the finish stage's GDS and extraction, at a peak of 3.8 GB.
+The whole ECO stage, from the 1.0 database to the checked ECO database, took
+12 min 39 s beside the 1.0 sign-off run, most of it in the finish stage's GDS
+and extraction and in the two timing sessions. An earlier build on a quiet
+machine took 11 min 38 s at a peak of 3.8 GB.
 
 Timing through the new logic
 ----------------------------
@@ -166,7 +165,11 @@ Before and after
 Not checked
 -----------
 
-The repair rounds did not run, because nothing missed; the repair script
-(``eco1_repair.tcl``) has not run on a database. The router's new-via copy
+The repair rounds did not run, because nothing missed. The repair script
+ran once on the ECO database with a test limit of 100 ps on every slew, and
+stopped with ``RSZ-3006`` on ``u_apb._3065_``, a net that the ECO taps and
+whose other loads are unchanged cells, and the stage failed; it now fails
+with that reason named. A repair that the resizer completes has not been
+seen on this database. The router's new-via copy
 branch was not exercised. The RTL check rests on random cycles for the hold
 flip-flop (README, Open). Antenna rules are not in the kit.

@@ -243,6 +243,42 @@ and macros over the core. A stage not reached is marked with a dash.
      - 2 gcells over by one track (window only)
      - 0 router markers, and ``check_drc`` found the same 146 in the window box before and after
      - -
+   * - ``closure-3``
+     - a0d11cd to a59038e, clean clone
+     - every stage of 1.0 from synthesis to the views, equal to ``closure-2`` bit for bit but for the undated GDS and SPEF, then the ECO database
+     - +29.6
+     - 0
+     - +4.2
+     - 0
+     - 0 after seven router passes
+     - 54.7% routed
+   * - ``eco1-1``
+     - 10d316b, in ``closure-3``
+     - ECO 1 on the 1.0 final database: 12 cells, 40 nets routed again in 176 s, one round, no miss in either mode after extraction
+     - +29.6
+     - 0
+     - +4.2
+     - 0 (window only)
+     - 0 router markers
+     - 54.7% routed
+   * - ``signoff-7``
+     - a59038e, in ``closure-3``
+     - whole ``make signoff`` of 1.0: SIGNOFF PASS, 28 passed, lock not compared (no lock beside the clone); own checks OWN10
+     - +29.6
+     - 0
+     - +3.8
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 54.7% routed
+   * - ``signoff-eco1-1``
+     - a59038e, in ``closure-3``
+     - whole ``make signoff-eco1`` with ``--record``: ECO_VERDICT; own checks OWNECO
+     - +29.6
+     - 0
+     - +3.8
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 54.7% routed
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.

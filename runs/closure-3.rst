@@ -1,0 +1,77 @@
+closure-3: both releases from one clean checkout
+================================================
+
+One clean clone of the repository, with an empty build folder, built release
+1.0 and the ECO database of release 1.1 and signed both off. The clone was
+made at a0d11cd and ran ``make route``; it was then fast-forwarded for the
+later stages, to fb0e3f9 for the ECO, finish and views stages of 1.0, and to
+a59038e for ``make signoff`` and ``make signoff-eco1``. No input of synthesis,
+floorplan, power grid, placement, clock tree or routing changed in between,
+so each stage ran once, and at a59038e ``make`` reports every stage of both
+databases unchanged.
+
+The 1.0 database is release 1.0's
+----------------------------------
+
+Every stage ran from scratch. Synthesis, placement and the final database
+equal those of ``closure-2`` (release 1.0) bit for bit, the ECO stage with its
+new failure included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - ``closure-2``
+     - ``closure-3``
+   * - ``1_synth.v``, ``3_place.def``
+     - equal (``cmp``)
+     - equal
+   * - ``5_eco.odb``, ``6_final.odb``
+     - d6c07209afd43e8e
+     - d6c07209afd43e8e
+   * - ``6_final.def``
+     - 4b553d137a4769d8
+     - 4b553d137a4769d8
+   * - ``6_final.v``
+     - 64343fb50d0869bf
+     - 64343fb50d0869bf
+   * - ``6_final.gds``
+     - 117b332e98de977c (dated)
+     - bac1fa0511d0bdd6 (undated)
+   * - ``6_final.spef``
+     - f619ae83d24d6c19 (dated)
+     - 78c8030c34fdefae (undated)
+
+The GDS and SPEF differ only in their dates, which the finish stage now
+leaves out: the GDS XORs clean against 1.0's and differs in its 167 header
+records alone, and the SPEF differs in its ``*DATE`` line alone. Two earlier
+rebuilds of the finish and views stages gave the same undated bytes.
+
+Stage times on a machine shared with other runs (load 5 to 20): synthesis
+6 min, placement 30 min, clock trees 11 min, routing 98 min, ECO stage 4 min,
+finish 3 min, views 3 min. The ECO database took 12 min 39 s more.
+
+Sign-off of 1.0 (``signoff-7``)
+-------------------------------
+
+.. code-block:: text
+
+   SIGNOFF_TEXT_10
+
+Sign-off of 1.1 (``signoff-eco1-1``)
+------------------------------------
+
+``SIGNOFF_FLAGS=--record make signoff-eco1`` wrote the ECO's figures to
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF_TEXT_ECO
+
+Not checked
+-----------
+
+The lock check of ``signoff-7`` had nothing to compare, because the clone's
+folder had no lock beside it when that run started; it passes in
+``signoff-eco1-1``, in ``release-3`` and in ``signoff lock`` on the
+repository.

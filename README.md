@@ -24,7 +24,7 @@ Release 1.0 figures come from run `closure-2`, the build that `make signoff`
 made from a clean checkout of commit fb3f990, and from its sign-off run
 `signoff-6`. Release 1.1 figures come from run `closure-3`, in which `make
 signoff` and `make signoff-eco1` rebuilt both databases from one clean
-checkout of commit 8e3f2ad, with the sign-off runs `signoff-7` (1.0) and
+checkout, fast-forwarded to commit a59038e for both sign-offs, with the sign-off runs `signoff-7` (1.0) and
 `signoff-eco1-1` (1.1). Rows name another run where one applies. Both
 revisions are **signed off**: each sign-off run ends in SIGNOFF PASS with an
 empty `signoff/pending`, and every own check passes. Figures that rest on the
@@ -61,7 +61,7 @@ checkout `make signoff` built every stage and the hand-off views and signed
 them off (`signoff-6`). On that build, `signoff run signoff/fwd_engine.toml
 --release` (run `release-2`) ends in SIGNOFF PASS with 29 checks passed, lock
 and record included. The frozen design is still rebuilt by `make signoff`: in
-`closure-3`, from a clean checkout of 8e3f2ad, synthesis, placement and the
+`closure-3`, a clean checkout of the same flow, synthesis, placement and the
 final database, DEF and netlist came out equal to those of `closure-2` bit for
 bit, and `signoff-7` signed them off again. Since then the GDS and SPEF carry
 no build time, so a rebuild reproduces every view byte for byte;

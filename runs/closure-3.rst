@@ -56,7 +56,16 @@ Sign-off of 1.0 (``signoff-7``)
 
 .. code-block:: text
 
-   SIGNOFF_TEXT_10
+   signoff 1.6d: fwd_engine (block, asap7); logs in build/signoff/fwd_engine
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  equiv        6 of 6 items passed, 270 s
+   PASS  slack        36 of 36 items passed, 297 s
+   PASS  clocks       16 of 16 items passed, 622 s
+   PASS  rtl          6 of 6 items passed, 983 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=76835 cell_area_um2=10512 wire_length_um=4.9262e+05 power_mw=76.046 setup_slack_ns=0.029618 hold_slack_ns=0.003783 ...
+   SIGNOFF PASS fwd_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Sign-off of 1.1 (``signoff-eco1-1``)
 ------------------------------------
@@ -66,7 +75,18 @@ Sign-off of 1.1 (``signoff-eco1-1``)
 
 .. code-block:: text
 
-   SIGNOFF_TEXT_ECO
+   signoff 1.6d: fwd_engine_eco1 (block, asap7); logs in build/signoff/fwd_engine_eco1
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  slack        36 of 36 items passed, 312 s
+   PASS  equiv        6 of 6 items passed, 382 s
+   PASS  frozen       6 of 6 items passed, 445 s
+   PASS  clocks       16 of 16 items passed, 615 s
+   PASS  rtl          7 of 7 items passed, 1259 s
+           note: not a full proof: 1 of 22681 compare points rest on 20000 random cycles (hold)
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=76862 cell_area_um2=10513 wire_length_um=4.9291e+05 power_mw=76.047 setup_slack_ns=0.029618 hold_slack_ns=0.003783 ...
+   SIGNOFF PASS fwd_engine_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Not checked
 -----------

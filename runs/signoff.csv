@@ -16,3 +16,20 @@ fwd_engine,setup_slack_ns,0.029618
 fwd_engine,synth_cells,76835
 fwd_engine,timed_endpoints,31004
 fwd_engine,wire_length_um,492620
+fwd_engine_eco1,bench_cells_per_cycle,3.5795
+fwd_engine_eco1,bench_cycles,173877
+fwd_engine_eco1,bench_workload_end_ns,216939
+fwd_engine_eco1,bench_workload_start_ns,2291.88
+fwd_engine_eco1,cell_area_um2,10513.4
+fwd_engine_eco1,core_area_um2,36960.6
+fwd_engine_eco1,die_area_um2,37807.5
+fwd_engine_eco1,excepted_endpoints,886
+fwd_engine_eco1,exceptions,18
+fwd_engine_eco1,hold_slack_ns,0.003783
+fwd_engine_eco1,max_delays_ns,16.25
+fwd_engine_eco1,period_ns,1.25
+fwd_engine_eco1,power_mw,76.0465
+fwd_engine_eco1,setup_slack_ns,0.029618
+fwd_engine_eco1,synth_cells,76862
+fwd_engine_eco1,timed_endpoints,31004
+fwd_engine_eco1,wire_length_um,492910

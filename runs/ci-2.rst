@@ -168,8 +168,27 @@ Failures and what was not checked
   iteration, because its script and settings are frozen.
 - The formal check took 511 s against 150 s. It ended before global placement
   began, so it did not lengthen the run, and the cause was not traced.
-- Only one after run was made, and the old stage was not run under CI again.
+- Only one after run was timed on a quiet machine, and the old stage was not
+  run under CI again.
   Its global placement alone took 1,420 s.
-- After the run, a shell function of ``scripts/check.sh`` was renamed and a
-  comment of ``flow/scripts/global_place.tcl`` reworded. The failure branch
-  of the ECO 1 lane was tried alone, and the whole script was not run again.
+- After the timed run, a shell function of ``scripts/check.sh`` was renamed
+  and a comment of ``flow/scripts/global_place.tcl`` reworded; the second run
+  below covers both. The failure branch of the ECO 1 lane was tried alone.
+
+A second run
+------------
+
+``.ci/run`` ran again in a clean clone of edca52c, with an empty build folder
+and an empty environment but for the tool paths, beside the two sign-off runs
+of ``closure-3`` (load 11 to 16). It passed in 1,039 s (04:21:17 to
+04:38:36), with the renamed function and the final ECO configuration:
+
+.. code-block:: text
+
+   == formal: passed in 343 s, build/check/formal.log
+   == function: passed in 354 s, build/check/function.log
+   == eco1-function: passed in 63 s, build/check/eco1-function.log
+   == place: passed in 933 s, build/check/place.log
+   == floorplan: passed in 12 s, build/check/floorplan.log
+   == early: passed in 106 s, build/check/early.log
+   check: 8 passed, 0 failed

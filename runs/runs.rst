@@ -263,7 +263,7 @@ and macros over the core. A stage not reached is marked with a dash.
      - 54.7% routed
    * - ``signoff-7``
      - a59038e, in ``closure-3``
-     - whole ``make signoff`` of 1.0: SIGNOFF PASS, 28 passed, lock not compared (no lock beside the clone); own checks OWN10
+     - whole ``make signoff`` of 1.0: SIGNOFF PASS, 28 passed, lock not compared (no lock beside the clone); all seven own checks pass
      - +29.6
      - 0
      - +3.8
@@ -272,7 +272,7 @@ and macros over the core. A stage not reached is marked with a dash.
      - 54.7% routed
    * - ``signoff-eco1-1``
      - a59038e, in ``closure-3``
-     - whole ``make signoff-eco1`` with ``--record``: ECO_VERDICT; own checks OWNECO
+     - whole ``make signoff-eco1`` with ``--record``: SIGNOFF PASS, 29 passed, ``signoff.csv`` recorded; all six own checks pass
      - +29.6
      - 0
      - +3.8

@@ -23,8 +23,8 @@ drop map is `runs/closure-2-ir.png`.
 Release 1.0 figures come from run `closure-2`, the build that `make signoff`
 made from a clean checkout of commit fb3f990, and from its sign-off run
 `signoff-6`. Release 1.1 figures come from run `closure-3`, in which `make
-signoff` and `make signoff-eco1` rebuilt both databases from one clean
-checkout, fast-forwarded to commit a59038e for both sign-offs, with the sign-off runs `signoff-7` (1.0) and
+signoff` and `make signoff-eco1` rebuilt both databases in one clean clone,
+at commit a59038e for both sign-off runs, `signoff-7` (1.0) and
 `signoff-eco1-1` (1.1). Rows name another run where one applies. Both
 revisions are **signed off**: each sign-off run ends in SIGNOFF PASS with an
 empty `signoff/pending`, and every own check passes. Figures that rest on the
@@ -70,12 +70,12 @@ no build time, so a rebuild reproduces every view byte for byte;
 
 ## Release 1.1
 
-Release 1.1 is commit 8e3f2ad (tag `v1.1` where tags land). It changes the
+Release 1.1 is commit cfa19be, tagged `v1.1` in this repository. It changes the
 register map alone (interface specification, APB registers): `ID` reads
 0x46570101, and `STATUS` bit 3, `OUTPUT_VALID`, gives `m_axis_tvalid` at the
 edge at which the core takes the request. It is made as an ECO on the routed
-1.0 database, as the requirements ask for a change after the database is
-fixed:
+1.0 database. Its flow, patches and configurations are those of a59038e, from
+which `closure-3` built it; cfa19be adds the recorded figures and records.
 
 - The frozen RTL, model, testbench and cases stay as released. The change is
   a patch in `eco/` (`eco1-rtl.patch` for the RTL and model,
@@ -125,8 +125,9 @@ Closed at 1.1:
   now routed in a copy of the database cut to a window around them, with
   every other wire as an obstruction, and copied back. The shorts of `eco-2`
   came from new cells legalized under existing M2 wires; new cells now go
-  only where no other net's M1, V1 or M2 lies over their pins. Design rules
-  are repaired on the extracted wires, without estimates.
+  only where no other net's M1, V1 or M2 lies over their pins. The ECO is
+  timed and its design rules judged on its extracted wires, with no
+  estimate.
 - The 1.0 flow's ECO stage now fails when its cell path leaves a router marker
   or a slew or capacitance miss (seen to fail on the `eco-2` report, 19
   markers). The 1.0 database rebuilt unchanged with it (`closure-3`).
@@ -136,7 +137,9 @@ Closed at 1.1:
   design and bench checks, and took 881 s against 2,067 s (`ci-2`). The
   first timing-driven iteration of global placement spent most of its 20
   minutes walking the 82,336 pins of each supply net; CI's global placement
-  takes the supply pins off while it runs, which places every cell the same.
+  takes the supply pins off while it runs, which placed every cell the same
+  in a comparison of both runs. A second clean run took 1,039 s beside two
+  sign-off runs.
 
 Open:
 - The 1.0 ECO stage's cell path still routes over the whole block, as in
@@ -148,6 +151,10 @@ Open:
   RTL check partners them on 1.0 but not on any netlist or RTL that differs
   from 1.0, although `u_seq` is unchanged. The cause was not found.
   Equivalence with the resynthesized patched RTL proves every register.
+- No repair round has completed on a real miss. The ECO 1 build had none, and
+  a test with a 100 ps slew limit on the whole design stopped the round
+  where the fix needed a buffer among the loads of unchanged cells; the
+  stage then fails with that reason (`eco1-1`).
 - The windowed router fails with exit code 134 (a crash while the session
   closes, after its error message) rather than 1, and no run has yet shown it
   failing on a marker that the router itself left (`eco-3`).

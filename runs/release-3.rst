@@ -2,7 +2,7 @@ release-3: release 1.1
 ======================
 
 ``signoff run signoff/fwd_engine_eco1.toml --release --out build/release-3``
-ran in the clean clone of ``closure-3``, fast-forwarded to commit RELEASE_COMMIT,
+ran in the clean clone of ``closure-3``, fast-forwarded to commit cfa19be,
 which adds to a59038e only the ECO's figures in ``runs/signoff.csv``
 (recorded by ``signoff-eco1-1``) and records and documents; no flow script,
 constraint, setting, patch or configuration differs, so no stage of either
@@ -11,7 +11,27 @@ database is out of date for it. Under ``--release`` nothing may stay open, and
 
 .. code-block:: text
 
-   RELEASE_TEXT
+   signoff 1.6d: fwd_engine_eco1 (block, asap7); logs in build/release-3
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  slack        36 of 36 items passed, 288 s
+   PASS  equiv        6 of 6 items passed, 343 s
+   PASS  frozen       6 of 6 items passed, 386 s
+   PASS  clocks       16 of 16 items passed, 552 s
+   PASS  drc          3 of 3 items passed, 896 s
+   PASS  rtl          7 of 7 items passed, 1102 s
+           note: not a full proof: 1 of 22681 compare points rest on 20000 random cycles (hold)
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=76862 cell_area_um2=10513 wire_length_um=4.9291e+05 power_mw=76.047 setup_slack_ns=0.029618 hold_slack_ns=0.003783 ...
+   SIGNOFF PASS fwd_engine_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``report.json`` has ``"release": true`` and verdict PASS, and every figure
+equals that of ``signoff-eco1-1``. The checks not applicable, with the
+command's reasons: antenna (the kit has no antenna rules), rebuilt (no
+committed view is listed), levels (no macro is a hardened block), faults (no
+fault is listed). The run took 22 min, from 04:34 to 04:57, beside the ECO's
+own checks and a CI run. At cfa19be ``make views`` and ``make eco1-views``
+report every stage of both databases unchanged.
 
 Views
 -----

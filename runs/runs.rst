@@ -279,6 +279,15 @@ and macros over the core. A stage not reached is marked with a dash.
      - 0
      - 0 in the routing check and in the deck's judged rules
      - 54.7% routed
+   * - ``release-3``
+     - cfa19be (tag ``v1.1``)
+     - ``signoff run signoff/fwd_engine_eco1.toml --release`` on the ECO database of ``closure-3``: SIGNOFF PASS, 30 passed; release 1.1
+     - +29.6
+     - 0
+     - +3.8
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 54.7% routed
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.

@@ -3,12 +3,18 @@ closure-3: both releases from one clean checkout
 
 One clean clone of the repository, with an empty build folder, built release
 1.0 and the ECO database of release 1.1 and signed both off. The clone was
-made at a0d11cd and ran ``make route``; it was then fast-forwarded for the
-later stages, to fb0e3f9 for the ECO, finish and views stages of 1.0, and to
-a59038e for ``make signoff`` and ``make signoff-eco1``. No input of synthesis,
-floorplan, power grid, placement, clock tree or routing changed in between,
-so each stage ran once, and at a59038e ``make`` reports every stage of both
-databases unchanged.
+made at a0d11cd and ran ``make route``. It was then fast-forwarded for the
+later stages: to fb0e3f9 for the ECO, finish and views stages of 1.0, to
+10d316b for the ECO database, and to a59038e for the sign-off runs. No input
+of synthesis, floorplan, power grid, placement, clock tree or routing changed
+in between, so each stage ran once, and at cfa19be ``make views`` and ``make
+eco1-views`` report every stage of both databases unchanged.
+
+Two starts of the sign-off were stopped. At 8e3f2ad the ECO stage was stopped
+in its route, because a fix of the repair script was to come; at 10d316b the
+1.0 sign-off stopped with ``SIGNOFF ERROR: signoff/signoff.toml``, since the
+sign-off script's configuration name shared its variable with the name of
+each step (fixed in a59038e).
 
 The 1.0 database is release 1.0's
 ----------------------------------

@@ -295,7 +295,8 @@ Those of ``route-3`` are the finish stage's, on parasitics extracted from the
 routed wires (hold +6.0 ps at SS, +3.4 ps at FF). Those of ``signoff-1`` to
 ``signoff-3``, and from ``signoff-4`` on, are the sign-off command's, worst
 over both modes and SS, TT and FF. Those of ``closure-1`` and ``closure-2`` are the ECO stage's, on
-extracted parasitics. ``gap-1`` gives estimate / extraction.
+extracted parasitics, those of ``closure-3`` the finish stage's and those of ``eco1-1`` the ECO
+stage's check, both on extracted parasitics. ``gap-1`` gives estimate / extraction.
 Function runs of the sign-off command
 are recorded in ``function-1``. The picture ``placed.png`` is the placed database of
 ``place-3``, written by ``flow/scripts/picture.py`` and reduced to 800 pixels

@@ -7,7 +7,8 @@ synth = "build/eco1/1_synth.v"
 odb = "build/eco1/6_final.odb"
 gds = "build/eco1/6_final.gds"
 
-# release 1.0 as routed; logic, netlist and layers change with the patch and are left out
+# release 1.0 as routed. logic and netlist change with the patch, and base_layers and layers with its
+# cells and wires, so those keys are left out.
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]

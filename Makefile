@@ -4,7 +4,15 @@ export BUILD_DIR = $(BUILD)
 export RTL_FILES = $(RTL)
 export TMPDIR = /tmp
 
-SETTINGS = flow/settings.tcl
+# settings files read by the stages' checksums, the last of them loaded by the scripts, and a folder of
+# scripts that those settings add to stages, named after their stage
+SETTINGS ?= flow/settings.tcl
+export FLOW_SETTINGS = $(lastword $(SETTINGS))
+HOOKS ?=
+hooks = $(if $(HOOKS),$(sort $(wildcard $(HOOKS)/$(1)_*.tcl)))
+# the stage whose database the finish stage streams
+FINISH_FROM ?= eco
+FINISH_INPUT ?= 5_eco.odb
 OPENROAD = openroad -no_init -no_splash -exit
 
 # A stage runs again only when the content of one of its inputs, or of its own and earlier
@@ -29,25 +37,25 @@ synth:
 	$(call stage,synth,1_synth.v,$(RTL) flow/scripts/synth.tcl,synth,yosys -c flow/scripts/synth.tcl)
 
 floorplan: synth
-	$(call stage,floorplan,2_1_floorplan.odb,$(BUILD)/1_synth.v flow/scripts/floorplan.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan,$(OPENROAD) flow/scripts/floorplan.tcl)
+	$(call stage,floorplan,2_1_floorplan.odb,$(BUILD)/1_synth.v $(call hooks,floorplan) flow/scripts/floorplan.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan,$(OPENROAD) flow/scripts/floorplan.tcl)
 
 pdn: floorplan
 	$(call stage,pdn,2_2_pdn.odb,$(BUILD)/2_1_floorplan.odb flow/scripts/pdn.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn,$(OPENROAD) flow/scripts/pdn.tcl)
 
 place: pdn
-	$(call stage,place,3_place.odb,$(BUILD)/2_2_pdn.odb flow/scripts/place.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place,$(OPENROAD) flow/scripts/place.tcl)
+	$(call stage,place,3_place.odb,$(BUILD)/2_2_pdn.odb $(call hooks,place) flow/scripts/place.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place,$(OPENROAD) flow/scripts/place.tcl)
 
 cts: place
-	$(call stage,cts,4_cts.odb,$(BUILD)/3_place.odb flow/scripts/cts.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts,$(OPENROAD) flow/scripts/cts.tcl)
+	$(call stage,cts,4_cts.odb,$(BUILD)/3_place.odb $(call hooks,cts) flow/scripts/cts.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts,$(OPENROAD) flow/scripts/cts.tcl)
 
 route: cts
-	$(call stage,route,5_route.odb,$(BUILD)/4_cts.odb flow/scripts/route.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts route,$(OPENROAD) flow/scripts/route.tcl)
+	$(call stage,route,5_route.odb,$(BUILD)/4_cts.odb $(call hooks,route) flow/scripts/route.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts route,$(OPENROAD) flow/scripts/route.tcl)
 
 eco: route
-	$(call stage,eco,5_eco.odb,$(BUILD)/5_route.odb flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts route eco,{ $(OPENROAD) flow/scripts/extract.tcl && $(OPENROAD) flow/scripts/eco.tcl; })
+	$(call stage,eco,5_eco.odb,$(BUILD)/5_route.odb flow/scripts/extract.tcl $(call hooks,eco) flow/scripts/eco.tcl flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts route eco,{ $(OPENROAD) flow/scripts/extract.tcl && $(OPENROAD) flow/scripts/eco.tcl; })
 
-finish: eco
-	$(call stage,finish,6_final.gds,$(BUILD)/5_eco.odb flow/scripts/finish.tcl flow/scripts/stream.py flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts route eco finish,$(OPENROAD) flow/scripts/finish.tcl)
+finish: $(FINISH_FROM)
+	$(call stage,finish,6_final.gds,$(BUILD)/$(FINISH_INPUT) flow/scripts/finish.tcl flow/scripts/stream.py flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts route eco finish,FINISH_INPUT=$(BUILD)/$(FINISH_INPUT) $(OPENROAD) flow/scripts/finish.tcl)
 
 # views in the build folder given as BUILD_DIR
 VIEWS_COMMAND = { VIEW_CORNER=slow $(OPENROAD) flow/scripts/views.tcl && VIEW_CORNER=fast $(OPENROAD) flow/scripts/views.tcl && VIEW_MODE=func $(OPENROAD) flow/scripts/views_sdc.tcl && VIEW_MODE=shift $(OPENROAD) flow/scripts/views_sdc.tcl && klayout -zz -r flow/scripts/layout_picture.py -rd gds=$$BUILD_DIR/6_final.gds -rd picture=$$BUILD_DIR/views/fwd_engine.png; }
@@ -81,12 +89,17 @@ ECO1_RTL = $(addprefix $(ECO1)/src/,$(RTL))
 
 .PHONY: eco1-src eco1-synth
 
+# the sources of revision 1.1 in a folder of a build
+define eco1_sources
+	@rm -rf $(1)/src
+	@mkdir -p $(1)/src
+	@cp -r --parents rtl tb model tests/cases $(1)/src
+	@for patch in $(sort $(wildcard eco/eco1-*.patch)); do patch -s -d $(1)/src -p1 < $$patch || exit 1; done
+	@echo "$(1)/src patched with $(sort $(wildcard eco/eco1-*.patch))"
+endef
+
 eco1-src:
-	@rm -rf $(ECO1)/src
-	@mkdir -p $(ECO1)/src
-	@cp -r --parents rtl tb model tests/cases $(ECO1)/src
-	@for patch in $(sort $(wildcard eco/eco1-*.patch)); do patch -s -d $(ECO1)/src -p1 < $$patch || exit 1; done
-	@echo "eco1-src: $(ECO1)/src patched with $(sort $(wildcard eco/eco1-*.patch))"
+	$(call eco1_sources,$(ECO1))
 
 eco1-synth: eco1-src
 	@$(MAKE) --no-print-directory synth BUILD=$(ECO1) RTL="$(ECO1_RTL)"
@@ -103,3 +116,25 @@ eco1-views: eco1
 # the ECO database's sign-off and the project's own checks on it
 signoff-eco1: eco1-views
 	SIGNOFF_NAME=fwd_engine_eco1 SIGNOFF_BUILD=$(ECO1) scripts/signoff.sh
+
+# release 1.2: revision 1.1 laid out anew with the settings of the power and area recovery, in a build of its own.
+# Its recovery stage resizes cells on the routed database, so the finish stage streams that stage's database.
+LP = build/lp
+LP_VARS = BUILD=$(LP) RTL="$(addprefix $(LP)/src/,$(RTL))" SETTINGS="flow/settings.tcl flow/lp/settings.tcl" \
+	HOOKS=flow/lp FINISH_FROM=recover FINISH_INPUT=5_recover.odb
+
+.PHONY: lp-src recover signoff-lp
+
+lp-src:
+	$(call eco1_sources,$(LP))
+
+# any stage of the recovery's build, as lp-STAGE
+lp-%: lp-src
+	@$(MAKE) --no-print-directory $* $(LP_VARS)
+
+recover: eco
+	$(call stage,recover,5_recover.odb,$(BUILD)/5_eco.odb $(HOOKS)/recover.sh $(call hooks,recover) flow/scripts/eco_place.tcl flow/scripts/eco_route.tcl flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc constraints/shift.sdc,synth floorplan pdn place cts route eco recover,$(HOOKS)/recover.sh)
+
+# the recovery's sign-off, whose frozen boundary is release 1.0's floorplan, and the project's own checks on it
+signoff-lp: floorplan lp-views
+	SIGNOFF_NAME=fwd_engine_lp SIGNOFF_BUILD=$(LP) scripts/signoff.sh

@@ -15,6 +15,7 @@ set kit(m9_rc) {-resistance 8.9e-3 -capacitance 1e-10}
 
 # synth
 set synth(top) fwd_engine
+set synth(coarse_options) {}
 set synth(abc_script) $::env(FLOW_HOME)/scripts/abc_speed.script
 set synth(abc_period) 1250
 set synth(abc_driver) BUFx2_ASAP7_75t_L

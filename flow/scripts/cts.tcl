@@ -205,6 +205,7 @@ foreach pair [sinks_across_walls] {
   puts [format "%s/%s from %s to %s, %.1f um from its buffer" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$from getName] [$to getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
 }
 check_leaves_across_walls
+run_hooks cts after_tree
 
 # constraints against the built tree, read once its parasitics are estimated
 set_propagated_clock [all_clocks]
@@ -218,6 +219,7 @@ repair_timing -setup -setup_margin $cts(setup_margin)
 
 # hold buffers stay off SLVT, which gains nothing there and is counted against the leakage budget
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+run_hooks cts before_hold
 repair_timing -hold -hold_margin $cts(hold_margin)
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $kit(dont_use)

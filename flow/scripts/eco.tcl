@@ -187,6 +187,7 @@ if {[worst max] < 0} {
 
 # hold buffers stay off SLVT, as in the clock tree stage
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+run_hooks eco before_hold
 repair_timing -hold -hold_margin $eco(hold_guard)
 
 # repair_timing can leave endpoints short of the margin (RSZ-0064): each gets a buffer in front of its pin,

@@ -16,7 +16,7 @@ route() {
 
 # extraction writes the final database and GDS first, then each mode is timed on the extracted wires
 check() {
-    $openroad flow/scripts/finish.tcl
+    FINISH_INPUT=$build/5_eco.odb $openroad flow/scripts/finish.tcl
     local status=0
     for mode in func shift; do
         ECO_CHECK_MODE=$mode $openroad flow/scripts/eco1_check.tcl || status=1

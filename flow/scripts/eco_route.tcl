@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 set input $::env(ECO_ROUTE_IN)
 set output $::env(ECO_ROUTE_OUT)
 set reports [file dirname $output]

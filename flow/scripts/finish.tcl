@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 set ::constraints_later 1
-set input $::env(BUILD_DIR)/5_eco.odb
+set input $::env(FINISH_INPUT)
 source flow/scripts/open.tcl
 set_thread_count $finish(threads)
 set reports $build/reports

@@ -166,6 +166,7 @@ set_io_pin_constraint -pin_names $west -region left:*
 set_io_pin_constraint -pin_names $east -region right:*
 set_io_pin_constraint -pin_names $south -region bottom:$south_from-$south_to
 place_pins -hor_layers $floorplan(pin_layer_horizontal) -ver_layers $floorplan(pin_layer_vertical)
+run_hooks floorplan after_pins
 
 # taps
 tapcell -distance $floorplan(tap_distance) -tapcell_master $kit(tap) -endcap_master $kit(tap) \

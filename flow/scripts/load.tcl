@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 set build $::env(BUILD_DIR)
 file mkdir $build/reports
 set_thread_count $kit(threads)
@@ -25,6 +25,16 @@ if {[file extension $input] eq ".v"} {
   read_db $input
 }
 set_dont_use $kit(dont_use)
+
+# scripts that a settings file adds to a stage, as stage(point), run at the global level
+proc run_hooks {stage point} {
+  upvar #0 $stage settings
+  if {[info exists settings($point)]} {
+    foreach script $settings($point) {
+      uplevel #0 [list source $script]
+    }
+  }
+}
 
 # parasitics
 source $kit(platform)/setRC.tcl

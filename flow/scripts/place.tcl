@@ -5,7 +5,9 @@ set block [ord::get_db_block]
 # global placement
 set_routing_layers -signal $place(route_min_layer)-$place(route_max_layer) -clock $place(clock_min_layer)-$place(route_max_layer)
 set_global_routing_layer_adjustment $place(route_min_layer)-$place(route_max_layer) $place(layer_adjustment)
+run_hooks place before_global
 global_placement -timing_driven -density $place(density)
+run_hooks place after_global
 
 # scan chains
 # the core_clk flops are cut into bands from south to north, and each band is walked from west to east in narrow

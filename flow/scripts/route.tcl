@@ -30,6 +30,7 @@ global_route -start_incremental
 repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
 repair_timing -setup -setup_margin $route(setup_margin)
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+run_hooks route before_hold
 repair_timing -hold -hold_margin $route(hold_margin)
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $kit(dont_use)

@@ -1,5 +1,5 @@
 yosys -import
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 set build $::env(BUILD_DIR)
 file mkdir $build/reports
 
@@ -18,7 +18,7 @@ setattr -unset init
 hierarchy -check -top $synth(top)
 
 # coarse synthesis, hierarchy kept so that cells carry their unit's name
-synth -top $synth(top) -run :fine
+synth -top $synth(top) -run :fine {*}$synth(coarse_options)
 synth -top $synth(top) -run fine:check -noabc
 chformal -remove
 delete t:\$print

@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 set build $::env(BUILD_DIR)
 set corner $::env(VIEW_CORNER)
 if {$corner ni {slow fast}} {

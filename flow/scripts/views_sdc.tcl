@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 set build $::env(BUILD_DIR)
 set mode $::env(VIEW_MODE)
 set sdc constraints/$mode.sdc

@@ -57,7 +57,7 @@ figure of the four models within 0.05 ps of the block's own timing. Paths
 through the SRAM macros, the models' arcs that rest on them, and power are
 estimates, because the macros have a typical view only.
 
-Release 1.0 is commit 125b4b1, tagged ``v1.0``. What stays open at it is
+Release 1.0 is commit 125b4b1. What stays open at it is
 listed in the README: the ECO stage's cell path has not changed a database
 that went on to sign-off, CI takes about 43 minutes against the aim of 20,
 the scan shift check has no delays, and the reset check runs on gates.

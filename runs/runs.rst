@@ -199,7 +199,7 @@ and macros over the core. A stage not reached is marked with a dash.
      - 0 in the routing check and in the deck's judged rules
      - 54.7% routed
    * - ``release-2``
-     - 125b4b1 (tag ``v1.0``)
+     - 125b4b1
      - ``signoff run --release`` on the build of ``closure-2``: SIGNOFF PASS, 29 passed; release 1.0
      - +29.6
      - 0
@@ -280,7 +280,7 @@ and macros over the core. A stage not reached is marked with a dash.
      - 0 in the routing check and in the deck's judged rules
      - 54.7% routed
    * - ``release-3``
-     - cfa19be (tag ``v1.1``)
+     - cfa19be
      - ``signoff run signoff/fwd_engine_eco1.toml --release`` on the ECO database of ``closure-3``: SIGNOFF PASS, 30 passed; release 1.1
      - +29.6
      - 0

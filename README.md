@@ -55,27 +55,26 @@ the macros stands in for the missing corners.
 
 ## Release 1.0
 
-Release 1.0 is commit 125b4b1, tagged `v1.0` in this repository. Its RTL,
-constraints, flow scripts and settings are those of fb3f990, from whose clean
-checkout `make signoff` built every stage and the hand-off views and signed
-them off (`signoff-6`). On that build, `signoff run signoff/fwd_engine.toml
---release` (run `release-2`) ends in SIGNOFF PASS with 29 checks passed, lock
-and record included. The frozen design is still rebuilt by `make signoff`: in
-`closure-3`, a clean checkout of the same flow, synthesis, placement and the
-final database, DEF and netlist came out equal to those of `closure-2` bit for
-bit, and `signoff-7` signed them off again. Since then the GDS and SPEF carry
-no build time, so a rebuild reproduces every view byte for byte;
-`runs/release-3.rst` lists the checksums of both releases' views, and
-`release-2` lists the dated ones of the original build.
+Release 1.0 is commit 125b4b1. Its RTL, constraints, flow scripts and settings
+are those of fb3f990, from whose clean checkout `make signoff` built every
+stage and the hand-off views and signed them off (`signoff-6`). On that build,
+`signoff run signoff/fwd_engine.toml --release` (run `release-2`) ends in
+SIGNOFF PASS with 29 checks passed, lock and record included. The frozen design
+is still rebuilt by `make signoff`: in `closure-3`, a clean checkout of the
+same flow, synthesis, placement and the final database, DEF and netlist came
+out equal to those of `closure-2` bit for bit, and `signoff-7` signed them off
+again. Since then the GDS and SPEF carry no build time, so a rebuild reproduces
+every view byte for byte; `runs/release-3.rst` lists the checksums of both
+releases' views, and `release-2` lists the dated ones of the original build.
 
 ## Release 1.1
 
-Release 1.1 is commit cfa19be, tagged `v1.1` in this repository. It changes the
-register map alone (interface specification, APB registers): `ID` reads
-0x46570101, and `STATUS` bit 3, `OUTPUT_VALID`, gives `m_axis_tvalid` at the
-edge at which the core takes the request. It is made as an ECO on the routed
-1.0 database. Its flow, patches and configurations are those of a59038e, from
-which `closure-3` built it; cfa19be adds the recorded figures and records.
+Release 1.1 is commit cfa19be. It changes the register map alone (interface
+specification, APB registers): `ID` reads 0x46570101, and `STATUS` bit 3,
+`OUTPUT_VALID`, gives `m_axis_tvalid` at the edge at which the core takes the
+request. It is made as an ECO on the routed 1.0 database. Its flow, patches and
+configurations are those of a59038e, from which `closure-3` built it; cfa19be
+adds the recorded figures and records.
 
 - The frozen RTL, model, testbench and cases stay as released. The change is
   a patch in `eco/` (`eco1-rtl.patch` for the RTL and model,

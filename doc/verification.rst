@@ -651,8 +651,9 @@ Continuous integration runs ``make check`` on a clean checkout, and
 database, its netlist and views and the resynthesized patched RTL, with the
 floorplan check on the final database alone, since the ECO has no placed
 database of its own.
-CI takes the flow only to global placement (``make gpl``), whose cells are not
-yet on their sites. The floorplan check therefore runs there with
+``make signoff-lp`` runs them on release 1.2 (``fwd_engine_lp``) in its own
+build. CI takes the flow of release 1.2, the implementation under work, only
+to global placement (``make lp-gpl``), whose cells are not yet on their sites. The floorplan check therefore runs there with
 ``CHECK_GLOBAL=1``, which skips three items and prints each of them: legal
 placement, the cells' connection to the rails, and no cell inside the
 keep-out. ``make signoff`` holds the placed database to all three.
@@ -675,14 +676,17 @@ keep-out. ``make signoff`` holds the placed database to all three.
    * - sign-off lock, design and bench of ECO 1
      - yes, on the sources that ``make eco1-src`` patches
      - in ``make signoff-eco1``
+   * - sign-off lock and design of release 1.2
+     - yes; its bench is ECO 1's on the same sources, so it does not run twice
+     - in ``make signoff-lp``, with the bench
    * - the flow's checks of constraints, macros and supplies
-     - in global placement
-     - in the placement stage
+     - in global placement of release 1.2
+     - in the placement stage of each build
    * - ``scripts/check_floorplan.tcl``
-     - on the global placement, with three items skipped
+     - on release 1.2's global placement, with three items skipped
      - on the placed and the routed database, every item
    * - early sign-off (lock, SDC, constrained endpoints, exceptions, taps)
-     - on the global placement
+     - on release 1.2's global placement
      - the same checks within the whole sign-off run
    * - ``scripts/scan_shift.sh``, ``scripts/reset_xcheck.sh``,
        ``scripts/check_views.tcl``

@@ -386,6 +386,20 @@ a sink that a macro stands between and its leaf buffer moves to the nearest
 leaf of the same clock on its own side (at most three such sinks a leaf), since
 a leaf wire round the register-file column's end read twice the clock-pin slew
 of its neighbours. Clock nets are routed on M4 to M7 with double spacing.
+
+Release 1.2 changes the tree in two ways. Each memory's leaf buffer is fed
+from the net two buffers higher up the register tree. Beside a register leaf,
+a memory clock pin arrived 15 to 35 ps after the register mean at FF (60 ps
+after the gated lane clock that launches ``u_prev_i``'s write data), and with
+the memories' 50 ps of hold most of their inputs took hold buffers. Two levels
+up, the memory clocks arrive 194 to 219 ps at FF against a register mean of
+220 ps, the write paths keep over 430 ps of setup at SS and the read paths
+over 100 ps of hold, and no delay is added on the 64-bit buses. A third level
+gains under 2 ps. Once the tree is built, the scan chains are also stitched
+again by clock leaf, so that a shift hop crosses leaves only between the last
+flip-flop of one leaf and the first of the next (743 of 7,013 hops, against
+4,834 when stitched by position at placement). Chain count, lengths and the
+lockup latch stay as above.
 Port budgets count from the mean clock arrival at the registers, so the
 constraints are read again once the tree exists.
 
@@ -431,6 +445,111 @@ margin at setup and at hold against the 500 ps skew. The functional paths
 between the clocks end on scan flip-flop data inputs, which ``scan_en``
 deselects, or on the first stage of a synchronizer, which is off the chains, so
 they have no hold check in ``shift``.
+
+Hold margins
+~~~~~~~~~~~~
+
+Hold is repaired three times, each time on parasitics closer to the
+sign-off's: by the tree stage on placement estimates, by the route stage on
+global-route estimates and by the ECO stage on the extraction of the routed
+wires. Release 1.0 used 16 ps at the first two stages, for every endpoint.
+Release 1.2 derives each stage's margin from the measured gap between that
+stage's parasitics and the extraction, plus the 2 ps by which the sign-off
+reads hold slack lower than the flow's extraction.
+
+The gap was measured per pin on release 1.0: its tree database timed as the
+tree stage times it, and a global route made afresh on its final database,
+each against the final database on its extracted parasitics at both corners.
+The table gives the estimated slack less the extracted slack at pins under
+30 ps on either side, so a positive figure is an optimistic estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - parasitics
+     - count
+     - worst
+     - 0.1%
+     - 1%
+     - median
+   * - scan inputs
+     - placement
+     - 6,371
+     - 18.0 ps
+     - 12.4 ps
+     - 6.6 ps
+     - 0.0 ps
+   * - flip-flop data inputs
+     - placement
+     - 1,503
+     - 33.0 ps
+     - 8.6 ps
+     - 5.2 ps
+     - -0.1 ps
+   * - memory inputs
+     - placement
+     - 755
+     - 11.0 ps
+     - 11.0 ps
+     - 6.4 ps
+     - -4.2 ps
+   * - scan inputs
+     - global route
+     - 6,518
+     - 16.8 ps
+     - 10.9 ps
+     - 6.2 ps
+     - 0.6 ps
+   * - flip-flop data inputs
+     - global route
+     - 1,505
+     - 6.6 ps
+     - 6.3 ps
+     - 4.7 ps
+     - 0.7 ps
+   * - memory inputs
+     - global route
+     - 841
+     - 15.8 ps
+     - 15.8 ps
+     - 7.2 ps
+     - -2.7 ps
+
+The worst data input on placement estimates (``u_lane2.t_md3[12]/D``) is a
+path that changed between the stages, and lies far from any margin. The route
+stage's own buffers are left out of the placement rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - release 1.0
+     - release 1.2
+     - from
+   * - ``cts(hold_margin)``
+     - 16 ps
+     - 9 ps
+     - the 1% gap on placement estimates (6.6 ps) and the sign-off's 2 ps.
+       The route stage repairs the rest on better estimates before any wire
+       is laid, so the tree stage need not cover the tail.
+   * - ``route(hold_margin)``
+     - 16 ps
+     - 12 ps
+     - the 0.1% gap on global routes at scan inputs (10.9 ps) and the
+       sign-off's 2 ps. On 1.0's gap, 12 of 8,883 pins under 30 ps would then
+       read under the ECO stage's 2 ps trigger, against 48 at 9 ps and 5 at
+       16 ps.
+   * - ``eco(hold_guard)``
+     - 10 ps
+     - 5 ps
+     - the sign-off's 2 ps and 3 ps for the wires of the cells that the ECO
+       stage adds, which have no parasitics until the finish stage extracts
+       them
+
+The margins hold for every endpoint alike. The tail above them, mostly scan
+hops behind ``scan_in`` and memory address pins, is left to the ECO stage,
+which repairs on the extracted wires.
 
 Size
 ----

@@ -17,7 +17,7 @@ set cts(hold_margin) 9
 
 # route
 set route(before_hold) flow/lp/cts_hold_cells.tcl
-set route(hold_margin) 12
+set route(hold_margin) 16
 
 # eco
 set eco(before_hold) flow/lp/cts_hold_cells.tcl

@@ -16,8 +16,8 @@ set cts(before_hold) flow/lp/cts_hold_cells.tcl
 set cts(hold_margin) 9
 
 # route
-set route(before_hold) flow/lp/cts_hold_cells.tcl
-set route(hold_margin) 16
+set route(before_hold) {flow/lp/route_clock_cells.tcl flow/lp/cts_hold_cells.tcl}
+set route(hold_margin) 12
 
 # eco
 set eco(before_hold) flow/lp/cts_hold_cells.tcl

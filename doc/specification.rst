@@ -535,13 +535,11 @@ stage's own buffers are left out of the placement rows.
        is laid, so the tree stage need not cover the tail.
    * - ``route(hold_margin)``
      - 16 ps
-     - 16 ps
+     - 12 ps
      - the 0.1% gap on global routes at scan inputs (10.9 ps) and the
-       sign-off's 2 ps give 13 ps, but the stage legalizes its new cells after
-       the repair and routes their nets again before its gate, and that took
-       up to 12.7 ps from a repaired path of release 1.2 (6.6 ps on 1.0). With
-       16 ps, 5 of 8,883 pins under 30 ps on 1.0's gap would read under the
-       ECO stage's 2 ps trigger.
+       sign-off's 2 ps. On 1.0's gap, 12 of 8,883 pins under 30 ps would then
+       read under the ECO stage's 2 ps trigger, against 48 at 9 ps and 5 at
+       16 ps.
    * - ``eco(hold_guard)``
      - 10 ps
      - 5 ps
@@ -549,7 +547,12 @@ stage's own buffers are left out of the placement rows.
        stage adds, which have no parasitics until the finish stage extracts
        them
 
-The margins hold for every endpoint alike. The tail above them, mostly scan
+The route stage legalizes its new cells after the repair and routes their
+nets again before its gate. With clock cells and flip-flops free to move, that
+took 12.7 ps from a repaired path of release 1.2 (6.6 ps on 1.0), so release
+1.2 locks the clock buffers, clock gates and clock sinks before its hold
+repair, and the gate then reads the repair's own figure. The margins hold for
+every endpoint alike. The tail above them, mostly scan
 hops behind ``scan_in`` and memory address pins, is left to the ECO stage,
 which repairs on the extracted wires.
 

@@ -30,5 +30,9 @@ set recover(rounds) 3
 # wires that the window's router lays anew
 set recover(setup_guard) 15
 set recover(hold_guard) 2
-# cells that change outline, each of whose nets the window's router lays again; threshold voltage twins are not counted
+# cells that change outline, each of whose nets the window's router lays again, all in one square window
+# (um) whose nets stay inside it; threshold voltage twins are not counted
 set recover(resize_limit) 300
+set recover(window) 40
+# threshold voltage swaps are made together on cells with this much setup slack, and taken back on paths that end short
+set recover(swap_slack) 150

@@ -258,6 +258,7 @@ proc eco_place {instances {targets {}} {radius 20.0}} {
         set index [expr {($row_y - $row_base) / $row_height}]
         set row_end [expr {$row_x + $site_count * $site_width}]
         set taken {}
+        # cells of the other rows at this height count too, and a row ends before a macro's halo
         if {[dict exists $occupied $index]} {
           set taken [lsort -integer -index 0 [dict get $occupied $index]]
         }
@@ -266,7 +267,7 @@ proc eco_place {instances {targets {}} {radius 20.0}} {
         foreach interval $taken {
           lassign $interval left right
           set low [expr {max($start, $target_x - $limit - $width / 2)}]
-          set high [expr {min($left, $target_x + $limit + $width / 2) - $width}]
+          set high [expr {min($left, $row_end, $target_x + $limit + $width / 2) - $width}]
           set low [expr {$row_x + (($low - $row_x + $site_width - 1) / $site_width) * $site_width}]
           for {set x $low} {$x <= $high} {incr x $site_width} {
             set distance [expr {abs($x + $width / 2 - $target_x) + abs($row_y + $height / 2 - $target_y)}]

@@ -1,3 +1,14 @@
+# a failed run has aborted in the global router's teardown while the session closed after the error (exit
+# code 134), so the script runs under catch and ends the session itself once the message is written
+if {![info exists eco_route_script]} {
+  set eco_route_script [info script]
+  if {[catch {source $eco_route_script} message]} {
+    puts stderr "Error: $message"
+    flush stderr
+    exit 1
+  }
+  exit 0
+}
 source $::env(FLOW_SETTINGS)
 set input $::env(ECO_ROUTE_IN)
 set output $::env(ECO_ROUTE_OUT)

@@ -26,8 +26,10 @@ foreach corner {slow fast} {
   foreach {side check} {max setup min hold} {
     set slack [expr {1e12 * [sta::worst_slack_scene $scene $side]}]
     lappend lines [format "%s %s %s: worst slack %.1f ps" $mode $corner $check $slack]
-    if {$slack < 0} {
-      lappend misses [format "%s %s %.1f ps" $corner $check $slack]
+    # setup at SS in functional mode keeps the stage's floor, room for a later ECO
+    set floor [expr {$mode eq "func" && $corner eq "slow" && $check eq "setup" ? $recover(setup_floor) : 0}]
+    if {$slack < $floor} {
+      lappend misses [format "%s %s %.1f ps, under %.1f ps" $corner $check $slack $floor]
     }
   }
   report_checks -path_delay max -scenes $corner -group_path_count 5 -sort_by_slack -digits 1 > ${prefix}_setup_$corner.txt

@@ -69,7 +69,7 @@ proc cell_states {} {
 set before [cell_states]
 
 # the stage's own changes go back first on each net that misses a limit and on each path whose slack is
-# negative: a resizer repair buffers a slew miss, where the loads are held
+# negative, or under the setup floor: a resizer repair buffers a slew miss, where the loads are held
 proc changed_around {pins} {
   set found {}
   foreach pin $pins {
@@ -91,8 +91,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 foreach {match name} [regexp -all -inline -line {^(\S+)\s.*\(VIOLATED\)\s*$} [exec cat $reports/recover_repair_electrical.txt]] {
   set back [dict merge $back [changed_around [get_pins -quiet $name]]]
 }
-foreach side {max min} {
-  foreach path_end [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 -slack_max -0.01] {
+foreach {side floor} [list max $recover(setup_floor) min 0] {
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$floor - 0.01}]] {
     set back [dict merge $back [changed_around [[$path_end path] pins]]]
   }
 }
@@ -115,7 +115,7 @@ if {[dict size $back] == 0} {
   set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
   if {[catch {
     repair_design
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $recover(setup_floor)
     repair_timing -hold -hold_margin 0
   } message]} {
     error "repair stopped, so the misses of the last check stay: $message"

@@ -29,6 +29,9 @@ set recover(rounds) 3
 # slack kept at every pin of a changed cell, slow corner in functional mode: the 10 ps goal and 5 ps for the
 # wires that the window's router lays anew
 set recover(setup_guard) 15
+# setup slack at SS in functional mode that the stage leaves after routing, the release's 10 ps goal: the router
+# took 23 ps from one changed path of the first build
+set recover(setup_floor) 10
 set recover(hold_guard) 2
 # cells that change outline, each of whose nets the window's router lays again, all in one square window
 # (um) whose nets stay inside it; threshold voltage twins are not counted

@@ -38,4 +38,4 @@ set recover(hold_guard) 2
 set recover(resize_limit) 300
 set recover(window) 40
 # threshold voltage swaps are made together on cells with this much setup slack, and taken back on paths that end short
-set recover(swap_slack) 150
+set recover(swap_slack) 60

@@ -34,8 +34,10 @@ set recover(setup_guard) 15
 set recover(setup_floor) 10
 set recover(hold_guard) 2
 # cells that change outline, each of whose nets the window's router lays again, all in one square window
-# (um) whose nets stay inside it; threshold voltage twins are not counted
-set recover(resize_limit) 300
+# (um) whose nets stay inside it; threshold voltage twins are not counted. None: the 168 cells of the first
+# builds saved 7 um2, and the deck found M4 and M5 spacing misses at the wires that the window's router laid
+# for them, which its own markers did not show
+set recover(resize_limit) 0
 set recover(window) 40
 # threshold voltage swaps are made together on cells with this much setup slack, and taken back on paths that end short
 set recover(swap_slack) 60

@@ -30,7 +30,7 @@ check() {
 
 # a change of threshold voltage alone leaves every wire as it is
 route() {
-    if [ -s $build/recover_nets.txt ]; then
+    if grep -q . $build/recover_nets.txt; then
         ECO_ROUTE_IN=$build/5_1_recover_place.odb ECO_ROUTE_NETS=$build/recover_nets.txt \
             ECO_ROUTE_OUT=$build/5_2_recover_route.odb ECO_ROUTE_THREADS=$threads $openroad flow/scripts/eco_route.tcl
         cp $build/eco_route_summary.txt $reports/recover_route_$1.txt

@@ -33,3 +33,20 @@ fwd_engine_eco1,setup_slack_ns,0.029618
 fwd_engine_eco1,synth_cells,76862
 fwd_engine_eco1,timed_endpoints,31004
 fwd_engine_eco1,wire_length_um,492910
+fwd_engine_lp,bench_cells_per_cycle,3.5795
+fwd_engine_lp,bench_cycles,173877
+fwd_engine_lp,bench_workload_end_ns,216939
+fwd_engine_lp,bench_workload_start_ns,2291.88
+fwd_engine_lp,cell_area_um2,9867.98
+fwd_engine_lp,core_area_um2,36960.6
+fwd_engine_lp,die_area_um2,37807.5
+fwd_engine_lp,excepted_endpoints,886
+fwd_engine_lp,exceptions,18
+fwd_engine_lp,hold_slack_ns,0.002138
+fwd_engine_lp,max_delays_ns,16.25
+fwd_engine_lp,period_ns,1.25
+fwd_engine_lp,power_mw,73.7604
+fwd_engine_lp,setup_slack_ns,0.016643
+fwd_engine_lp,synth_cells,76851
+fwd_engine_lp,timed_endpoints,30956
+fwd_engine_lp,wire_length_um,479095

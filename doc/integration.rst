@@ -19,6 +19,20 @@ its abstract, pins, supplies, outline, keep-out and clock tree are those of
 1.0, and its port timing is within the tolerance of the views check. The GDS
 and SPEF carry no build time, so a rebuild gives the same bytes.
 
+Release 1.2 is revision 1.1 laid out again for power and area, and ``make
+lp-views`` writes its views into ``build/lp/views``. Its function, register
+map and ``ID`` (0x46570101) are those of 1.1, and its boundary is 1.0's: the
+sign-off holds outline, ports, pins and pin order to the 1.0 floorplan. The
+chip takes it in place of 1.0 or 1.1 with no change at the block's edge.
+Netlist, GDS, SPEF and the timing models are new. The abstract
+(``fwd_engine.lef``) equals 1.0's byte for byte. The constraint files differ
+from 1.0's only in the ``-reference_pin`` of their port delays, which names
+the register clock pin at each clock's mean arrival in the new tree (for
+example ``u_row.t_bm[10]/CLK`` in place of ``u_apb.batch_count[10]/CLK``);
+every port, clock, delay value and exception is the same, and the pin lies
+inside the block, so the chip's constraints need no change (run
+``recovery-1``).
+
 .. list-table::
    :header-rows: 1
 

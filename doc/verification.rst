@@ -634,6 +634,26 @@ once on a deliberately broken input and failed.
        at SS and -4.4 ps at FF, 37 slew and 4 capacitance misses); the
        database of run ``eco-2`` passes it, since its 14 misses were counted
        on unextracted new nets
+   * - ``flow/scripts/eco_route.tcl``, exit code
+     - a failure ends the session with exit code 1
+     - ECO 1's 40 nets routed with one router pass (5 markers left): exit 1
+   * - ``flow/lp/cts_scan_leaves.tcl``
+     - every scan flip-flop on exactly one chain, in leaf order, with the
+       placement stage's chain lengths, every touched net driven and loaded,
+       and the lockup latch placed
+     - one flip-flop left out of the order, one dropped from a chain after
+       the order check, and an input database with one SI pin disconnected
+   * - ``flow/lp/recover_check.tcl``
+     - the recovery stage's database on its extracted wires, in one mode at
+       both corners: no negative slack, setup at SS in ``func`` at or over
+       10 ps, no slew, capacitance or fanout miss, SLVT at most 28%
+     - the first build of release 1.2's recovery stage, whose router took a
+       path to -6.7 ps and whose repair round ended at +9.4 ps
+       (``recovery-1``)
+   * - ``scripts/hold_cells.tcl``
+     - every cell named as a hold-fix cell is a buffer or delay cell
+     - an unreadable database, and a name pattern that matches the APB
+       unit's logic (1,648 cells that are no buffer)
    * - the undated GDS header in the finish stage
      - a GDS whose library header carries no date
      - the GDS of release 1.0, whose headers are dated, and an empty file

@@ -289,6 +289,69 @@ and macros over the core. A stage not reached is marked with a dash.
      - 0 in the routing check and in the deck's judged rules
      - 54.7% routed
 
+   * - ``ci-3``
+     - 3813396, clean clone
+     - CI with release 1.2's flow through global placement, floorplan check and early sign-off, and its lock and design: 10 checks pass in 1,094 s beside two builds
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``closure-4``
+     - 4a5ebd3 to d10859e, clean clone
+     - releases 1.0 and 1.1 rebuilt byte for byte, and release 1.2 built, from one clone
+     - +29.6 (1.0, 1.1)
+     - 0
+     - +4.2 (1.0, 1.1)
+     - 0
+     - 0 after seven router passes (1.0)
+     - 54.7% routed (1.0)
+   * - ``signoff-8``
+     - 62af7ef, in ``closure-4``
+     - whole ``make signoff`` of 1.0: SIGNOFF PASS, 29 passed, lock compared; all seven own checks pass
+     - +29.6
+     - 0
+     - +3.8
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 54.7% routed
+   * - ``signoff-eco1-2``
+     - f8245cb, in ``closure-4``
+     - whole ``make signoff-eco1``: SIGNOFF PASS, 30 passed; all six own checks pass
+     - +29.6
+     - 0
+     - +3.8
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 54.7% routed
+   * - ``recovery-1``
+     - fe897ed to 1d5465d, in ``closure-4``
+     - release 1.2 (``fwd_engine_lp``): tree stage with scan chains by clock leaf, memory clocks up the tree and hold cells; route stage with clock sinks locked (third start); recovery stage with threshold-voltage swaps alone (fifth start)
+     - +16.6
+     - 0
+     - +2.1
+     - 0
+     - 0 router markers
+     - 52.9% routed
+   * - ``signoff-lp-1``
+     - 1d5465d, in ``closure-4``
+     - whole ``make signoff-lp`` with ``--record``: SIGNOFF PASS, 29 passed, goals 7 of 7, ``signoff.csv`` recorded; six of seven own checks pass; the floorplan check of the final database failed on the resized lockup latch and passes with the fixed script
+     - +16.6
+     - 0
+     - +2.1
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 52.9% routed
+   * - ``release-4``
+     - 3bd9486
+     - ``signoff run signoff/fwd_engine_lp.toml --release`` on the build of ``closure-4``: SIGNOFF PASS, 30 passed; release 1.2
+     - +16.6
+     - 0
+     - +2.1
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 52.9% routed
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.
 Those of ``route-3`` are the finish stage's, on parasitics extracted from the

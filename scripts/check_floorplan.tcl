@@ -50,7 +50,8 @@ proc clock_source {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
-# what a chain net reaches: scan inputs and scan outputs, through any buffers that repair put on it
+# what a chain net reaches: scan inputs and scan outputs, through any buffers that repair put on it. The lockup
+# latch is found by its name, since repair can resize it (DLLx2 in release 1.2)
 proc next_on_chain {net} {
   set found {}
   set nets [list $net]
@@ -67,7 +68,7 @@ proc next_on_chain {net} {
       set master [[$inst getMaster] getName]
       if {[string match $::floorplan(scan_flop)* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {$master eq $::place(lockup_latch) && [[$iterm getMTerm] getName] eq "D"} {
+      } elseif {[string match scan_lockup_* [$inst getName]] && [string match DLL* $master] && [[$iterm getMTerm] getName] eq "D"} {
         lappend found [list latch $inst]
       } elseif {[regexp {^(BUF|HB)} $master]} {
         foreach output [$inst getITerms] {

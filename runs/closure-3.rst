@@ -63,7 +63,7 @@ Sign-off of 1.0 (``signoff-7``)
 .. code-block:: text
 
    signoff 1.6d: fwd_engine (block, asap7); logs in build/signoff/fwd_engine
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock lay beside the clone, so nothing was compared)
    PASS  equiv        6 of 6 items passed, 270 s
    PASS  slack        36 of 36 items passed, 297 s
    PASS  clocks       16 of 16 items passed, 622 s

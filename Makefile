@@ -9,7 +9,7 @@ export TMPDIR = /tmp
 SETTINGS ?= flow/settings.tcl
 export FLOW_SETTINGS = $(lastword $(SETTINGS))
 HOOKS ?=
-hooks = $(if $(HOOKS),$(sort $(wildcard $(HOOKS)/$(1)_*.tcl)))
+hooks = $(if $(HOOKS),$(sort $(wildcard $(addsuffix /$(1)_*.tcl,$(HOOKS)))))
 # the stage whose database the finish stage streams
 FINISH_FROM ?= eco
 FINISH_INPUT ?= 5_eco.odb
@@ -63,8 +63,11 @@ VIEWS_COMMAND = { VIEW_CORNER=slow $(OPENROAD) flow/scripts/views.tcl && VIEW_CO
 views: finish
 	$(call stage,views,views/fwd_engine_fast.lib,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.v $(BUILD)/6_final.gds flow/scripts/views.tcl flow/scripts/views_sdc.tcl flow/scripts/layout_picture.py constraints/func.sdc constraints/shift.sdc,synth floorplan pdn place cts route finish,$(VIEWS_COMMAND))
 
+# the outline the floorplan check holds a build to: release 1.0's, or dense
+CHECK_OUTLINE ?=
+
 check-floorplan: place
-	CHECK_DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_OUTLINE=$(CHECK_OUTLINE) CHECK_DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # global placement alone, for continuous integration: the placement stage's global placement and scan chains
 .PHONY: gpl check-floorplan-gpl
@@ -73,7 +76,7 @@ gpl: pdn
 	$(call stage,gpl,3_1_gpl.odb,$(BUILD)/2_2_pdn.odb flow/scripts/global_place.tcl flow/scripts/place.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place,$(OPENROAD) flow/scripts/global_place.tcl)
 
 check-floorplan-gpl: gpl
-	CHECK_DB=$(BUILD)/3_1_gpl.odb CHECK_GLOBAL=1 $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_OUTLINE=$(CHECK_OUTLINE) CHECK_DB=$(BUILD)/3_1_gpl.odb CHECK_GLOBAL=1 $(OPENROAD) scripts/check_floorplan.tcl
 
 # the project's test command, run by continuous integration
 check:
@@ -125,6 +128,9 @@ LP_VARS = BUILD=$(LP) RTL="$(addprefix $(LP)/src/,$(RTL))" SETTINGS="flow/settin
 
 .PHONY: lp-src recover signoff-lp
 
+# the recovery stage's driver, in the first folder of scripts
+RECOVER = $(firstword $(HOOKS))/recover.sh
+
 lp-src:
 	$(call eco1_sources,$(LP))
 
@@ -133,8 +139,28 @@ lp-%: lp-src
 	@$(MAKE) --no-print-directory $* $(LP_VARS)
 
 recover: eco
-	$(call stage,recover,5_recover.odb,$(BUILD)/5_eco.odb $(HOOKS)/recover.sh $(call hooks,recover) flow/scripts/eco_place.tcl flow/scripts/eco_route.tcl flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc constraints/shift.sdc,synth floorplan pdn place cts route eco recover,$(HOOKS)/recover.sh)
+	$(call stage,recover,5_recover.odb,$(BUILD)/5_eco.odb $(RECOVER) $(call hooks,recover) flow/scripts/eco_place.tcl flow/scripts/eco_route.tcl flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc constraints/shift.sdc,synth floorplan pdn place cts route eco recover,$(RECOVER))
 
 # the recovery's sign-off, whose frozen boundary is release 1.0's floorplan, and the project's own checks on it
 signoff-lp: floorplan lp-views
 	SIGNOFF_NAME=fwd_engine_lp SIGNOFF_BUILD=$(LP) scripts/signoff.sh
+
+# release 1.3: revision 1.1 with release 1.2's settings in a die a quarter smaller, in a build of its own. The dense
+# settings load those of release 1.2 and its stage scripts, and add their own.
+DENSE = build/dense
+DENSE_VARS = BUILD=$(DENSE) RTL="$(addprefix $(DENSE)/src/,$(RTL))" \
+	SETTINGS="flow/settings.tcl flow/lp/settings.tcl flow/dense/settings.tcl" HOOKS="flow/lp flow/dense" \
+	FINISH_FROM=recover FINISH_INPUT=5_recover.odb CHECK_OUTLINE=dense
+
+.PHONY: dense-src signoff-dense
+
+dense-src:
+	$(call eco1_sources,$(DENSE))
+
+# any stage of the dense build, as dense-STAGE
+dense-%: dense-src
+	@$(MAKE) --no-print-directory $* $(DENSE_VARS)
+
+# the dense build's sign-off, whose frozen ports and their order are release 1.0's floorplan's
+signoff-dense: floorplan dense-views
+	SIGNOFF_NAME=fwd_engine_dense SIGNOFF_BUILD=$(DENSE) scripts/signoff.sh

@@ -1,8 +1,13 @@
 # usage: openroad -no_init -exit scripts/check_floorplan.tcl, with CHECK_DB naming the database (default build/flow/3_place.odb)
-# and CHECK_GLOBAL=1 for a global placement, whose cells are not yet legal
-source flow/settings.tcl
+# and CHECK_GLOBAL=1 for a global placement, whose cells are not yet legal; FLOW_SETTINGS names the build's settings
+# and CHECK_OUTLINE=dense holds it to the dense derivative's outline
+if {![info exists ::env(FLOW_SETTINGS)]} {
+  set ::env(FLOW_SETTINGS) flow/settings.tcl
+}
+source $::env(FLOW_SETTINGS)
 set frozen_core {227.394 162.540}
 set utilization_window {0.50 0.66}
+set die_area_limit 37807.6
 set keepout_size 15.0
 set keepout_from_west 0.4
 set keepout_layers {M1 M2 M3 M4}
@@ -11,6 +16,14 @@ set supply_layer M9
 set scan_chains 8
 set target_aspect 1.4
 set aspect_window {1.35 1.45}
+set transition_corners 0
+if {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) eq "dense"} {
+  set frozen_core {197.046 140.130}
+  set utilization_window {0.65 0.75}
+  set die_area_limit 28350.0
+  set aspect_window {1.2 1.6}
+  set transition_corners 1
+}
 set slvt_limit 0.28
 set failures {}
 set passed 0
@@ -108,6 +121,8 @@ proc check {path} {
   expect {$::floorplan(scan_chains) == $::scan_chains} "settings: $::floorplan(scan_chains) scan chains"
 
   # outline
+  set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+  expect {$die_area <= $::die_area_limit} [format "die area %.1f um2 over %.1f um2" $die_area $::die_area_limit]
   set aspect [expr {$width / $height}]
   lassign $::aspect_window low high
   expect {$aspect >= $low && $aspect <= $high} [format "core aspect %.3f outside %.2f to %.2f" $aspect $low $high]
@@ -231,6 +246,12 @@ proc check {path} {
     }
     if {[string match u_trans* $unit]} {
       expect {[$box yMin] - [$core yMin] < [ord::microns_to_dbu 0.05]} "$unit is not flush with the south edge"
+    }
+    if {$::transition_corners && $unit eq "u_trans0"} {
+      expect {[$box xMin] - [$core xMin] < [ord::microns_to_dbu 0.05]} "$unit is not in the south-west corner"
+    }
+    if {$::transition_corners && $unit eq "u_trans1"} {
+      expect {[$core xMax] - [$box xMax] < [ord::microns_to_dbu 0.05]} "$unit is not in the south-east corner"
     }
     dict for {other other_inst} $memories {
       if {$other eq $unit} continue

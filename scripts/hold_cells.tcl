@@ -132,3 +132,15 @@ if {[info exists ::env(HOLD_OUT)]} {
   puts $out [join $lines \n]
   close $out
 }
+
+# a target, where one is given
+if {[info exists ::env(HOLD_LIMIT)]} {
+  if {![string is integer -strict $::env(HOLD_LIMIT)]} {
+    error "HOLD_LIMIT must be a whole number of cells"
+  }
+  if {$total(cells) > $::env(HOLD_LIMIT)} {
+    puts "hold-fix cells: $total(cells), over the target of $::env(HOLD_LIMIT)"
+    exit 1
+  }
+  puts "hold-fix cells: $total(cells), within the target of $::env(HOLD_LIMIT)"
+}

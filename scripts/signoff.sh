@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # the sign-off command on the built design, then the project's own checks beyond it.
-# SIGNOFF_NAME picks the configuration (fwd_engine, or fwd_engine_eco1 for the ECO database) and
+# SIGNOFF_NAME picks the configuration (fwd_engine, fwd_engine_eco1, fwd_engine_lp or fwd_engine_dense) and
 # SIGNOFF_BUILD its build folder.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -9,6 +9,13 @@ config=${SIGNOFF_NAME:-fwd_engine}
 build=${SIGNOFF_BUILD:-build/flow}
 work=build/check-$config
 mkdir -p $work
+
+# the dense derivative's settings and outline, and its hold-fix cell target
+hold_limit=
+if [ "$config" = fwd_engine_dense ]; then
+    export FLOW_SETTINGS=flow/dense/settings.tcl CHECK_OUTLINE=dense
+    hold_limit=3000
+fi
 
 passed=0
 failed=0
@@ -39,6 +46,10 @@ if [ -f $build/3_place.odb ]; then
     step floorplan env CHECK_DB=$build/3_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 fi
 step layout env CHECK_DB=$build/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+if [ -n "$hold_limit" ]; then
+    step hold-cells env HOLD_DB=$build/6_final.odb HOLD_LIMIT=$hold_limit HOLD_OUT=$work/hold_cells.txt \
+        openroad -no_init -no_splash -exit scripts/hold_cells.tcl
+fi
 step scan env CHECK_WORK=$work/scan scripts/scan_shift.sh $build/6_final.v
 step views env CHECK_BUILD=$build CHECK_WORK=$work/views openroad -no_init -no_splash -exit scripts/check_views.tcl
 step reset-synth env CHECK_WORK=$work/xcheck-synth scripts/reset_xcheck.sh $build/1_synth.v

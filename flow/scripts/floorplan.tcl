@@ -98,21 +98,63 @@ proc place_memory {unit x y orientation} {
   }
 }
 
-lassign [size_of u_emit0] emit_width emit_height
-lassign [size_of u_trans0] trans_width trans_height
-lassign [size_of u_prev_m] prev_width prev_height
-set west_edge [expr {$margin + $floorplan(west_column) + $floorplan(macro_halo)}]
-set east_edge [expr {$margin + $width - $floorplan(east_column) - $floorplan(macro_halo)}]
-place_memory u_emit0 $west_edge [expr {$margin + $height - $emit_height}] MY
-place_memory u_trans0 $west_edge $margin MY
-place_memory u_emit1 [expr {$east_edge - $emit_width}] [expr {$margin + $height - $emit_height}] R0
-place_memory u_trans1 [expr {$east_edge - $trans_width}] $margin R0
-set prev_x [expr {$margin + ($width - $floorplan(pin_strip) - $prev_width - $floorplan(macro_halo)) / 2 + $floorplan(pin_strip)}]
-set prev_y [expr {$margin + ($height + 3 * $prev_height) / 2}]
-foreach unit {u_prev_m u_prev_i u_prev_d} {
-  set prev_y [expr {$prev_y - $prev_height}]
-  place_memory $unit $prev_x $prev_y R0
+# release 1.0's arrangement (specification, Floorplan): each memory column an emission macro flush with the north edge over
+# a transition macro flush with the south edge, pins facing the lanes, and the previous-row macros stacked on the centre
+# line. A settings file may name a script that replaces this procedure and place_ports (floorplan(arrangement)).
+proc place_memories {} {
+  global floorplan margin width height
+  lassign [size_of u_emit0] emit_width emit_height
+  lassign [size_of u_trans0] trans_width trans_height
+  set west_edge [expr {$margin + $floorplan(west_column) + $floorplan(macro_halo)}]
+  set east_edge [expr {$margin + $width - $floorplan(east_column) - $floorplan(macro_halo)}]
+  place_memory u_emit0 $west_edge [expr {$margin + $height - $emit_height}] MY
+  place_memory u_trans0 $west_edge $margin MY
+  place_memory u_emit1 [expr {$east_edge - $emit_width}] [expr {$margin + $height - $emit_height}] R0
+  place_memory u_trans1 [expr {$east_edge - $trans_width}] $margin R0
+  place_previous_row
 }
+
+# the previous-row macros stacked on the centre line, pins facing west past a hold-buffer strip
+proc place_previous_row {} {
+  global floorplan margin width height
+  lassign [size_of u_prev_m] prev_width prev_height
+  set prev_x [expr {$margin + ($width - $floorplan(pin_strip) - $prev_width - $floorplan(macro_halo)) / 2 + $floorplan(pin_strip)}]
+  set prev_y [expr {$margin + ($height + 3 * $prev_height) / 2}]
+  foreach unit {u_prev_m u_prev_i u_prev_d} {
+    set prev_y [expr {$prev_y - $prev_height}]
+    place_memory $unit $prev_x $prev_y R0
+  }
+}
+
+# pins: each on the edge of its interface, the APB's between the south memories' pin strips, then placed by the tool
+proc place_ports {} {
+  global floorplan margin width
+  set block [ord::get_db_block]
+  set west {}
+  set east {}
+  set south {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    switch -glob -- $name {
+      core_clk - core_rst_n - s_axis_* - scan_en - scan_in* {lappend west $name}
+      m_axis_* - scan_out* {lappend east $name}
+      pclk - presetn - s_apb_* {lappend south $name}
+      default {error "pin $name has no edge"}
+    }
+  }
+  lassign [size_of u_trans0] trans_width
+  set west_edge [expr {$margin + $floorplan(west_column) + $floorplan(macro_halo)}]
+  set east_edge [expr {$margin + $width - $floorplan(east_column) - $floorplan(macro_halo)}]
+  set south_from [expr {$west_edge + $trans_width + $floorplan(pin_strip)}]
+  set south_to [expr {$east_edge - $trans_width - $floorplan(pin_strip)}]
+  set_io_pin_constraint -pin_names $west -region left:*
+  set_io_pin_constraint -pin_names $east -region right:*
+  set_io_pin_constraint -pin_names $south -region bottom:$south_from-$south_to
+  place_pins -hor_layers $floorplan(pin_layer_horizontal) -ver_layers $floorplan(pin_layer_vertical)
+}
+
+run_hooks floorplan arrangement
+place_memories
 check_macros
 
 # monitor keep-out
@@ -148,24 +190,7 @@ foreach row [$block getRows] {
 }
 
 # pins
-set west {}
-set east {}
-set south {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  switch -glob -- $name {
-    core_clk - core_rst_n - s_axis_* - scan_en - scan_in* {lappend west $name}
-    m_axis_* - scan_out* {lappend east $name}
-    pclk - presetn - s_apb_* {lappend south $name}
-    default {error "pin $name has no edge"}
-  }
-}
-set south_from [expr {$west_edge + $trans_width + $floorplan(pin_strip)}]
-set south_to [expr {$east_edge - $trans_width - $floorplan(pin_strip)}]
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
-set_io_pin_constraint -pin_names $south -region bottom:$south_from-$south_to
-place_pins -hor_layers $floorplan(pin_layer_horizontal) -ver_layers $floorplan(pin_layer_vertical)
+place_ports
 run_hooks floorplan after_pins
 
 # taps

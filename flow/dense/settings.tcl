@@ -1,0 +1,8 @@
+source flow/lp/settings.tcl
+
+# floorplan
+# the dense derivative's outline and arrangement (specification, Dense derivative): 28,345.0 um2 of die at an aspect
+# of 1.40, release 1.0's ports moved as blocks along their edges
+set floorplan(core_width) 197.046
+set floorplan(core_height) 140.130
+set floorplan(arrangement) {flow/dense/floorplan_ports.tcl flow/dense/floorplan_arrangement.tcl}

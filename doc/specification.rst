@@ -712,3 +712,172 @@ array above. The register file ``u_prev_i`` remains the worst point of VSS,
 where the mesh takes 6.4 mV, over its 4.0 mV share, because the nearest VSS
 bumps are 16 um to either side of the column. The vias and straps below M8
 take less than their share there, so the reserve is intact.
+
+Dense derivative
+----------------
+
+Release 1.3 (``fwd_engine_dense``) is revision 1.1's logic with release 1.2's
+flow settings in a die of at most 28,350 um2, three quarters of release 1.0's.
+The chip carries 128 engines, and their area is set by the die. Release 1.2's
+9,868 um2 of cells fill only about 37% of release 1.0's standard-cell region,
+so the derivative keeps the logic, the ports and their order and changes the
+outline and the macro arrangement.
+
+Outline
+~~~~~~~
+
+The core is 197.046 by 140.130 um (3,649 sites by 519 rows) and the die,
+with the 1.08 um margin, 199.206 by 142.290 um, which is 28,345.0 um2 at an
+aspect of 1.40. The seven macros take 9,540.9 um2, so the synthesized netlist
+(9,656 um2 with its scan flops) starts at 69.5% of the core, and release
+1.2's final cells would fill 70.3%. The rows left after the macros, their
+halos and the keep-out hold 16,201 um2, of which those cells take 60%.
+
+The requirements ask for an outline near 1.4 to 1 at 53% starting
+utilization. The derivative keeps the aspect but cannot keep the
+utilization: at 53% the netlist and macros need a core of 36,220 um2, more
+than the derivative's whole die of at most 28,350 um2. The two targets
+cannot both hold, and the starting utilization stands as an open item of
+release 1.3.
+
+The width must hold, from west to east, the input column (18 um), an
+emission macro with its halo and pin strip (40.25 um), the west lane band,
+the register-file column with its pin strip and halo (15.36 um), the east
+lane band, and the east emission macro and output column (58.25 um). That is
+131.9 um before the lanes, so each lane band gets half of what is left. The
+height must hold an emission macro (84 um) beside a transition macro
+(46.8 um), and the west ports above the transition macro, where they keep
+release 1.0's span of 85.3 um. An aspect of 1.2 (core 182.3 by 151.6 um)
+would leave the lane bands 25.2 um wide, with 10 um beside the keep-out. An
+aspect above 1.53 leaves too little height for the west ports above the
+transition macro, and at 1.6 (core 131.0 um high) an emission macro and a
+transition macro no longer fit one above the other even at a corner. At 1.40,
+the requirements' aspect, each lane band is 32.6 um wide, the west ports
+clear the transition macro by 8.3 um, and the corner gap between the
+emission and transition macros is 9.3 um.
+
+Arrangement
+~~~~~~~~~~~
+
+Release 1.0 stacks each emission macro over a transition macro in one column.
+At a core 140 um high that leaves 9.3 um between them along the whole
+macro width, the channel through which the input column reaches the lanes.
+The derivative therefore moves the transition macros to the south-west and
+south-east corners of the core, flush with the west and east edges. The
+emission macros stay flush with the north edge one column in, so that an
+emission macro overlaps a transition macro over only 13.25 um of width, and
+the input column runs north of the transition macro the whole height of the
+emission macro. The floorplan script finds every macro by its master and
+derives each position below from the macro sizes. The emission macros are
+placed flush with the core's north edge and then stepped 0.048 um (one M4
+pitch) down, so that their pins stay on the M4 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - box (um, die coordinates)
+     - orientation, pins facing
+   * - ``u_trans0``
+     - 1.080, 1.104 to 34.330, 47.904
+     - MY, east
+   * - ``u_emit0``
+     - 21.080, 57.168 to 54.330, 141.168
+     - MY, east
+   * - ``u_prev_m``, ``u_prev_i``, ``u_prev_d``
+     - 96.923, 20.784 to 105.283, 121.584, stacked north to south
+     - R0, west
+   * - ``u_emit1``
+     - 144.876, 57.168 to 178.126, 141.168
+     - R0, west
+   * - ``u_trans1``
+     - 164.876, 1.104 to 198.126, 47.904
+     - R0, west
+
+No region or fence holds a unit, so the placer puts the units where their
+wires are shortest. The table gives where it put them in the first build
+(run ``dense-1``), as the median cell of each unit and the span of 80% of its
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cell area (um2)
+     - median cell (x, y um)
+     - 80% of cells (x, y um)
+   * - ``u_unpack``
+     - 1,061
+     - 14.6, 104.0
+     - 3.7 to 134.1, 82.9 to 133.1
+   * - ``u_seq``
+     - 373
+     - 73.4, 89.6
+     - 62.6 to 127.0, 67.0 to 132.8
+   * - ``u_lane0``, ``u_lane1``
+     - 1,448, 1,639
+     - 70.4, 37.5 and 68.8, 53.5
+     - 42.9 to 94.8, 6.5 to 129.3 and 12.7 to 113.0, 22.9 to 132.6
+   * - ``u_row``
+     - 1,084
+     - 90.6, 105.0
+     - 73.3 to 129.3, 72.9 to 121.2
+   * - ``u_lane2``, ``u_lane3``
+     - 1,639, 1,619
+     - 127.9, 29.2 and 156.4, 56.2
+     - 110.4 to 154.1, 6.2 to 105.8 and 127.5 to 192.8, 31.6 to 127.4
+   * - ``u_score``
+     - 138
+     - 190.8, 95.6
+     - 183.8 to 196.5, 86.9 to 102.1
+   * - ``u_apb``
+     - 241
+     - 91.9, 8.9
+     - 82.8 to 100.7, 2.4 to 16.5
+
+The unpacker fills the input column north of ``u_trans0`` (1,651 um2 of
+rows), and the sequencer and row unit sit north of the keep-out around the
+north end of the register-file stack. Lanes 0 and 2 lie south, next to their
+transition macros, and lanes 1 and 3 north of them. That follows the macros'
+pins: an emission macro's read bits 0 to 127, for lane 0 or 2, leave the
+lower half of its read pins (y = 57.2 to 75.5 um) and bits 128 to 255, for
+lane 1 or 3, the upper half (75.6 to 94.0 um), and a transition macro's read
+pins are its lowest 12.3 um.
+
+The input stream enters on the west edge between y = 56.2 and 141.5 um,
+straight into the input column. The profile writes reach ``u_trans0`` through
+the corner gap, ``u_emit0`` over its own 33 um width on M5 to M7, as in
+release 1.0, and ``u_emit1`` and ``u_trans1`` about 150 um east. The read
+pins of ``u_emit0`` face the keep-out, 18.1 um east of them, and span its
+y range, so half the 256-bit read goes south of the keep-out to lane 0 and
+half north of it to lane 1, or over it on M5 and above. ``u_emit1``'s read
+reaches lanes 2 and 3 the same way without a keep-out. The transition reads
+reach lanes 0 and 2 beside their macros, and lanes 1 and 3 across 83 to
+198 um, about 100 ps of wire at SS.
+
+A macro's pin strip is 5 um from the macro's edge, the 2 um halo included,
+so it holds 2.95 um of rows. The strips are not reserved, and hold repair
+places its cells wherever rows are free near the pins. The register files'
+strip runs from x = 91.9 to 96.9 um, and the keep-out ends at x = 87.4 um,
+9.5 um from ``u_prev_i``'s pins, against 21 um in release 1.0.
+``u_prev_i``'s west-going M4 wires between y = 63.65 and 78.65 um must
+therefore turn north or south in that gap or climb to M6 to pass over the
+keep-out.
+
+Keep-out, ports and layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The monitor keep-out is 15 by 15 um, centred 40% in from the west core edge
+(x = 79.898 um) on the horizontal centre line (y = 71.145 um), and blocks
+placement and M1 to M4. Rows stop at it.
+
+The ports keep release 1.0's edges, order and spacing. Each edge's ports move
+as one block by whole track pitches: the west and east ports by 22.416 um
+(467 M4 pitches) down, so that they keep their distance from the north edge,
+and the south ports by 15.168 um (316 M5 pitches) west, so that they keep
+their distance from the centre line. The floorplan reads release 1.0's port
+boxes from a list generated from its floorplan database. The west ports then
+lie between y = 56.2 and 141.5 um, the east ports between 56.4 and 63.5 um
+(north of ``u_trans1``), and the south ports between x = 44.2 and 101.7 um
+(between the transition macros). Signals use M1 to M7, and power M8 and M9,
+which carry the supply pins, as in release 1.0.

@@ -6,7 +6,10 @@ and received only the requirements and the plan. Each row is a fault shown by a
 worked case, with its fix and the test or run that covers it. Rows 1 to 7 come
 from the review of the plan. Rows 8 to 10 come from a second review of the plan
 against the requirements, made by reading only. Row 11 was found in the
-shift-mode constraints after layout.
+shift-mode constraints after layout. Rows 12 to 19 come from the review of
+release 1.3's dense floorplan, by a reviewer who read only the requirements
+and the specification's clocking, floorplan and power grid sections and
+measured the floorplan and grid databases, before the floorplan was settled.
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +146,75 @@ shift-mode constraints after layout.
        run of those checks on the ``route-3`` build, where the handover to
        ``u_lane1.t_mm1[0]/SI`` had 4.55 ns setup and 4.29 ns hold slack at SS.
        The shift simulation still runs without delays.
+   * - 12
+     - The requirements ask for 53% starting utilization. The dense core of
+       27,612 um2 starts at 69.5% (9,656 um2 of cells, 9,541 um2 of
+       macros), and at 53% the same logic needs a core of 36,220 um2, more
+       than the whole die of at most 28,350 um2 that the specification's
+       limit for this outline allows.
+     - high
+     - None within the limit. The specification states the conflict, and it
+       stands in ``signoff/pending`` as an open item of release 1.3.
+     - specification, Dense derivative (Outline); ``signoff/pending``
+   * - 13
+     - The bump array over the dense die holds 12 VDD and only 6 VSS bumps,
+       17.6 mA on each VSS bump. On release 1.0's M8 and M9 mesh the first
+       dense placement drops 11.59 mV on VSS at ``u_trans1``, over the
+       10.5 mV that the grid may take before the reserve. The count depends
+       on where the array falls on the die, and 6 VSS bumps is the least it
+       can give.
+     - high
+     - M8 and M9 straps on a 6.0 um pitch for each rail with 1.0 um between
+       rails, the densest that 2.0 um straps allow. The feed points are
+       generated from the new grid at the array's worst position, and the
+       budget is derived again.
+     - run ``grid-2`` (7.86 mV on VSS, 6.80 mV on VDD, estimated on the
+       placement); the sign-off's ir check of release 1.3
+   * - 14
+     - The region table put the unpacker and the sequencer in the input
+       column north of ``u_trans0``, 1,651 um2 of rows for 1,491 um2 of
+       cells, and the row unit (1,084 um2) in the 552 um2 of rows beside the
+       register-file stack. A global placement did not keep to it.
+     - medium
+     - The table now gives where the placer put each unit, with no fence:
+       the sequencer and row unit north of the keep-out around the stack,
+       the unpacker in the input column.
+     - run ``dense-1``, placement picture and unit spans
+   * - 15
+     - The text sent the first half of ``u_emit0``'s read north of the
+       keep-out to lane 0, but bits 0 to 127, lane 0's, leave the lower half
+       of its read pins, so 225 read nets would cross around the keep-out.
+     - medium
+     - The text follows the pins: lanes 0 and 2 south of lanes 1 and 3. The
+       placer put them so.
+     - run ``dense-1``; the route stage's markers and the DRC deck
+   * - 16
+     - A 5 um pin strip includes the 2 um halo, so it holds 2.95 um of rows,
+       and nothing reserves it; a transition macro's 256 write-data pins
+       have 36.6 um2 of rows in front of them.
+     - low
+     - The text states the rows. Hold repair places its cells on free rows
+       near the pins; no reservation.
+     - hold repair at the tree, route and ECO stages, and the sign-off's hold
+       slack at FF
+   * - 17
+     - The transition reads to lanes 1 and 3 run 83 to 198 um, not about
+       50 um.
+     - low
+     - Text corrected, about 100 ps of wire at SS, timed by the flow.
+     - the sign-off's setup slack at SS
+   * - 18
+     - Four south M5 ports lie under the core's M5 straps, and must leave
+       their track by a via within 1.24 um.
+     - low
+     - None. Release 1.0's south ports, placed by the tool, have six such
+       ports and routed with no marker. Moving the ports by whole strap
+       pitches gives six here too.
+     - the route stage's markers and the DRC deck
+   * - 19
+     - The arrangement table gave the emission macros' boxes 0.048 um higher
+       than the database, past the core's north edge.
+     - low
+     - Table corrected; the floorplan steps them down one M4 pitch to keep
+       their pins on the tracks.
+     - floorplan check (macros inside the core)

@@ -881,3 +881,63 @@ lie between y = 56.2 and 141.5 um, the east ports between 56.4 and 63.5 um
 (north of ``u_trans1``), and the south ports between x = 44.2 and 101.7 um
 (between the transition macros). Signals use M1 to M7, and power M8 and M9,
 which carry the supply pins, as in release 1.0.
+
+Power grid
+~~~~~~~~~~
+
+The bumps keep release 1.0's array, 50 um apart for each rail with the VSS
+bumps offset by 25 um, so the dense die holds 12 VDD bumps (x = 25 to 175 um,
+y = 25 to 125 um) and only 6 VSS bumps (x = 50, 100 and 150 um, y = 50 and
+100 um). Their feed points are generated from the dense grid into
+``signoff/fwd_engine_dense.sources.toml``. The workload's 73.8 mW (release
+1.2's sign-off) is 105 mA on each rail, so a VDD bump carries 8.8 mA and a VSS
+bump 17.6 mA, against 7.5 and 9.3 mA on release 1.0's die. The macros still
+draw 64 mA, and the standard cells 42 mA, 2.6 uA/um2 of rows on average.
+
+The limit is still 14.0 mV on each rail. A quarter of it is kept for the
+change between a placement and the final netlist, as before. The parts below
+M8 are release 1.0's grid carrying the same macro currents, so the share of M5
+to M7 is what they took above ``u_prev_i`` on release 1.2's final layout. The
+worst pins of both rails are macros, whose current does not pass through the
+rails, and in the estimate a standard cell's rails take at most 1.8 mV, where
+the mesh is far below its share. The mesh, which carries twice the current per
+VSS bump as far as 41 um (from the bump at (150, 50) um to ``u_trans1``),
+takes the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - budget
+     - estimate at the worst pin, VDD / VSS
+     - sized by
+   * - M8 and M9 mesh, from a feed point to the crossing above the load
+     - 7.0 mV
+     - 4.5 / 6.8 mV
+     - strap width and pitch on M8 and M9
+   * - M5 to M7 and the V4 to V7 vias above a macro
+     - 2.5 mV
+     - 2.0 / 1.1 mV
+     - M5 pitch over the macros, M7 pitch
+   * - M1 and M2 rails and the V1 to V3 vias
+     - 1.0 mV
+     - 0.3 / 0.0 mV
+     - M5 pitch in the core
+   * - reserve
+     - 3.5 mV
+     -
+     -
+
+The straps on M8 and M9 are 2.0 um wide on a 6.0 um pitch for each rail, with
+1.0 um between VDD and VSS, the densest pitch at which 2.0 um straps keep the
+1.0 um wide-metal spacing. Each rail's mesh is then 1.20 ohm per square
+against 1.44 on release 1.0's 7.2 um pitch. The pitch equals the 6 um between
+a pad's feed points, and every VSS feed point lies within 1.1 um of an M8 VSS
+strap. The grid below M8 is release 1.0's, and signals keep every track of M1
+to M7. On the first placement (run ``dense-1``) with release 1.2's final
+instance power, the grid drops 6.80 mV (0.97%) on VDD at ``u_prev_i`` and
+7.86 mV (1.12%) on VSS at ``u_trans1``, against 7.73 and 11.59 mV with release
+1.0's grid (run ``grid-2``). On release 1.2 this estimate read 1.2 mV low on
+VDD against the sign-off, which the reserve covers. With every VSS feed point
+midway between two M8 VSS straps, VSS would drop 10.1 mV, so the figure
+depends on the bump array above.

@@ -6,3 +6,9 @@ source flow/lp/settings.tcl
 set floorplan(core_width) 197.046
 set floorplan(core_height) 140.130
 set floorplan(arrangement) {flow/dense/floorplan_ports.tcl flow/dense/floorplan_arrangement.tcl}
+
+# pdn
+# M8 and M9 straps as dense as 2.0 um straps allow, because each of the die's six VSS bumps carries twice the
+# current of release 1.0's (specification, Dense derivative)
+set pdn(mesh_spacing) 1.0
+set pdn(mesh_pitch) 6.0

@@ -52,7 +52,7 @@ route: cts
 	$(call stage,route,5_route.odb,$(BUILD)/4_cts.odb $(call hooks,route) flow/scripts/route.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts route,$(OPENROAD) flow/scripts/route.tcl)
 
 eco: route
-	$(call stage,eco,5_eco.odb,$(BUILD)/5_route.odb flow/scripts/extract.tcl $(call hooks,eco) flow/scripts/eco.tcl flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts route eco,{ $(OPENROAD) flow/scripts/extract.tcl && $(OPENROAD) flow/scripts/eco.tcl; })
+	$(call stage,eco,5_eco.odb,$(BUILD)/5_route.odb flow/scripts/extract.tcl $(call hooks,eco) flow/scripts/eco.tcl flow/scripts/open_routed.tcl flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts route eco,{ $(OPENROAD) flow/scripts/extract.tcl && $(OPENROAD) flow/scripts/eco.tcl; })
 
 finish: $(FINISH_FROM)
 	$(call stage,finish,6_final.gds,$(BUILD)/$(FINISH_INPUT) flow/scripts/finish.tcl flow/scripts/stream.py flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts route eco finish,FINISH_INPUT=$(BUILD)/$(FINISH_INPUT) $(OPENROAD) flow/scripts/finish.tcl)
@@ -111,7 +111,7 @@ eco1-synth: eco1-src
 
 # the ECO database, from the release 1.0 database and its extracted wires
 eco1: finish eco1-synth
-	$(call stage,eco1,6_final.odb,$(BUILD)/6_final.odb flow/scripts/eco1.sh flow/scripts/eco_picture.py flow/scripts/eco1.tcl flow/scripts/eco_place.tcl flow/scripts/eco_route.tcl flow/scripts/eco1_repair.tcl flow/scripts/eco1_check.tcl flow/scripts/finish.tcl flow/scripts/stream.py flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc constraints/shift.sdc,finish eco1 route,BUILD_DIR=$(ECO1) ECO_BASE=$(BUILD) flow/scripts/eco1.sh,$(ECO1))
+	$(call stage,eco1,6_final.odb,$(BUILD)/6_final.odb flow/scripts/eco1.sh flow/scripts/eco_picture.py flow/scripts/eco1.tcl flow/scripts/eco_place.tcl flow/scripts/eco_route.tcl flow/scripts/eco1_repair.tcl flow/scripts/eco1_check.tcl flow/scripts/open_routed.tcl flow/scripts/finish.tcl flow/scripts/stream.py flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc constraints/shift.sdc,finish eco1 route,BUILD_DIR=$(ECO1) ECO_BASE=$(BUILD) flow/scripts/eco1.sh,$(ECO1))
 
 eco1-views: eco1
 	$(call stage,views,views/fwd_engine_fast.lib,$(ECO1)/6_final.odb $(ECO1)/6_final.spef $(ECO1)/6_final.v $(ECO1)/6_final.gds flow/scripts/views.tcl flow/scripts/views_sdc.tcl flow/scripts/layout_picture.py constraints/func.sdc constraints/shift.sdc,finish,export BUILD_DIR=$(ECO1); $(VIEWS_COMMAND),$(ECO1))
@@ -139,7 +139,7 @@ lp-%: lp-src
 	@$(MAKE) --no-print-directory $* $(LP_VARS)
 
 recover: eco
-	$(call stage,recover,5_recover.odb,$(BUILD)/5_eco.odb $(RECOVER) $(call hooks,recover) flow/scripts/eco_place.tcl flow/scripts/eco_route.tcl flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc constraints/shift.sdc,synth floorplan pdn place cts route eco recover,$(RECOVER))
+	$(call stage,recover,5_recover.odb,$(BUILD)/5_eco.odb $(RECOVER) $(call hooks,recover) flow/scripts/eco_place.tcl flow/scripts/eco_route.tcl flow/scripts/open_routed.tcl flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc constraints/shift.sdc,synth floorplan pdn place cts route eco recover,$(RECOVER))
 
 # the recovery's sign-off, whose frozen boundary is release 1.0's floorplan, and the project's own checks on it
 signoff-lp: floorplan lp-views

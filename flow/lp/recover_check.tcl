@@ -1,8 +1,5 @@
-set ::clock_tree_built 1
-set ::constraints_later 1
 set input $::env(RECOVER_DB)
-source flow/scripts/open.tcl
-source flow/scripts/names.tcl
+source flow/scripts/open_routed.tcl
 set_thread_count $recover(threads)
 rename_clashing_nets
 set mode $::env(RECOVER_MODE)
@@ -11,9 +8,7 @@ set reports $build/reports
 set prefix $reports/recover_${name}_$mode
 
 # one mode on the extracted wires, both corners, as the sign-off times it
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RECOVER_SPEF)
-}
+read_parasitics $::env(RECOVER_SPEF)
 read_constraints constraints/$mode.sdc
 if {$mode eq "func"} {
   check_constraints

@@ -1,9 +1,6 @@
-set ::clock_tree_built 1
-set ::constraints_later 1
 set input $::env(RECOVER_DB)
-source flow/scripts/open.tcl
+source flow/scripts/open_routed.tcl
 source flow/scripts/eco_place.tcl
-source flow/scripts/names.tcl
 set_thread_count $recover(threads)
 set block [ord::get_db_block]
 set reports $build/reports
@@ -12,9 +9,7 @@ set reports $build/reports
 # The resizer judges every net by its extracted parasitics, and its new nets count as unloaded wires
 # until the next round extracts them.
 rename_clashing_nets
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RECOVER_SPEF)
-}
+read_parasitics $::env(RECOVER_SPEF)
 read_flow_constraints
 
 # only the cells that this stage changed, and their nets, may change
@@ -32,32 +27,15 @@ foreach line [split [read $file] \n] {
   dict set changed_cells $name [list $from $to $x $y]
 }
 close $file
-set touched [dict create]
+set changed_insts {}
 foreach name [dict keys $changed_cells] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "changed cell $name is not in $input"
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] 1
-    }
-  }
+  lappend changed_insts $inst
 }
-set held {}
-foreach inst [$block getInsts] {
-  if {![dict exists $changed_cells [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-}
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
+set held [hold_all_but $changed_insts]
 
 proc cell_states {} {
   set states [dict create]
@@ -70,30 +48,14 @@ set before [cell_states]
 
 # the stage's own changes go back first on each net that misses a limit and on each path whose slack is
 # negative, or under the setup floor: a resizer repair buffers a slew miss, where the loads are held
-proc changed_around {pins} {
-  set found {}
-  foreach pin $pins {
-    if {[$pin is_top_level_port]} {
-      continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    set around [expr {$net eq "" ? [list $pin] : [get_pins -quiet -of_objects $net]}]
-    foreach other $around {
-      if {![$other is_top_level_port] && [dict exists $::changed_cells [get_full_name [$other instance]]]} {
-        dict set found [get_full_name [$other instance]] [$other instance]
-      }
-    }
-  }
-  return $found
-}
 set back [dict create]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/recover_repair_electrical.txt
 foreach {match name} [regexp -all -inline -line {^(\S+)\s.*\(VIOLATED\)\s*$} [exec cat $reports/recover_repair_electrical.txt]] {
-  set back [dict merge $back [changed_around [get_pins -quiet $name]]]
+  set back [dict merge $back [changed_around [get_pins -quiet $name] $changed_cells]]
 }
 foreach {side floor} [list max $recover(setup_floor) min 0] {
   foreach path_end [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$floor - 0.01}]] {
-    set back [dict merge $back [changed_around [[$path_end path] pins]]]
+    set back [dict merge $back [changed_around [[$path_end path] pins] $changed_cells]]
   }
 }
 dict for {name instance} $back {
@@ -164,25 +126,7 @@ foreach inst $changed {
 # so the search reaches twice as far as for new cells
 set removed_fill [eco_place $changed $targets 40.0]
 puts "fill and decap cells removed: [llength $removed_fill]"
-filler_placement $route(fill)
-global_connect
-check_placement -verbose
-
-set routed {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getName] ni $routed} {
-      lappend routed [$net getName]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
-set file [open $build/recover_nets.txt w]
-puts $file [join [lsort $routed] \n]
-close $file
+set routed [refill_and_unroute $changed $build/recover_nets.txt]
 puts "repair: [llength $routed] nets to route"
 write_db $build/5_1_recover_place.odb
 set file [open $build/recover_cells.txt a]

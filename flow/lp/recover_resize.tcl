@@ -1,9 +1,6 @@
-set ::clock_tree_built 1
-set ::constraints_later 1
 set input $::env(RECOVER_DB)
-source flow/scripts/open.tcl
+source flow/scripts/open_routed.tcl
 source flow/scripts/eco_place.tcl
-source flow/scripts/names.tcl
 set_thread_count $recover(threads)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -12,9 +9,7 @@ set started [clock seconds]
 
 # timing on the extracted wires of the ECO database, functional mode
 rename_clashing_nets
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RECOVER_SPEF)
-}
+read_parasitics $::env(RECOVER_SPEF)
 read_flow_constraints
 
 proc worst {scene side} {
@@ -76,20 +71,6 @@ foreach lib [$db getLibs] {
 }
 proc area {master} {
   expr {[$master getWidth] * [$master getHeight]}
-}
-# the twin of a master at the other threshold voltage, only if its outline and every pin shape are the same
-proc shapes {master} {
-  set result [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    set boxes {}
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    lappend result [$mterm getName] [lsort $boxes]
-  }
-  return $result
 }
 # masters that may take a cell's place, smallest first: smaller LVT ones, and the LVT twin of an SLVT cell
 proc options {master} {
@@ -285,41 +266,20 @@ proc revert {name} {
   dict unset ::changes $name
   return 1
 }
-# changed cells on the given pins and on the nets of those pins, by name, since a change makes the timer
-# drop the paths it found
-proc cells_around {pins} {
-  set names {}
-  foreach pin $pins {
-    if {[$pin is_top_level_port]} {
-      continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    set around [expr {$net eq "" ? [list $pin] : [get_pins -quiet -of_objects $net]}]
-    foreach other $around {
-      if {[$other is_top_level_port]} {
-        continue
-      }
-      set name [get_full_name [$other instance]]
-      if {[dict exists $::changes $name]} {
-        dict set names $name 1
-      }
-    }
-  }
-  dict keys $names
-}
-# each search frees the paths of the one before, so its paths are read at once
+# changed cells are collected by name before any goes back, since a change makes the timer drop the paths it
+# found. Each search frees the paths of the one before, so its paths are read at once.
 for {set pass 1} {1} {incr pass} {
   set short 0
   set names {}
   if {[worst slow max] < $setup_floor} {
     foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max [expr {$setup_floor - 0.01}]] {
-      lappend names {*}[cells_around [[$path_end path] pins]]
+      lappend names {*}[dict keys [changed_around [[$path_end path] pins] $changes]]
       incr short
     }
   }
   if {[hold_worst] < $hold_floor} {
     foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max [expr {$hold_floor - 0.01}]] {
-      lappend names {*}[cells_around [[$path_end path] pins]]
+      lappend names {*}[dict keys [changed_around [[$path_end path] pins] $changes]]
       incr short
     }
   }
@@ -335,7 +295,7 @@ for {set pass 1} {1} {incr pass} {
   if {$pass > 10} {
     error "$short paths and [llength $limits] pins still short of the guards after [expr {$pass - 1}] passes of taking changes back"
   }
-  lappend names {*}[cells_around $limits]
+  lappend names {*}[dict keys [changed_around $limits $changes]]
   set count 0
   foreach name [lsort -unique $names] {
     incr count [revert $name]
@@ -385,25 +345,7 @@ foreach inst $outline {
     incr moved
   }
 }
-filler_placement $route(fill)
-global_connect
-check_placement -verbose
-
-set routed {}
-foreach inst $outline {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getName] ni $routed} {
-      lappend routed [$net getName]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
-set file [open $build/recover_nets.txt w]
-puts $file [join [lsort $routed] \n]
-close $file
+set routed [refill_and_unroute $outline $build/recover_nets.txt]
 write_db $build/5_1_recover_place.odb
 
 set summary [open $reports/recover_resize.txt w]

@@ -1,7 +1,5 @@
-set ::clock_tree_built 1
-set ::constraints_later 1
 set input $::env(BUILD_DIR)/5_route.odb
-source flow/scripts/open.tcl
+source flow/scripts/open_routed.tcl
 set_thread_count $eco(threads)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -10,11 +8,8 @@ set started [clock seconds]
 
 # timing on parasitics extracted from the routed wires in a session of its own (extract.tcl): extraction
 # drops the router's patch metal from the database in memory, and this session writes the database
-source flow/scripts/names.tcl
 rename_clashing_nets
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_route.spef
-}
+read_parasitics $build/5_route.spef
 read_flow_constraints
 
 proc worst {side} {
@@ -22,19 +17,6 @@ proc worst {side} {
 }
 
 # the twin of a master at the other threshold voltage, only if its outline and every pin shape are the same
-proc shapes {master} {
-  set result [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    set boxes {}
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    lappend result [$mterm getName] [lsort $boxes]
-  }
-  return $result
-}
 proc twin {master suffix} {
   set name [$master getName]
   if {![regsub {_ASAP7_75t_(L|SL)$} $name "_ASAP7_75t_$suffix" other] || $other eq $name} {

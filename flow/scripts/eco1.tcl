@@ -1,7 +1,5 @@
-set ::clock_tree_built 1
-set ::constraints_later 1
 set input $::env(ECO_BASE)/6_final.odb
-source flow/scripts/open.tcl
+source flow/scripts/open_routed.tcl
 source flow/scripts/eco_place.tcl
 set_thread_count $eco1(threads)
 set block [ord::get_db_block]
@@ -162,29 +160,9 @@ dict for {name anchor} $anchors {
   dict set targets $name [lmap value $anchor {expr {double($value) / [$block getDbUnitsPerMicron]}}]
 }
 set removed_fill [eco_place $eco_cells $targets]
-filler_placement $route(fill)
-global_connect
-check_placement -verbose
 
 # nets to route: every net of a new cell, old nets included, since a net is routed whole
-set routed {}
-foreach inst $eco_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getName] ni $routed} {
-      lappend routed [$net getName]
-    }
-  }
-}
-foreach name $routed {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-set file [open $build/eco1_nets.txt w]
-puts $file [join [lsort $routed] \n]
-close $file
+set routed [refill_and_unroute $eco_cells $build/eco1_nets.txt]
 
 write_db $build/5_1_eco_place.odb
 set summary [open $reports/eco1_place.txt w]

@@ -1,7 +1,5 @@
-set ::clock_tree_built 1
-set ::constraints_later 1
 set input $::env(BUILD_DIR)/5_eco.odb
-source flow/scripts/open.tcl
+source flow/scripts/open_routed.tcl
 source flow/scripts/eco_place.tcl
 set_thread_count $eco1(threads)
 set block [ord::get_db_block]
@@ -10,40 +8,17 @@ set reports $build/reports
 # repair on the extracted wires of the routed ECO database. No estimate is made, so the resizer judges every
 # net by its extracted parasitics (it warns that none are estimated), and the new nets of a repair count as
 # unloaded wires until the next round extracts them.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_final.spef
-}
+read_parasitics $build/6_final.spef
 read_flow_constraints
 
 # only the nets and cells of the patch may change
-set touched [dict create]
 set eco_cells {}
 foreach inst [$block getInsts] {
-  if {![string match eco1_* [$inst getName]]} {
-    continue
-  }
-  lappend eco_cells $inst
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] 1
-    }
+  if {[string match eco1_* [$inst getName]]} {
+    lappend eco_cells $inst
   }
 }
-# database flags, since timing commands read the escaped names of the database as patterns
-set held {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $eco_cells $inst] < 0 && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-}
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
+set held [hold_all_but $eco_cells]
 
 proc cell_states {} {
   set states [dict create]
@@ -110,25 +85,7 @@ dict for {name points} $anchors {
 }
 set removed_fill [eco_place $changed $targets]
 puts "fill and decap cells removed: [join $removed_fill {, }]"
-filler_placement $route(fill)
-global_connect
-check_placement -verbose
-
-set routed {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getName] ni $routed} {
-      lappend routed [$net getName]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
-set file [open $build/eco1_nets.txt w]
-puts $file [join [lsort $routed] \n]
-close $file
+refill_and_unroute $changed $build/eco1_nets.txt
 foreach object $held {
   $object setDoNotTouch 0
 }

@@ -100,6 +100,8 @@ set eco(passes) 4
 set eco(paths) 2000
 set eco(setup_guard) 30
 set eco(hold_guard) 10
+# setup slack under which paths get faster twins, before any cell is added
+set eco(setup_floor) 0
 set eco(sequential) {^(DFF|SDF|DHL|DLL|ASYNC)}
 # the flow read the worst port path's hold 2 ps more optimistic than the sign-off (run eco-1)
 set eco(hold_trigger) 2

@@ -12,3 +12,8 @@ set floorplan(arrangement) {flow/dense/floorplan_ports.tcl flow/dense/floorplan_
 # current of release 1.0's (specification, Dense derivative)
 set pdn(mesh_spacing) 1.0
 set pdn(mesh_pitch) 6.0
+
+# eco
+# the recovery stage's 10 ps floor and 5 ps for its changes: the first routed build read +7.0 ps on the extracted
+# wires, on u_row's carry multiplier with 60.7 ps of clock skew against it, where the global route had read +21.7 ps
+set eco(setup_floor) 15

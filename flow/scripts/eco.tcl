@@ -67,12 +67,12 @@ proc path_cells {path_end} {
 set before [format "before: setup wns %.1f ps, hold wns %.1f ps, slvt %.1f%%" [worst max] [worst min] [expr {100.0 * $slvt / $cells}]]
 puts $before
 set swapped 0
-foreach {side other suffix guard} [list min max L $eco(setup_guard) max min SL $eco(hold_guard)] {
+foreach {side other suffix guard floor} [list min max L $eco(setup_guard) 0 max min SL $eco(hold_guard) $eco(setup_floor)] {
   for {set pass 1} {$pass <= $eco(passes)} {incr pass} {
-    if {[worst $side] >= 0} {
+    if {[worst $side] >= $floor} {
       break
     }
-    set paths [find_timing_paths -path_delay $side -group_path_count $eco(paths) -endpoint_path_count 1 -slack_max 0]
+    set paths [find_timing_paths -path_delay $side -group_path_count $eco(paths) -endpoint_path_count 1 -slack_max $floor]
     # cells are taken from every path first: a swap makes the timer drop the paths it found
     set candidates [dict create]
     foreach path $paths {
@@ -98,6 +98,11 @@ foreach {side other suffix guard} [list min max L $eco(setup_guard) max min SL $
       incr count
     }
     incr swapped $count
+    # the timer's worst slack reads the swapped cells' nets wrongly until the parasitics are read again (-956.5 ps
+    # against +43.1 ps by its own path report, on the first dense build), and a twin has the same pins
+    if {$count > 0} {
+      read_parasitics $build/5_route.spef
+    }
     puts [format "%s pass %d: %d swaps, setup wns %.1f ps, hold wns %.1f ps" $side $pass $count [worst max] [worst min]]
     if {$count == 0} {
       break

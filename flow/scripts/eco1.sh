@@ -10,7 +10,7 @@ rounds=$(sed -n 's/^set eco1(rounds) \([0-9]*\)$/\1/p' flow/settings.tcl)
 mkdir -p $build/reports
 
 route() {
-    ECO_ROUTE_IN=$build/5_1_eco_place.odb ECO_ROUTE_NETS=$build/eco1_nets.txt ECO_ROUTE_OUT=$build/5_eco.odb \
+    ECO_ROUTE_HELD=boxes ECO_ROUTE_IN=$build/5_1_eco_place.odb ECO_ROUTE_NETS=$build/eco1_nets.txt ECO_ROUTE_OUT=$build/5_eco.odb \
         $openroad flow/scripts/eco_route.tcl
 }
 

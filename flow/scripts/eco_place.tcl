@@ -70,18 +70,14 @@ proc eco_overlaps {a b} {
   expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
 }
 
-# M1, V1 and M2 shapes of a routed net as {layer x1 y1 x2 y2}
-# patch metal (RECT records) is left out, as it stays within a via's enclosure of the wire it patches
-proc eco_wire_shapes {net layers} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
+# metal and via shapes of a wire as {layer x1 y1 x2 y2 tag}, segments and patch metal first, then the via
+# boxes tagged via:N with one number a via and patch metal tagged patch; and the wire's records, for comparing two copies of it
+proc eco_wire_shapes {wire} {
   set shapes {}
+  set vias {}
+  set records {}
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  set layer ""
-  set half 0
   set previous {}
   set points [dict create]
   while {1} {
@@ -97,38 +93,76 @@ proc eco_wire_shapes {net layers} {
         if {$opcode != 0 && [dict exists $points [$decoder getJunctionValue]]} {
           set previous [dict get $points [$decoder getJunctionValue]]
         }
+        lappend records $opcode [$layer getName]
       }
       4 - 5 {
         if {$opcode == 4} {
-          lassign [$decoder getPoint] x y
+          set point [$decoder getPoint]
+          lassign $point x y
+          set extension $half
         } else {
-          lassign [$decoder getPoint_ext] x y
+          set point [$decoder getPoint_ext]
+          lassign $point x y extension
         }
-        if {[llength $previous] == 2 && [$layer getName] in $layers} {
-          lassign $previous px py
-          lappend shapes [list [$layer getName] [expr {min($x, $px) - $half}] [expr {min($y, $py) - $half}] [expr {max($x, $px) + $half}] [expr {max($y, $py) + $half}]]
+        if {[llength $previous] == 3} {
+          lassign $previous px py previous_extension
+          if {$px <= $x && $py <= $y} {
+            set low [list $px $py $previous_extension]
+            set high [list $x $y $extension]
+          } else {
+            set low [list $x $y $extension]
+            set high [list $px $py $previous_extension]
+          }
+          lassign $low low_x low_y low_extension
+          lassign $high high_x high_y high_extension
+          if {$py == $y} {
+            lappend shapes [list [$layer getName] [expr {$low_x - $low_extension}] [expr {$y - $half}] [expr {$high_x + $high_extension}] [expr {$y + $half}] ""]
+          } else {
+            lappend shapes [list [$layer getName] [expr {$x - $half}] [expr {$low_y - $low_extension}] [expr {$x + $half}] [expr {$high_y + $high_extension}] ""]
+          }
         }
-        set previous [list $x $y]
+        set previous [list $x $y $extension]
         dict set points [$decoder getJunctionId] $previous
+        lappend records $point
       }
       6 - 7 {
         set via [expr {$opcode == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
-        if {[llength $previous] == 2} {
-          lassign $previous x y
-          foreach box [$via getBoxes] {
-            set box_layer [[$box getTechLayer] getName]
-            if {$box_layer in $layers} {
-              lappend shapes [list $box_layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-            }
-          }
-          set layer [expr {[[$via getTopLayer] getName] eq [$layer getName] ? [$via getBottomLayer] : [$via getTopLayer]}]
-          set half [expr {[$layer getWidth] / 2}]
-          dict set points [$decoder getJunctionId] $previous
+        lassign $previous x y
+        lappend vias [list $via $x $y]
+        set layer [expr {[[$via getTopLayer] getName] eq [$layer getName] ? [$via getBottomLayer] : [$via getTopLayer]}]
+        set half [expr {[$layer getWidth] / 2}]
+        set previous [list $x $y $half]
+        dict set points [$decoder getJunctionId] $previous
+        lappend records [$via getName]
+      }
+      8 {
+        # dbWire getShape gives an empty box for patch metal, and the decoder's getRect cannot be called
+        # from Tcl, so the patch's offsets from the last point are read from its record (opcode 14) and
+        # the three operands after it
+        set record [$decoder getJunctionId]
+        if {([$wire getOpcode $record] & 31) != 14} {
+          error "[[$wire getNet] getName]: wire record $record is not a patch"
         }
+        set offsets [lmap index {0 1 2 3} {$wire getData [expr {$record + $index}]}]
+        lassign $previous x y
+        lassign $offsets x1 y1 x2 y2
+        lappend shapes [list [$layer getName] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] patch]
+        lappend records $opcode $offsets
+      }
+      default {
+        lappend records $opcode
       }
     }
   }
-  return $shapes
+  set count 0
+  foreach item $vias {
+    lassign $item via x y
+    incr count
+    foreach box [$via getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] via:$count]
+    }
+  }
+  list $shapes $records
 }
 
 # a location in targets ({x y} in um, by instance name) replaces the mean of the pins
@@ -302,8 +336,11 @@ proc eco_place {instances {targets {}} {radius 20.0}} {
               }
               dict set decoded $net 1
               set net_name [$net getName]
-              foreach shape [eco_wire_shapes $net $pin_layers] {
+              foreach shape [lindex [eco_wire_shapes [$net getWire]] 0] {
                 lassign $shape layer x1 y1 x2 y2
+                if {$layer ni $pin_layers} {
+                  continue
+                }
                 set first [expr {($y1 - $row_base) / $row_height}]
                 set last [expr {($y2 - 1 - $row_base) / $row_height}]
                 for {set row_index $first} {$row_index <= $last} {incr row_index} {

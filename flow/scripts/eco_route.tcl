@@ -10,6 +10,7 @@ if {![info exists eco_route_script]} {
   exit 0
 }
 source $::env(FLOW_SETTINGS)
+source flow/scripts/eco_place.tcl
 set input $::env(ECO_ROUTE_IN)
 set output $::env(ECO_ROUTE_OUT)
 set reports [file dirname $output]
@@ -334,86 +335,58 @@ foreach net $nets {
 # the wires of nets held in place become obstructions, which the router takes as fixed shapes. It then reports
 # neither the area obstructions over them nor the pin stubs left where cells were taken out. Special wiring
 # would do the same, but the router's reader crashes on special wiring made in the database.
+# Each obstruction is a shape of its own to the router, so a net's boxes are merged by layer and cut into strips
+# along the layer's direction. Overlapping boxes would show it corners that the metal does not have, and its
+# end-of-line keep-out rule trips on them. Release 1.1's ECO was routed with each wire and via box alone and
+# without the patch metal (ECO_ROUTE_HELD=boxes), and keeps that so that its database rebuilds the same.
+set held_metal [expr {[info exists ::env(ECO_ROUTE_HELD)] ? $::env(ECO_ROUTE_HELD) : "merged"}]
+if {$held_metal ni {merged boxes}} {
+  error "ECO_ROUTE_HELD must be merged or boxes"
+}
+
+proc hold_box {net layer x1 y1 x2 y2} {
+  odb::dbObstruction_create [ord::get_db_block] $layer $x1 $y1 $x2 $y2
+  for {set i [expr {$x1 / $::tile}]} {$i <= ($x2 - 1) / $::tile} {incr i} {
+    for {set j [expr {$y1 / $::tile}]} {$j <= ($y2 - 1) / $::tile} {incr j} {
+      if {[dict exists $::tiles $i,$j]} {
+        dict lappend ::held_shapes [$layer getName],$i,$j [list $x1 $y1 $x2 $y2 [$net getName]]
+      }
+    }
+  }
+}
+
 proc hold {net} {
-  set wire [$net getWire]
-  set boxes {}
-  set vias {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set previous {}
-  set points [dict create]
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    switch $opcode {
-      0 - 1 - 2 {
-        set layer [$decoder getLayer]
-        set half [expr {[$layer getWidth] / 2}]
-        set previous {}
-        if {$opcode != 0 && [dict exists $points [$decoder getJunctionValue]]} {
-          set previous [dict get $points [$decoder getJunctionValue]]
-        }
-      }
-      4 - 5 {
-        if {$opcode == 4} {
-          lassign [$decoder getPoint] x y
-          set extension $half
-        } else {
-          lassign [$decoder getPoint_ext] x y extension
-        }
-        if {[llength $previous] == 3} {
-          lassign $previous px py previous_extension
-          if {$px <= $x && $py <= $y} {
-            set low [list $px $py $previous_extension]
-            set high [list $x $y $extension]
-          } else {
-            set low [list $x $y $extension]
-            set high [list $px $py $previous_extension]
-          }
-          lassign $low low_x low_y low_extension
-          lassign $high high_x high_y high_extension
-          if {$py == $y} {
-            lappend boxes [list $layer [expr {$low_x - $low_extension}] [expr {$y - $half}] [expr {$high_x + $high_extension}] [expr {$y + $half}]]
-          } else {
-            lappend boxes [list $layer [expr {$x - $half}] [expr {$low_y - $low_extension}] [expr {$x + $half}] [expr {$high_y + $high_extension}]]
-          }
-        }
-        set previous [list $x $y $extension]
-        dict set points [$decoder getJunctionId] $previous
-      }
-      6 - 7 {
-        set via [expr {$opcode == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
-        lassign $previous x y
-        lappend vias [list $via $x $y]
-        set layer [expr {[[$via getTopLayer] getName] eq [$layer getName] ? [$via getBottomLayer] : [$via getTopLayer]}]
-        set half [expr {[$layer getWidth] / 2}]
-        set previous [list $x $y $half]
-        dict set points [$decoder getJunctionId] $previous
-      }
-      8 {
-        set shape [$wire getShape [$decoder getJunctionId]]
-        lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  set shapes [lindex [eco_wire_shapes [$net getWire]] 0]
+  odb::dbWire_destroy [$net getWire]
+  if {$::held_metal eq "boxes"} {
+    foreach shape $shapes {
+      lassign $shape name x1 y1 x2 y2 tag
+      if {$tag ne "patch"} {
+        hold_box $net [$::tech findLayer $name] $x1 $y1 $x2 $y2
       }
     }
+    return
   }
-  odb::dbWire_destroy $wire
-  foreach via $vias {
-    lassign $via via x y
-    foreach box [$via getBoxes] {
-      lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-    }
+  set layers [dict create]
+  foreach shape $shapes {
+    lassign $shape layer x1 y1 x2 y2
+    dict lappend layers $layer [list $x1 $y1 $x2 $y2]
   }
-  set block [ord::get_db_block]
-  foreach box $boxes {
-    odb::dbObstruction_create $block {*}$box
-    lassign $box layer x1 y1 x2 y2
-    for {set i [expr {$x1 / $::tile}]} {$i <= ($x2 - 1) / $::tile} {incr i} {
-      for {set j [expr {$y1 / $::tile}]} {$j <= ($y2 - 1) / $::tile} {incr j} {
-        if {[dict exists $::tiles $i,$j]} {
-          dict lappend ::held_shapes [$layer getName],$i,$j [list $x1 $y1 $x2 $y2 [$net getName]]
-        }
+  dict for {name boxes} $layers {
+    set layer [$::tech findLayer $name]
+    # the set is cut into horizontal strips, so a vertical layer goes in with x and y swapped
+    set turn [expr {[$layer getDirection] eq "VERTICAL"}]
+    set merged ""
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      set set [expr {$turn ? [odb::newSetFromRect $y1 $x1 $y2 $x2] : [odb::newSetFromRect $x1 $y1 $x2 $y2]}]
+      set merged [expr {$merged eq "" ? $set : [odb::orSet $merged $set]}]
+    }
+    foreach rect [odb::getRectangles $merged] {
+      if {$turn} {
+        hold_box $net $layer [$rect yMin] [$rect xMin] [$rect yMax] [$rect xMax]
+      } else {
+        hold_box $net $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
       }
     }
   }
@@ -524,62 +497,6 @@ foreach marker [stored_markers $full_block $reports/eco_route_input_markers.rpt]
 }
 note "markers: $left left by the router in the window, [llength $earlier] of an earlier route in the input on nets not routed here"
 
-# metal and via shapes of a net's wire as {layer x1 y1 x2 y2 via}, where via numbers the boxes of one via,
-# and the wire's records for comparison
-proc wire_shapes {wire} {
-  set shapes {}
-  set records {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set previous {}
-  set points [dict create]
-  set vias 0
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    switch $opcode {
-      0 - 1 - 2 {
-        set layer [$decoder getLayer]
-        set half [expr {[$layer getWidth] / 2}]
-        set previous {}
-        if {$opcode != 0 && [dict exists $points [$decoder getJunctionValue]]} {
-          set previous [dict get $points [$decoder getJunctionValue]]
-        }
-        lappend records $opcode [$layer getName]
-      }
-      4 - 5 {
-        set point [expr {$opcode == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}]
-        lassign $point x y
-        if {[llength $previous] == 2} {
-          lassign $previous px py
-          lappend shapes [list [$layer getName] [expr {min($x, $px) - $half}] [expr {min($y, $py) - $half}] [expr {max($x, $px) + $half}] [expr {max($y, $py) + $half}] ""]
-        }
-        set previous [list $x $y]
-        dict set points [$decoder getJunctionId] $previous
-        lappend records $point
-      }
-      6 - 7 {
-        set via [expr {$opcode == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
-        lassign $previous x y
-        incr vias
-        foreach box [$via getBoxes] {
-          lappend shapes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] via:$vias]
-        }
-        set layer [expr {[[$via getTopLayer] getName] eq [$layer getName] ? [$via getBottomLayer] : [$via getTopLayer]}]
-        set half [expr {[$layer getWidth] / 2}]
-        dict set points [$decoder getJunctionId] $previous
-        lappend records [$via getName]
-      }
-      default {
-        lappend records $opcode
-      }
-    }
-  }
-  list $shapes $records
-}
-
 proc root {i} {
   while {$::group($i) != $i} {
     set i $::group($i)
@@ -590,7 +507,7 @@ proc root {i} {
 # pins of a net that its wire does not reach. Wire shapes and pin shapes that touch on one layer join, as do
 # the boxes of one via and the shapes of one pin.
 proc open_pins {net wire} {
-  set shapes [lindex [wire_shapes $wire] 0]
+  set shapes [lindex [eco_wire_shapes $wire] 0]
   foreach iterm [$net getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
       continue
@@ -694,7 +611,7 @@ foreach net $routed {
   if {[$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [lindex [wire_shapes [$net getWire]] 0] {
+  foreach shape [lindex [eco_wire_shapes [$net getWire]] 0] {
     lassign $shape layer x1 y1 x2 y2
     for {set i [expr {$x1 / $tile}]} {$i <= ($x2 - 1) / $tile} {incr i} {
       for {set j [expr {$y1 / $tile}]} {$j <= ($y2 - 1) / $tile} {incr j} {
@@ -740,7 +657,7 @@ foreach net $routed {
   }
   set wire [odb::dbWire_create $target]
   $wire append [$net getWire]
-  if {[lindex [wire_shapes $wire] 1] ne [lindex [wire_shapes [$net getWire]] 1]} {
+  if {[lindex [eco_wire_shapes $wire] 1] ne [lindex [eco_wire_shapes [$net getWire]] 1]} {
     lappend mismatched [$net getName]
   }
 }

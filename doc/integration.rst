@@ -372,6 +372,65 @@ corners rest on it. Nets are named through a name map, times are in ns,
 capacitance in pF and resistance in ohm, and pin capacitance is not included.
 The sign-off extracts its own parasitics with the same rules.
 
+Dense derivative (release 1.3)
+------------------------------
+
+Release 1.3 (``fwd_engine_dense``) is revision 1.1's logic in a die a quarter
+smaller, 199.206 by 142.290 um (28,345.0 um2) against 229.554 by 164.700 um.
+``make dense-views`` writes its views into ``build/dense/views``, the same
+set as 1.0's, with an abstract of the new outline. Its function, register
+map and ``ID`` are 1.1's. The ports are 1.0's, on the same edges in the same
+order and with the same spacing, and the sign-off holds ports and pin order
+to the 1.0 floorplan. Each edge's pins moved as one block, so the chip's
+routes to the block move with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - span in 1.0 (um)
+     - span in 1.3 (um)
+   * - west
+     - the input stream, ``core_rst_n``, ``scan_en``
+     - y = 78.6 to 86.1
+     - y = 56.2 to 63.7
+   * - west
+     - ``core_clk``, ``scan_in[7:0]``
+     - y = 163.1 to 163.9
+     - y = 140.7 to 141.5
+   * - east
+     - the score stream, ``scan_out[7:0]``
+     - y = 78.8 to 86.0
+     - y = 56.4 to 63.6
+   * - south
+     - ``pclk``, ``presetn``, the APB port
+     - x = 59.3 to 116.9
+     - x = 44.1 to 101.7
+
+The west and east pins moved 22.416 um down, keeping their distance from the
+north edge, and the south pins 15.168 um west, keeping their distance from
+the vertical centre line. The monitor keep-out is centred 40% of the new core
+width in from the core's west edge on the horizontal centre line, at
+x = 72.398 to 87.398 um and y = 63.645 to 78.645 um.
+
+The supply pins are the M9 straps of the dense grid, 2.0 um wide on a 6.0 um
+pitch for each rail, with 1.0 um between a VDD strap and the VSS strap beside
+it. The feed points assume release 1.0's bump array, 50 um apart for each
+rail with VSS offset by 25 um, which over the dense die gives 12 VDD bumps
+and 6 VSS bumps, the fewest that any position of the array can give. The
+feed points lie on the VDD straps at x = 24.08, 72.08, 126.08 and
+174.08 um and the VSS straps at x = 51.08, 99.08 and 147.08 um
+(``signoff/fwd_engine_dense.sources.toml``). Each VSS bump carries about
+17.6 mA, twice its share over 1.0, so a missing VSS bump over the block is
+not allowed for.
+
+At the chip, an engine takes 0.750 of 1.0's area. Rows of engines are
+142.290 um high in place of 164.700 um, and an engine is 199.206 um wide in
+place of 229.554 um, so 128 engines take 3.628 mm2 in place of 4.839 mm2, a
+saving of 1.211 mm2. The input dispatcher and the score collector abut the
+west and east edges as before, over the new pin spans above.
+
 Estimates
 ---------
 

@@ -352,6 +352,51 @@ and macros over the core. A stage not reached is marked with a dash.
      - 0
      - 0 in the routing check and in the deck's judged rules
      - 52.9% routed
+   * - ``dense-1``
+     - 289c793
+     - release 1.3 (``fwd_engine_dense``) on release 1.0's grid: placement, tree and global route judged, detailed routing stopped in its second pass for the new grid
+     - +22.3
+     - 0
+     - +11.6
+     - 0
+     - -
+     - 19,211 um2 (70%)
+   * - ``grid-2``
+     - 289c793
+     - the dense grid estimated on ``dense-1``'s placement with release 1.2's instance power: VSS 11.59 mV on release 1.0's grid, 7.86 mV on 6.0 um M8 and M9 straps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``router-1``
+     - 0c1e6b7
+     - the windowed router on the resize trial of ``recovery-1``: patch metal held and merged; the deck clean in its windows over the trial; release 1.1 byte-equal with its own way kept
+     - +14.1
+     - 0
+     - +13.2
+     - 0
+     - 0 router markers, 0 in the deck's judged rules
+     - -
+   * - ``ci-4``
+     - 0bedf73
+     - ``.ci/run`` on a clean clone with release 1.3's flow through global placement: 12 passed in 23 min 52 s under load 17 to 22
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``dense-2``
+     - 0c1e6b7
+     - release 1.3 through its views: ECO stage 18 swaps (+7.0 to +43.1 ps), recovery 17,287 swaps (SLVT 3.7%)
+     - +21.2
+     - 0
+     - +8.8
+     - 0
+     - 0 router markers
+     - 70.7% routed
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.
 Those of ``route-3`` are the finish stage's, on parasitics extracted from the

@@ -16,6 +16,23 @@ fwd_engine,setup_slack_ns,0.029618
 fwd_engine,synth_cells,76835
 fwd_engine,timed_endpoints,31004
 fwd_engine,wire_length_um,492620
+fwd_engine_dense,bench_cells_per_cycle,3.5795
+fwd_engine_dense,bench_cycles,173877
+fwd_engine_dense,bench_workload_end_ns,216939
+fwd_engine_dense,bench_workload_start_ns,2291.88
+fwd_engine_dense,cell_area_um2,9864.27
+fwd_engine_dense,core_area_um2,27612.1
+fwd_engine_dense,die_area_um2,28345
+fwd_engine_dense,excepted_endpoints,886
+fwd_engine_dense,exceptions,18
+fwd_engine_dense,hold_slack_ns,0.008816
+fwd_engine_dense,max_delays_ns,16.25
+fwd_engine_dense,period_ns,1.25
+fwd_engine_dense,power_mw,73.9677
+fwd_engine_dense,setup_slack_ns,0.021164
+fwd_engine_dense,synth_cells,76851
+fwd_engine_dense,timed_endpoints,30956
+fwd_engine_dense,wire_length_um,487789
 fwd_engine_eco1,bench_cells_per_cycle,3.5795
 fwd_engine_eco1,bench_cycles,173877
 fwd_engine_eco1,bench_workload_end_ns,216939

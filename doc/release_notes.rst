@@ -1,0 +1,509 @@
+Bastrop-FWD engine release notes
+================================
+
+The engine (``fwd_engine``) is released as one flat ASAP7 block. A release is
+signed off when the sign-off command's release run (``signoff run ...
+--release``) ends in SIGNOFF PASS with an empty ``signoff/pending`` and every
+own check of the project passes (test plan, Own checks). Releases are listed
+newest first. Figures that rest on the SRAM macros, which are paths through
+them, power and the Liberty models' arcs, are estimates, because the macros
+have a typical view only and a 10% cell derate stands in for the missing
+corners (integration notes, Estimates). Every figure below names the run that
+made it.
+
+Release 1.3
+-----------
+
+Release 1.3 is ``fwd_engine_dense``: revision 1.1's logic, with release
+1.2's flow settings, in a die of 199.206 by 142.290 um (28,345.0 um2), three
+quarters of release 1.0's. Its function, register map and ``ID`` are those
+of 1.1. Its ports keep release 1.0's edges, order and spacing, each edge's
+pins moved as one block, and the sign-off holds ports and pin order to the
+1.0 floorplan by its ``[frozen]`` check (integration notes, Dense
+derivative). It is signed off in a working build (run ``signoff-dense-1``)
+but not yet released: the release run from one clean checkout, with releases
+1.0 to 1.2 rebuilt beside it, has not been made.
+
+Changes
+~~~~~~~
+
+- A floorplan of its own (specification, Dense derivative): the transition
+  macros in the south-west and south-east corners, the emission macros flush
+  with the north edge one column in, and the register files stacked on the
+  centre line. The floorplan script's macro and port placement are
+  procedures that a settings file may replace, and release 1.0's floorplan
+  database is unchanged by it.
+- M8 and M9 straps on a 6.0 um pitch for each rail, because the dense die
+  holds only six VSS bumps (run ``grid-2``).
+- The ECO stage swaps paths under a setup floor to SLVT (15 ps in the dense
+  settings, 0 in releases 1.0 to 1.2) and reads the parasitics again after
+  its swaps (run ``dense-2``).
+- The windowed router holds patch metal and merges each held net's metal
+  into strips, which removes the spacing misses of release 1.2's resize
+  trial; release 1.1's ECO keeps its old way so that it rebuilds byte for
+  byte (run ``router-1``).
+- The recovery, ECO and ECO 1 scripts share their repeated code in
+  ``flow/scripts/open_routed.tcl``; releases 1.0 to 1.2 rebuilt byte-equal
+  in scratch copies.
+- The floorplan check holds a build to the dense outline, and
+  ``scripts/hold_cells.tcl`` to a target of hold-fix cells.
+- ``scripts/congestion_map.tcl`` and ``scripts/congestion_picture.py`` draw a
+  global route's demand by tile.
+- CI runs release 1.3's flow through global placement in place of 1.2's.
+
+Results
+~~~~~~~
+
+Figures of ``signoff-dense-1`` against release 1.2's ``signoff-lp-1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2
+     - 1.3
+     - target
+   * - die area
+     - 37,807.5 um2
+     - 28,345.0 um2
+     - at most 28,350 um2
+   * - utilization, routed
+     - 52.9%
+     - 70.7%
+     -
+   * - wire length
+     - 479,095 um
+     - 487,789 um
+     -
+   * - power (TT, ``func``, workload)
+     - 73.76 mW
+     - 73.97 mW
+     - at most 74.0 mW
+   * - cell area
+     - 9,868 um2
+     - 9,864 um2
+     - at most 10,250 um2
+   * - setup at SS, ``func``
+     - +16.6 ps
+     - +21.2 ps
+     - at least +10 ps
+   * - hold at SS / TT / FF
+     - +13.0 / +11.4 / +2.1 ps
+     - +13.1 / +14.8 / +8.8 ps
+     - at least 0
+   * - static drop, worst rail
+     - 8.84 mV (1.26%)
+     - 8.46 mV (1.21%, VSS; VDD 6.86 mV)
+     - 2%
+   * - hold-fix cells
+     - 1,079 (333 scan, 746 functional)
+     - 708 (350 scan, 358 functional)
+     - at most 3,000
+   * - clock skew, SS
+     - 74.8 ps
+     - 49.3 ps
+     -
+   * - port registers from the clock mean, SS
+     - 37.6 ps
+     - 28.1 ps
+     - the specification's bound
+   * - worst clock pin slew, TT
+     - 35.2 ps
+     - 38.3 ps
+     - at most 60 ps
+   * - SLVT share
+     - 3.1%
+     - 3.7%
+     - at most 28%
+   * - throughput at M = 256
+     - 3.5795
+     - 3.5795
+     - unchanged
+   * - router markers, DRC deck
+     - 0, clean
+     - 0, clean in its judged rules
+     - 0, clean
+
+Power is 0.03 mW under its goal. At 128 engines the dense die saves
+1.211 mm2 (3.628 against 4.839 mm2).
+
+Open items
+~~~~~~~~~~
+
+- The requirements' 53% starting utilization cannot hold in the dense die,
+  which starts at 69.5%; it stands in ``signoff/pending``.
+- The release run from one clean checkout, with ``make signoff``,
+  ``signoff-eco1`` and ``signoff-lp`` beside ``signoff-dense`` and the views
+  of 1.0 to 1.2 compared with their released checksums, has not been made,
+  and neither have ``--record`` from a clean checkout and ``--release``.
+- The recovery stage resizes no cell, though the router fix allows it.
+- CI took 23 min 52 s under load (``ci-4``), over its 20 minute aim; no run
+  on a quiet machine was made.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 3bd9486, on which the release run ``release-4`` ran. It
+is revision 1.1 laid out again for power and area as ``fwd_engine_lp``, a
+drop-in replacement at the chip. Its function, register map and ``ID`` are
+those of 1.1. Its outline, pins and pin order are release 1.0's, and the
+sign-off configuration holds them by its ``[frozen]`` check against the 1.0
+floorplan. The abstract LEF equals 1.0's byte for byte, and the constraint
+files differ from 1.0's only in the internal register clock pin that their
+port delays refer to (integration notes, Hand-off views). The changes and
+figures are recorded in run ``recovery-1``, the build in run ``closure-4``.
+
+Changes
+~~~~~~~
+
+- Synthesis runs without FSM extraction, so every register keeps its RTL
+  name and the RTL check is a full proof with no ``[[retimed]]`` entry. The
+  three flip-flops that fed ``u_seq.hold_q`` in 1.1 were the binary
+  ``boundary`` register that Yosys's FSM extraction leaves beside its one-hot
+  recoding.
+- The placement stage takes the supply pins off during global placement. The
+  stage took 10.4 min against 23.1 min for release 1.0's.
+- The tree stage feeds the memories' clock two buffers up the tree, stitches
+  the scan chains again by clock leaf once the tree is built, and repairs hold
+  with the kit's hold cells on margins derived per stage from the measured
+  parasitics gap (specification, Hold margins).
+- The route stage locks the clock cells and clock sinks before its hold
+  repair.
+- A recovery stage on the routed database (``make lp-recover``) swaps SLVT
+  cells with 60 ps of setup slack or more to their LVT twins, times both
+  modes on a new extraction, and repairs by taking back its own changes,
+  down to a setup floor of 10 ps at SS. It can also downsize cells in one
+  window and route their nets with the windowed router, which release 1.2
+  does not use (see Open items).
+- The windowed router ends with exit code 1 on a failure.
+- ``scripts/hold_cells.tcl`` counts the flow's hold-fix cells of a database,
+  on scan links and on functional paths. ``scripts/power_estimate.tcl`` gives
+  the workload's power by group at any stage, from the activity file of a
+  sign-off run.
+- The floorplan check finds the lockup latch by its name, because the tree
+  stage's repair sized it up from DLLx1 to DLLx2.
+- The test command runs release 1.2's flow in place of release 1.0's (see
+  Build and sign-off).
+
+Results
+~~~~~~~
+
+Against 1.1 (sign-offs ``signoff-eco1-1`` and ``signoff-lp-1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.2
+   * - power on the workload, TT, ``func``
+     - 76.05 mW
+     - 73.76 mW
+   * - combinational power
+     - 18.70 mW
+     - 16.37 mW
+   * - cell area
+     - 10,513 um2
+     - 9,868 um2
+   * - hold-fix cells
+     - 10,569
+     - 1,079, of which 333 on scan links alone
+   * - SLVT share of cells
+     - 23.1%
+     - 3.1%
+   * - setup slack at SS
+     - +29.6 ps
+     - +16.6 ps
+   * - hold slack at FF
+     - +3.8 ps
+     - +2.1 ps
+
+The combinational power fell by 1.32 mW from the hold cells and by about 1 mW
+from the threshold-voltage swaps. The sign-off configuration sets the four
+recovery targets (power, cell area, hold-fix cells and setup at SS) as goals,
+and ``signoff-lp-1`` passed all seven of its goals. The eight scan chains hold
+877 and 878 flip-flops with one lockup latch, are stitched by clock leaf after
+the tree and were shifted through by the scan check. The floorplan check held
+the monitor keep-out on the placed and final databases. Coverage was measured
+with the ECO 1 bench, which release 1.2 shares.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - does
+   * - ``make lp-STAGE``
+     - a stage of release 1.2 in ``build/lp`` (``lp-gpl``, ``lp-place``,
+       ``lp-cts``, ``lp-route``, ``lp-eco``, ``lp-recover``, ``lp-finish``,
+       ``lp-views``), from the sources that ``make eco1-src`` patches, with
+       the settings ``flow/lp/settings.tcl`` and the scripts that they add to
+       the stages from ``flow/lp/``
+   * - ``make signoff-lp``
+     - everything of release 1.2 and the 1.0 floorplan that its frozen check
+       starts from, then ``signoff run signoff/fwd_engine_lp.toml`` and the
+       own checks on it
+   * - ``make check``
+     - the model self-check, the score unit's formal check, ``signoff`` on
+       bench, coverage and mutants, the ECO configuration's lock, design and
+       bench, and release 1.2's lock and design, beside release 1.2's flow
+       through global placement, then the floorplan check and the early
+       sign-off on its database, with logs in ``build/check/``
+   * - ``HOLD_DB=... openroad -exit scripts/hold_cells.tcl``
+     - the hold-fix cells of a database
+   * - ``POWER_DB=... POWER_ACTIVITY=... openroad -exit scripts/power_estimate.tcl``
+     - the workload's power by group
+
+Run ``closure-4`` made all three releases in one clean clone. There ``make
+signoff``, ``make signoff-eco1`` and ``make signoff-lp`` rebuilt 1.0 and 1.1
+byte for byte and built 1.2, and their sign-off runs ``signoff-8`` (1.0, at
+62af7ef), ``signoff-eco1-2`` (1.1, at f8245cb) and ``signoff-lp-1`` (1.2, at
+1d5465d) ended in SIGNOFF PASS. ``signoff run signoff/fwd_engine_lp.toml
+--release`` on that build (``release-4``) ends in SIGNOFF PASS with 30 checks
+passed, lock and record included.
+
+Of the own checks of ``make signoff-lp``, the floorplan check of the final
+database failed first, because it knew the lockup latch by its master and the
+tree stage's repair had sized the latch up to DLLx2. The check now finds the
+latch by name, and run again by hand it passes on the final databases of all
+three releases.
+
+The test command runs release 1.2's flow through global placement, its
+floorplan check and early sign-off, and its lock and design checks. It took
+1,094 s beside the release builds (``ci-3``).
+
+Closed
+~~~~~~
+
+- The RTL check of release 1.2 is a full proof (see Changes). The cause of
+  1.1's partial proof is known, although 1.1 keeps it.
+- A repair round of the recovery stage completed on a real miss. The stage's
+  router took a changed path to -6.7 ps at SS, and the round took back four
+  of the stage's changes and routed nine nets again (``recovery-1``).
+- The windowed router failed with exit code 1 on five markers that it left
+  itself in a test with one router pass (``recovery-1``).
+- The hold margins are derived per stage, and hold-fix cells are counted on
+  scan links and on functional paths.
+- The README no longer claims release tags, since a clean checkout has none.
+
+Open items
+~~~~~~~~~~
+
+- The 1.0 ECO stage's cell path still routes over the whole block, as in run
+  ``eco-2``. Only the ECO 1 flow uses the windowed router. The stage now
+  fails where it leaves a marker, and the 1.0 build does not take that path.
+- Release 1.1's RTL match still rests on 20,000 random cycles for
+  ``u_seq.hold_q`` (listed as retimed), because its netlist is released.
+- The ECO 1 repair script (``flow/scripts/eco1_repair.tcl``) calls the
+  resizer without an incremental global route, which crashed the resizer in
+  the recovery stage's trials. It also marks fill cells as fixed, which stops
+  the ECO placement (ODB-0362). It is release 1.1's and was left unchanged.
+- The recovery stage makes threshold-voltage swaps alone, and no cell of
+  release 1.2 was downsized. In a trial build, 168 cells were resized in one
+  40 um window and their 362 nets were routed by the windowed router with 0
+  markers, yet the sign-off's DRC deck found four M4 and two M5 spacing
+  misses there (``recovery-1``). The cause in the router was not found. The
+  deck runs on a sample of windows (79 of 391 in that run), so it need not
+  have covered ECO 1's 40 rerouted nets either. The windowed router also
+  crashed in global routing (``initBlockedIntervals``) on a window over most
+  of the die.
+- The exit code 134 of run ``eco-3`` was not reproduced, so the windowed
+  router's new exit path is not proven against that crash.
+- ``duplicates`` lists code that the recovery stage repeats: a 17-line
+  collection of the changed nets shared by ``recover_resize.tcl``,
+  ``recover_repair.tcl`` and ``eco1_repair.tcl``, the opening lines of
+  ``recover_check.tcl`` and ``recover_extract.tcl``, and the placement stage's
+  loop over the scan flip-flops in ``cts_scan_leaves.tcl``. Merging them would
+  change the inputs of built stages, so it waits for the next change there.
+- The 1.0 placement stage, which ``make signoff`` runs, still takes about 20
+  minutes in its first timing-driven iteration, because its script is frozen
+  with release 1.0.
+- ``scripts/power_estimate.tcl`` reads the workload's power within 0.3% where
+  every pin of the simulated netlist is annotated. A netlist with other gate
+  names gets its combinational activity by propagation, which reads about
+  five times high, so tree-stage figures of release 1.2 are compared with
+  1.0's read the same way and not taken as absolute.
+- The scan shift check has no delays, and the reset check runs on gates
+  because Icarus cannot elaborate the RTL (test plan, Own checks).
+- The ASAP7 technology LEF has no antenna rules, so the antenna check is not
+  applicable and nothing was measured.
+- The commit message of a052509 says that the tree stage moved 45 sinks, and
+  its log lists 35 (``closure-2``).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit cfa19be. It changes the register map alone (interface
+specification, APB registers). ``ID`` reads 0x46570101, and ``STATUS`` bit 3,
+``OUTPUT_VALID``, gives ``m_axis_tvalid`` at the edge at which the core takes
+the request. The revision is made as an ECO on the routed 1.0 database. Its
+flow, patches and configurations are those of a59038e, from which run
+``closure-3`` built it, and cfa19be adds the recorded figures and records.
+
+Changes
+~~~~~~~
+
+- The frozen RTL, model, testbench and cases stay as released. The change is
+  a patch in ``eco/``, ``eco1-rtl.patch`` for the RTL and model and
+  ``eco1-bench.patch`` for the testbench, which ``make eco1-src`` applies to
+  a copy in ``build/eco1/src``. ``make eco1-synth`` synthesizes the copy as
+  the reference netlist.
+- ``make eco1`` runs ``flow/scripts/eco1.sh`` on the 1.0 final database. It
+  adds 12 cells, connects them by query and places them on free sites next to
+  what they connect. It routes 40 nets again in a window of the block in
+  about three minutes, then extracts and times both modes at both corners,
+  with rounds of repair on the extracted wires while a miss is left. The stage
+  fails on a router marker, an open, a slew, capacitance or fanout miss, or a
+  setup or hold miss. The picture ``runs/eco1-cells.png`` shows where the
+  cells went (``eco1-1``).
+- The ECO's sign-off configuration, ``signoff/fwd_engine_eco1.toml``,
+  includes the locked limits of ``fwd_engine_eco1`` and proves the ECO netlist
+  equal to the resynthesized patched RTL. It runs the patched bench, coverage
+  and mutants, holds ports, pins, pin order, outline, clock tree and placement
+  to the 1.0 database (``[frozen]``), and sets the ECO's targets as goals.
+
+Results
+~~~~~~~
+
+The ECO added 12 cells, all LVT, and routed 40 nets again, with no cell moved,
+removed or resized. The worst path through the new cells has +681.8 ps of
+setup slack at SS and +21.8 ps of hold slack at FF (``eco1-1``), so the
+block's slack is that of 1.0. Outline, pins, pin order and clock tree are
+1.0's by the frozen check. The scan chains are unchanged and were shifted
+through by the scan check. The floorplan check held the monitor keep-out on
+the final database. Equivalence is proved against the resynthesized patched
+RTL, and the RTL match rests on random cycles for one register (see Open items
+of release 1.2).
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - does
+   * - ``make eco1-src``, ``make eco1-synth``
+     - the patched sources of revision 1.1 in ``build/eco1/src``, and their
+       synthesis
+   * - ``make eco1``, ``make eco1-views``
+     - the ECO database from the 1.0 database, and its views in
+       ``build/eco1/views``
+   * - ``make signoff-eco1``
+     - everything above from a clean checkout, 1.0 first, then ``signoff run
+       signoff/fwd_engine_eco1.toml`` and the own checks on the ECO database
+       (floorplan on the final database, scan shift, reset on two netlists,
+       views)
+
+In run ``closure-3``, ``make signoff-eco1`` ended in SIGNOFF PASS
+(``signoff-eco1-1``), and ``signoff run signoff/fwd_engine_eco1.toml
+--release`` on that build (``release-3``) passed too.
+
+Closed
+~~~~~~
+
+- The ECO flow routes cleanly and quickly (``eco-3``, ``eco1-1``). The router
+  visited the whole block in every pass, because pin access and every pass
+  cover the whole die however few nets carry guides. The changed nets are now
+  routed in a copy of the database cut to a window around them, with every
+  other wire as an obstruction, and copied back. The shorts of ``eco-2`` came
+  from new cells legalized under existing M2 wires, so new cells now go only
+  where no other net's M1, V1 or M2 lies over their pins. The ECO is timed and
+  its design rules judged on its extracted wires, with no estimate.
+- The 1.0 flow's ECO stage now fails when its cell path leaves a router
+  marker or a slew or capacitance miss. It was seen to fail on the ``eco-2``
+  report (19 markers), and the 1.0 database rebuilt unchanged with it
+  (``closure-3``).
+- The views' GDS and SPEF carry no build time, so rebuilt views repeat byte
+  for byte (``release-3``).
+- The test command runs the flow through global placement and the ECO
+  configuration's lock, design and bench checks, and took 881 s against
+  2,067 s (``ci-2``). The first timing-driven iteration of global placement
+  spent most of its 20 minutes walking the 82,336 pins of each supply net.
+  The test command's global placement takes the supply pins off while it
+  runs, which placed every cell the same in a comparison of both runs. A
+  second clean run took 1,039 s beside two sign-off runs.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 125b4b1. Its RTL, constraints, flow scripts and settings
+are those of fb3f990. From a clean checkout of fb3f990, ``make signoff`` built
+every stage and the hand-off views in run ``closure-2`` and signed them off
+(``signoff-6``). On that build, ``signoff run signoff/fwd_engine.toml
+--release`` (``release-2``) ends in SIGNOFF PASS with 29 checks passed, lock
+and record included.
+
+The frozen design is still rebuilt by ``make signoff``. In run ``closure-3``,
+a clean checkout of the same flow, synthesis, placement and the final
+database, DEF and netlist came out equal to those of ``closure-2`` bit for
+bit, and ``signoff-7`` signed them off again. Since then the GDS and SPEF
+carry no build time, so a rebuild reproduces every view byte for byte. Run
+``release-3`` lists the checksums of the views of 1.0 and 1.1, and
+``release-2`` the dated ones of the original build.
+
+Contents
+~~~~~~~~
+
+- The specification, the interface specification, the design review table,
+  the reference model and the full-size RTL, frozen at commit e64b5ad with one
+  change after it (cd86eef).
+- The self-checking testbench, with twelve runs, every finding of the plan's
+  review, wait states on every APB access, and a run for each place where
+  requests meet. Coverage and mutants run in CI.
+- Constraints for the ``func`` and ``shift`` modes, the flow from RTL to GDS
+  with one checkpointed script per stage driven by make, closure in both modes
+  at SS, TT and FF, the hand-off views and the integration notes.
+- The project's own checks of ``make signoff``: floorplan and outline, scan
+  shift, a four-state reset check and the views check, each seen to fail on a
+  broken input (test plan, Own checks).
+
+Results
+~~~~~~~
+
+The floorplan check held the monitor keep-out on the placed and final
+databases. The scan shift handover of chain 0 is timed in ``shift`` mode. The
+IR drop was judged at the feed points that the integration notes give. The
+hand-off models were within 0.05 ps of the block's own timing, against the
+3 ps tolerance of the views check. ASAP7 has no LVS deck, so LVS traces the
+GDS's metal and vias to the cells' pins and extracts no device. The static
+drop map is ``runs/closure-2-ir.png``, and ``runs/layout.png`` is the layout
+of ``closure-2``, drawn by ``flow/scripts/layout_picture.py``.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - does
+   * - ``make gpl``
+     - synthesis, floorplan, power grid and global placement with scan
+       chains into ``build/flow/3_1_gpl.odb``
+   * - ``make place``
+     - synthesis, floorplan, power grid and placement into ``build/flow/``
+   * - ``make cts route eco finish``
+     - clock trees, routing, the ECO stage on the routed database
+       (threshold-voltage swaps, then cell repair with incremental routing
+       where a miss is left), final database and GDS
+   * - ``make views``
+     - hand-off views in ``build/flow/views/``
+   * - ``make signoff``
+     - every stage to the views, then ``signoff run`` and the project's own
+       checks (floorplan on the placed and final databases, scan shift, reset
+       on two netlists, views). It fails unless the verdict is SIGNOFF PASS
+       and every own check passes.
+   * - ``make check-floorplan``
+     - holds the placed design to the floorplan and scan targets
+   * - ``make -C tests/arith``
+     - exhaustive operator check, about 20 minutes on four threads
+   * - ``python3 tests/cases/gen_cases.py``
+     - regenerates the bench's cases from the reference model
+   * - ``python3 scripts/ir_map.py``
+     - draws a drop map from the sign-off's ``ir/*.voltage.csv``
+   * - ``GAP_DB=... GAP_PARASITICS=... GAP_OUT=... openroad -exit scripts/parasitics_gap.tcl``
+     - slack and slew of a routed database on global-route estimates or on
+       extracted parasitics, for the route stage's margins

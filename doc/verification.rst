@@ -654,6 +654,17 @@ once on a deliberately broken input and failed.
      - every cell named as a hold-fix cell is a buffer or delay cell
      - an unreadable database, and a name pattern that matches the APB
        unit's logic (1,648 cells that are no buffer)
+   * - ``scripts/hold_cells.tcl`` with ``HOLD_LIMIT``
+     - the hold-fix cells of a database at or under a target (3,000 for
+       release 1.3, in ``make signoff-dense``)
+     - release 1.2's final database against a target of 100 (1,079 cells,
+       exit 1)
+   * - ``scripts/check_floorplan.tcl`` with ``CHECK_OUTLINE=dense``
+     - release 1.3's core, die area at most 28,350 um2, utilization 65% to
+       75%, aspect 1.2 to 1.6 and the transition macros in the south corners,
+       beside the checks of release 1.0's floorplan
+     - release 1.2's placement (five misses: core, die area, utilization and
+       both transition macros)
    * - the undated GDS header in the finish stage
      - a GDS whose library header carries no date
      - the GDS of release 1.0, whose headers are dated, and an empty file
@@ -672,8 +683,10 @@ database, its netlist and views and the resynthesized patched RTL, with the
 floorplan check on the final database alone, since the ECO has no placed
 database of its own.
 ``make signoff-lp`` runs them on release 1.2 (``fwd_engine_lp``) in its own
-build. CI takes the flow of release 1.2, the implementation under work, only
-to global placement (``make lp-gpl``), whose cells are not yet on their sites. The floorplan check therefore runs there with
+build, and ``make signoff-dense`` on release 1.3 (``fwd_engine_dense``), with
+the hold-fix cell target added. CI takes the flow of release 1.3, the
+implementation under work, only to global placement (``make dense-gpl``),
+whose cells are not yet on their sites. The floorplan check therefore runs there with
 ``CHECK_GLOBAL=1``, which skips three items and prints each of them: legal
 placement, the cells' connection to the rails, and no cell inside the
 keep-out. ``make signoff`` holds the placed database to all three.
@@ -696,17 +709,18 @@ keep-out. ``make signoff`` holds the placed database to all three.
    * - sign-off lock, design and bench of ECO 1
      - yes, on the sources that ``make eco1-src`` patches
      - in ``make signoff-eco1``
-   * - sign-off lock and design of release 1.2
-     - yes; its bench is ECO 1's on the same sources, so it does not run twice
-     - in ``make signoff-lp``, with the bench
+   * - sign-off lock and design of releases 1.2 and 1.3
+     - yes; their bench is ECO 1's on the same sources, so it does not run twice
+     - in ``make signoff-lp`` and ``make signoff-dense``, with the bench
    * - the flow's checks of constraints, macros and supplies
-     - in global placement of release 1.2
+     - in global placement of release 1.3
      - in the placement stage of each build
    * - ``scripts/check_floorplan.tcl``
-     - on release 1.2's global placement, with three items skipped
+     - on release 1.3's global placement against the dense outline, with
+       three items skipped
      - on the placed and the routed database, every item
    * - early sign-off (lock, SDC, constrained endpoints, exceptions, taps)
-     - on release 1.2's global placement
+     - on release 1.3's global placement
      - the same checks within the whole sign-off run
    * - ``scripts/scan_shift.sh``, ``scripts/reset_xcheck.sh``,
        ``scripts/check_views.tcl``

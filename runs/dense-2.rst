@@ -71,6 +71,15 @@ byte-equal to the release's.
    after 18 swaps: setup wns 43.1 ps, hold wns 8.8 ps
    no miss left after the swaps: no cell added or resized, the routing stays as routed
 
+Six of the 18 swaps are cells of the clock network: the clock gate
+``u_row.u_gate_mark.u_cell`` and five clock buffers, among them
+``clkbuf_0_core_clk``, the root buffer of ``core_clk``, and
+``clkbuf_0_u_row.mark_clk``. A path's pins include its launch clock's path,
+so the launch clock of ``u_row.mark[12]`` got faster along with the data
+path. The sign-off's clocks, slack and electrical checks pass on the result,
+but the stage did not set out to change the tree, and leaving clock cells out
+of its swaps was not tried.
+
 The recovery stage made 19,834 swaps on cells with 60 ps of slack, took back
 2,526 on 421 paths under the 10 ps floor and 21 more on 2 paths, and ended at
 +21.2 ps at SS and +8.8 ps at FF on the extracted wires with no miss in

@@ -39,3 +39,25 @@ The project's own checks (``scripts/signoff.sh``) on the same build:
    == floorplan: floorplan check passed: 846 items, 0 skipped
    == layout: floorplan check passed: 846 items, 0 skipped
    == hold-cells: hold-fix cells: 708, within the target of 3000
+   == scan: scan_shift: PASS on build/dense/6_final.v in 58 s
+   == views: views check passed
+   == reset-synth: reset_xcheck: PASS on build/dense/1_synth.v in 26 s
+   == reset-final: reset_xcheck: FAIL: compile error, see build/check-fwd_engine_dense/xcheck-final/compile.log
+   signoff: 7 passed, 1 failed
+
+The views check found every Liberty figure equal to the block's own timing
+(differences of 0.0 ps). The reset check failed to compile the final
+netlist:
+
+.. code-block:: text
+
+   build/dense/6_final.v:388210: error: Unknown module type: ICGx1_ASAP7_75t_SL
+
+Its bench modelled the LVT clock gate alone, because Liberty gives clock
+gates no function, and the ECO stage had swapped the clock gate
+``u_row.u_gate_mark.u_cell`` to SLVT (run ``dense-2``). The check now writes a
+model for each clock gate master that the netlist holds, as the scan shift
+check does. Run again by hand on the same netlists it passes: release 1.3's
+final netlist in 36 s and its synthesized netlist in 23 s, and release 1.2's
+and release 1.0's final netlists in 34 and 35 s. ``make signoff-dense`` was
+not run again as a whole after the fix.

@@ -39,9 +39,20 @@ for cell in $(grep -oE '^\s*(TAPCELL|FILLER|DECAP)\w+' "$netlist" | sort -u); do
     echo "module $cell; endmodule"
 done > $work/physical.v
 
+# Liberty gives the clock gates no function, so they are modelled here, at each threshold voltage in the netlist
+for cell in $(grep -oE '^\s*ICG\w+' "$netlist" | sort -u); do
+    cat << END
+module $cell (input CLK, input ENA, input SE, output GCLK);
+  reg enable;
+  always @* if (!CLK) enable = ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
+END
+done > $work/clock_gates.v
+
 # compile and run
 start=$SECONDS
-iverilog -g2012 -o $work/xcheck.vvp -s fwd_engine_xcheck $bench "$netlist" $work/cells.v $work/physical.v tb/macros/*.sv \
+iverilog -g2012 -o $work/xcheck.vvp -s fwd_engine_xcheck $bench "$netlist" $work/cells.v $work/physical.v $work/clock_gates.v tb/macros/*.sv \
     > $work/compile.log 2>&1 || { tail -n 20 $work/compile.log; fail "compile error, see $work/compile.log"; }
 timeout 900 vvp -n $work/xcheck.vvp > $work/sim.log 2>&1
 status=$?

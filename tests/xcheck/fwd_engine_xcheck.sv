@@ -135,17 +135,3 @@ module fwd_engine_xcheck;
   end
 
 endmodule
-
-module ICGx1_ASAP7_75t_L (
-  input  CLK,
-  input  ENA,
-  input  SE,
-  output GCLK
-);
-
-  reg enable;
-
-  always @* if (!CLK) enable = ENA | SE;
-  assign GCLK = CLK & enable;
-
-endmodule

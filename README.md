@@ -43,7 +43,7 @@ macros are estimates (integration notes, Estimates).
 | IR drop | 2% per rail | 0.95% VDD, 1.29% VSS | 0.95%, 1.29% | 1.26% worst rail | 0.98% VDD, 1.21% VSS | all |
 | power | at the workload | 76.0 mW at TT, `func` (estimate) | 76.0 mW | 73.76 mW | 73.97 mW | all |
 | LVS, equivalence, gate-level, RTL match, crossings | pass | pass | pass; RTL match on random cycles for one register | pass; RTL match a full proof | pass; RTL match a full proof | all |
-| hand-off models | Liberty at SS and FF within 3 ps of the block's timing | within 0.05 ps | within 3 ps | within 3 ps | open | all |
+| hand-off models | Liberty at SS and FF within 3 ps of the block's timing | within 0.05 ps | within 3 ps | within 3 ps | 0.0 ps at every group (one decimal) | all |
 
 ## Building
 
@@ -81,6 +81,12 @@ database rebuilt byte-equal in scratch copies. Open:
 - 1.3 starts at 69.5% utilization, against the requirements' 53%; the
   dense outline's die-area limit rules 53% out (`signoff/pending`).
 - 1.3's power is 73.97 mW, 0.03 mW under its goal.
+- 1.3's ECO stage swapped six clock-network cells to SLVT with its setup
+  swaps, the root buffer of `core_clk` among them (`dense-2`); the
+  sign-off passes, but leaving clock cells out was not tried.
+- `make signoff-dense` ended with the reset check failing on an SLVT clock
+  gate that its bench did not model; the check was fixed and passes when
+  run by hand (`signoff-dense-1`), and the whole target was not run again.
 - CI took 23 min 52 s under load (`ci-4`), over its 20-minute aim.
 - 1.1's ECO keeps the router's old handling of held wires
   (`ECO_ROUTE_HELD=boxes`), so that it rebuilds byte for byte; its route

@@ -49,7 +49,9 @@ Changes
   ``scripts/hold_cells.tcl`` to a target of hold-fix cells.
 - ``scripts/congestion_map.tcl`` and ``scripts/congestion_picture.py`` draw a
   global route's demand by tile.
-- CI runs release 1.3's flow through global placement in place of 1.2's.
+- CI runs release 1.3's flow through global placement in place of 1.2's,
+  in 13 min 51 s on a quieter machine (``ci-5``) and 23 min 52 s under load
+  (``ci-4``).
 
 Results
 ~~~~~~~
@@ -137,8 +139,8 @@ Open items
   of 1.0 to 1.2 compared with their released checksums, has not been made,
   and neither have ``--record`` from a clean checkout and ``--release``.
 - The recovery stage resizes no cell, though the router fix allows it.
-- CI took 23 min 52 s under load (``ci-4``), over its 20 minute aim; no run
-  on a quiet machine was made.
+- The ECO stage's setup swaps took six clock-network cells to SLVT, the
+  root buffer of ``core_clk`` among them (run ``dense-2``).
 
 Release 1.2
 -----------

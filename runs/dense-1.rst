@@ -1,5 +1,5 @@
 dense-1: the dense floorplan judged at placement and global route
-================================================================
+=================================================================
 
 The first build of ``fwd_engine_dense`` at 289c793, on release 1.0's power
 grid: the outline of 199.206 by 142.290 um, the transition macros in the

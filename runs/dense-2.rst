@@ -1,5 +1,5 @@
 dense-2: the dense build through its views
-=========================================
+==========================================
 
 The build of ``fwd_engine_dense`` with the dense grid (run ``grid-2``), from
 the same synthesis and floorplan as ``dense-1``, on a machine shared with

@@ -397,6 +397,25 @@ and macros over the core. A stage not reached is marked with a dash.
      - 0
      - 0 router markers
      - 70.7% routed
+   * - ``ci-5``
+     - 0c1e6b7
+     - ``.ci/run`` on a clean clone: 12 passed in 13 min 51 s under load 1 to 8
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``signoff-dense-1``
+     - 0c1e6b7, build of ``dense-2``
+     - ``make signoff-dense`` with ``--record``: SIGNOFF PASS, 29 passed, goals 10 of 10; own checks pass but reset-final, which failed on an SLVT clock gate and passes with the fixed check run by hand
+     - +21.2
+     - 0
+     - +8.8
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 70.7% routed
+
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.
 Those of ``route-3`` are the finish stage's, on parasitics extracted from the

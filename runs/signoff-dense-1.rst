@@ -1,5 +1,5 @@
 signoff-dense-1: release 1.3 signed off in its working build
-===========================================================
+============================================================
 
 ``SIGNOFF_FLAGS=--record make signoff-dense`` on the build of run
 ``dense-2`` (flow at 0c1e6b7), which also ran release 1.0's floorplan stage

@@ -87,7 +87,6 @@ database rebuilt byte-equal in scratch copies. Open:
 - `make signoff-dense` ended with the reset check failing on an SLVT clock
   gate that its bench did not model; the check was fixed and passes when
   run by hand (`signoff-dense-1`), and the whole target was not run again.
-- CI took 23 min 52 s under load (`ci-4`), over its 20-minute aim.
 - 1.1's ECO keeps the router's old handling of held wires
   (`ECO_ROUTE_HELD=boxes`), so that it rebuilds byte for byte; its route
   has no wire within 40 nm of a held patch. The DRC deck samples windows,

@@ -9,10 +9,11 @@ routed 1.0 database, 1.2 (`fwd_engine_lp`) lays 1.1 out again for power and
 area, and 1.3 (`fwd_engine_dense`) puts 1.1's logic with 1.2's flow settings
 in a die a quarter smaller.
 
-![routed engine](runs/layout-1.3.png)
+![routed engine](runs/layout-1.3-small.png)
 
 The picture is release 1.3's GDS (run `dense-2`), drawn by
-`flow/scripts/layout_picture.py`: the emission macros north and the
+`flow/scripts/layout_picture.py` and reduced to 800 pixels with ImageMagick
+(`convert -resize 800x -colors 64`): the emission macros north and the
 transition macros in the south corners, the previous-row register files in
 the centre, the monitor keep-out west of them and the M9 straps over all.
 

@@ -45,18 +45,24 @@ proc slvt_count {} {
 }
 lassign [slvt_count] cells slvt
 
-# data-path cells of the worst path to each missing endpoint, the launching flip-flop or latch aside
+# data-path cells of the worst path to each missing endpoint. A path's pins run from its endpoint back to the
+# clock source, so the walk ends at the launching flip-flop, latch or macro: the pins behind it are the clock
+# network's, and a cell there clocks other paths too, for which its swap would be unjudged (the first dense build's
+# swaps took six clock-network cells, core_clk's root buffer among them)
 proc path_cells {path_end} {
   set cells {}
-  foreach pin [[$path_end path] pins] {
-    if {[$pin is_top_level_port] || ![$pin is_driver]} {
+  set pins [[$path_end path] pins]
+  foreach pin [lrange $pins 1 end] {
+    if {[$pin is_top_level_port]} {
       continue
     }
     set inst [$pin instance]
-    if {[regexp $::eco(sequential) [get_name [$inst cell]]]} {
-      continue
+    if {[regexp $::eco(sequential) [get_name [$inst cell]]] || [[$::block findInst [get_full_name $inst]] isBlock]} {
+      break
     }
-    lappend cells [get_full_name $inst] $pin
+    if {[$pin is_driver]} {
+      lappend cells [get_full_name $inst] $pin
+    }
   }
   return $cells
 }
@@ -93,6 +99,7 @@ foreach {side other suffix guard floor} [list min max L $eco(setup_guard) 0 max 
       if {[get_property $pin slack_$other] < $guard} {
         continue
       }
+      puts "swap $name [[$inst getMaster] getName] $new"
       replace_cell [get_cells $name] [lindex [get_lib_cells */$new] 0]
       incr slvt [expr {$suffix eq "SL" ? 1 : -1}]
       incr count

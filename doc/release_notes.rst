@@ -37,7 +37,9 @@ Changes
   holds only six VSS bumps (run ``grid-2``).
 - The ECO stage swaps paths under a setup floor to SLVT (15 ps in the dense
   settings, 0 in releases 1.0 to 1.2) and reads the parasitics again after
-  its swaps (run ``dense-2``).
+  its swaps (run ``dense-2``). Its swaps take data-path cells alone: the
+  walk along a path ends at the launching flip-flop, latch or macro, where
+  it used to go on into the launch clock's tree (run ``dense-3``).
 - The windowed router holds patch metal and merges each held net's metal
   into strips, which removes the spacing misses of release 1.2's resize
   trial; release 1.1's ECO keeps its old way so that it rebuilds byte for
@@ -139,8 +141,6 @@ Open items
   of 1.0 to 1.2 compared with their released checksums, has not been made,
   and neither have ``--record`` from a clean checkout and ``--release``.
 - The recovery stage resizes no cell, though the router fix allows it.
-- The ECO stage's setup swaps took six clock-network cells to SLVT, the
-  root buffer of ``core_clk`` among them (run ``dense-2``).
 
 Release 1.2
 -----------

@@ -415,6 +415,15 @@ and macros over the core. A stage not reached is marked with a dash.
      - 0
      - 0 in the routing check and in the deck's judged rules
      - 70.7% routed
+   * - ``dense-3``
+     - b64593e
+     - release 1.3's ECO stage with data-path swaps alone, on ``dense-2``'s route database, through its views; sign-off of slack, power and clocks: 7 swaps (+7.0 to +40.5 ps), recovery 17,344 swaps, 73.943 mW
+     - +19.0
+     - 0
+     - +7.1
+     - 0
+     - -
+     - -
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.

@@ -73,7 +73,9 @@ closed, and every open item in full. Closed since 1.2: the windowed router's
 spacing misses (`router-1`: held patch metal and merged obstructions), and
 the code that `duplicates` found repeated in the recovery stage, merged with
 1.0's ECO and final databases, 1.1's ECO database and 1.2's recovery
-database rebuilt byte-equal in scratch copies. Open:
+database rebuilt byte-equal in scratch copies. The ECO stage's swaps no
+longer take clock-network cells (`dense-3`: 7 data cells in place of 18
+cells, six of them in the clock tree). Open:
 
 - 1.3 has no release run yet: `make signoff`, `signoff-eco1`, `signoff-lp`
   and `signoff-dense` from one clean checkout, the views of 1.0 to 1.2
@@ -82,9 +84,6 @@ database rebuilt byte-equal in scratch copies. Open:
 - 1.3 starts at 69.5% utilization, against the requirements' 53%; the
   dense outline's die-area limit rules 53% out (`signoff/pending`).
 - 1.3's power is 73.97 mW, 0.03 mW under its goal.
-- 1.3's ECO stage swapped six clock-network cells to SLVT with its setup
-  swaps, the root buffer of `core_clk` among them (`dense-2`); the
-  sign-off passes, but leaving clock cells out was not tried.
 - `make signoff-dense` ended with the reset check failing on an SLVT clock
   gate that its bench did not model; the check was fixed and passes when
   run by hand (`signoff-dense-1`), and the whole target was not run again.

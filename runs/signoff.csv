@@ -25,11 +25,11 @@ fwd_engine_dense,core_area_um2,27612.1
 fwd_engine_dense,die_area_um2,28345
 fwd_engine_dense,excepted_endpoints,886
 fwd_engine_dense,exceptions,18
-fwd_engine_dense,hold_slack_ns,0.008816
+fwd_engine_dense,hold_slack_ns,0.007079
 fwd_engine_dense,max_delays_ns,16.25
 fwd_engine_dense,period_ns,1.25
-fwd_engine_dense,power_mw,73.9677
-fwd_engine_dense,setup_slack_ns,0.021164
+fwd_engine_dense,power_mw,73.9435
+fwd_engine_dense,setup_slack_ns,0.019019
 fwd_engine_dense,synth_cells,76851
 fwd_engine_dense,timed_endpoints,30956
 fwd_engine_dense,wire_length_um,487789

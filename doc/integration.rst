@@ -425,7 +425,7 @@ feed points lie on the VDD straps at x = 24.08, 72.08, 126.08 and
 17.6 mA, twice its share over 1.0, so a missing VSS bump over the block is
 not allowed for. On this assumption the final layout drops 0.98% (6.86 mV) on
 VDD and 1.21% (8.45 mV) on VSS at the typical corner (run
-``signoff-dense-1``).
+``release-5``).
 
 At the chip, an engine takes 0.750 of 1.0's area. Rows of engines are
 142.290 um high in place of 164.700 um, and an engine is 199.206 um wide in

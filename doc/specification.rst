@@ -941,4 +941,5 @@ instance power, the grid drops 6.80 mV (0.97%) on VDD at ``u_prev_i`` and
 VDD against the sign-off, which the reserve covers. With every VSS feed point
 midway between two M8 VSS straps, VSS would drop 10.1 mV, so the figure
 depends on the bump array above. On the final layout the sign-off measured 6.86 mV
-(0.98%) on VDD and 8.45 mV (1.21%) on VSS (run ``signoff-dense-1``).
+(0.98%) on VDD and 8.45 mV (1.21%) on VSS (runs ``signoff-dense-1`` and
+``release-5``).

@@ -425,6 +425,70 @@ and macros over the core. A stage not reached is marked with a dash.
      - -
      - -
 
+   * - ``closure-5``
+     - 95f5da8 to 89bbabd
+     - one clean clone: releases 1.0 to 1.3 built and signed off; 1.0's first route killed for memory and run again; views of 1.0, 1.1 and 1.2 equal to their released checksums
+     - -
+     - -
+     - -
+     - 0
+     - 0 router markers
+     - -
+   * - ``signoff-dense-2``
+     - 1e3fcee, build of ``closure-5``
+     - ``make signoff-dense`` with ``--record``: SIGNOFF PASS, 28 passed (lock not applicable in the clone), goals 10 of 10; 8 own checks passed
+     - +19.0
+     - 0
+     - +7.1
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 70.7% routed
+   * - ``release-5``
+     - 89bbabd, build of ``closure-5``
+     - release 1.3: SIGNOFF PASS under ``--release``, 30 passed, goals 10 of 10
+     - +19.0
+     - 0
+     - +7.1
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 70.7% routed
+   * - ``signoff-lp-2``
+     - 89bbabd, build of ``closure-5``
+     - ``make signoff-lp`` on release 1.2 rebuilt byte for byte: SIGNOFF PASS, 30 passed; 7 own checks passed
+     - +16.6
+     - 0
+     - +2.1
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 52.9% routed
+   * - ``ci-6``
+     - 89bbabd
+     - ``.ci/run`` on a clean clone beside the release builds: 12 passed in 29 min 55 s under load 4 to 28
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``signoff-9``
+     - 89bbabd, build of ``closure-5``
+     - ``make signoff`` on release 1.0 rebuilt byte for byte: SIGNOFF PASS, 29 passed; 7 own checks passed
+     - +29.6
+     - 0
+     - +3.8
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 54.7% routed
+   * - ``signoff-eco1-3``
+     - 89bbabd, build of ``closure-5``
+     - ``make signoff-eco1`` on release 1.1's ECO database rebuilt byte for byte: SIGNOFF PASS, 30 passed; 6 own checks passed
+     - +29.6
+     - 0
+     - +3.8
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 54.7% routed
+
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.
 Those of ``route-3`` are the finish stage's, on parasitics extracted from the

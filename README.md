@@ -11,7 +11,7 @@ in a die a quarter smaller.
 
 ![routed engine](runs/layout-1.3-small.png)
 
-The picture is release 1.3's GDS (run `dense-2`), drawn by
+The picture is release 1.3's GDS (run `release-5`), drawn by
 `flow/scripts/layout_picture.py` and reduced to 800 pixels with ImageMagick
 (`convert -resize 800x -colors 64`): the emission macros north and the
 transition macros in the south corners, the previous-row register files in
@@ -20,29 +20,29 @@ the centre, the monitor keep-out west of them and the M9 straps over all.
 ## Targets and results
 
 A figure is the sign-off's (`signoff-6`, `signoff-eco1-1`, `signoff-lp-1`,
-`signoff-dense-1`) unless the last column names another run. Release 1.3's
-figures come from a build in a working folder, not yet from a clean checkout. Figures that rest on the SRAM
+`signoff-dense-2`) unless the last column names another run. Release 1.3's
+figures come from the clean checkout of `closure-5`. Figures that rest on the SRAM
 macros are estimates (integration notes, Estimates).
 
 | target | specification | 1.0 | 1.1 | 1.2 | 1.3 | run |
 |---|---|---|---|---|---|---|
 | throughput at M = 256 | at least 3.5 cells per cycle | 3.5795 | 3.5795 | 3.5795 | 3.5795 | bench workload |
-| clock at SS | 1.25 ns, 40 ps uncertainty, 5% OCV | setup +29.6 ps; hold +4.6 ps SS, +5.7 ps TT, +3.8 ps FF, both modes | the same; new cells +681.8 ps setup (SS), +21.8 ps hold (FF) | setup +16.6 ps; hold +13.0 ps SS, +11.4 ps TT, +2.1 ps FF, both modes | setup +21.2 ps; hold +13.1 ps SS, +14.8 ps TT, +8.8 ps FF, both modes | `signoff-6`, `signoff-eco1-1`, `eco1-1` |
+| clock at SS | 1.25 ns, 40 ps uncertainty, 5% OCV | setup +29.6 ps; hold +4.6 ps SS, +5.7 ps TT, +3.8 ps FF, both modes | the same; new cells +681.8 ps setup (SS), +21.8 ps hold (FF) | setup +16.6 ps; hold +13.0 ps SS, +11.4 ps TT, +2.1 ps FF, both modes | setup +19.0 ps; hold +28.5 ps SS, +17.1 ps TT, +7.1 ps FF, both modes | `signoff-6`, `signoff-eco1-1`, `eco1-1` |
 | size | about 50,000 cells planned, ceiling 100,000 | 76,835 synthesized, 86,196 placed | 76,862 resynthesized, 86,208 placed (12 added) | 76,851 synthesized, 76,763 placed | 76,851 synthesized, 76,655 placed | all |
 | ECO | at most 60 cells added, 500 nets routed again | - | 12 added, 40 routed again, 0 moved, removed or resized | - | - | `signoff-eco1-1` |
-| recovery | at most 74.0 mW, 10,250 um2 of cells, 3,000 hold-fix cells; setup at least +10 ps at SS | 76.05 mW, 10,512 um2, 10,569 cells, +29.6 ps | 76.05 mW, 10,513 um2 | 73.76 mW, 9,868 um2, 1,079 cells (333 on scan links alone), +16.6 ps | 73.97 mW, 9,864 um2, 708 cells (350 on scan links alone), +21.2 ps | `signoff-lp-1`, `recovery-1` |
+| recovery | at most 74.0 mW, 10,250 um2 of cells, 3,000 hold-fix cells; setup at least +10 ps at SS | 76.05 mW, 10,512 um2, 10,569 cells, +29.6 ps | 76.05 mW, 10,513 um2 | 73.76 mW, 9,868 um2, 1,079 cells (333 on scan links alone), +16.6 ps | 73.94 mW, 9,864 um2, 708 cells (350 on scan links alone), +19.0 ps | `signoff-lp-1`, `recovery-1` |
 | outline | die 37,400 to 38,200 um2, fixed at RTL freeze | 229.554 x 164.700 um (37,807.5 um2), core 227.394 x 162.540 um; 51.9% at start, 54.7% routed | 1.0's outline, pins and pin order | the same; 52.9% routed | 199.206 x 142.290 um (28,345.0 um2), core 197.046 x 140.130 um; 69.5% at start, 70.7% routed; 1.0's ports and pin order | all |
 | monitor keep-out | 15 x 15 um, 40% from west, centre line, placement and M1-M4 | in place | in place | in place | in place | all |
-| Vt mix | SLVT at most 28% of cells | 26.7% placed, 23.1% final | 23.1% | 26.1% placed, 3.1% final | 26.8% placed, 3.7% final | floorplan check |
+| Vt mix | SLVT at most 28% of cells | 26.7% placed, 23.1% final | 23.1% | 26.1% placed, 3.1% final | 26.8% placed, 3.6% final | floorplan check |
 | scan | eight chains | 7 x 879 and 1 x 880 flip-flops, one lockup latch; handover 4.54 ns setup slack at SS in `shift` | unchanged, shifted through | 877 and 878 flip-flops, one lockup latch; shifted through | 877 and 878 flip-flops, one lockup latch; shifted through | all |
 | coverage | 90% of lines and branches | 98.8%, 98.9% | 98.8%, 98.9% | 98.8%, 98.9% | 98.8%, 98.9% | all, and CI |
 | mutants | 85% of all, 70% of control | 100%, 100% of the drawn sample | 100%, 100% | 100%, 100% | 100%, 100% | all |
 | operators | bit-exact | all 2^32 pairs of each operator | unchanged units | unchanged units | unchanged units | `make -C tests/arith` |
 | routing | M1-M7 signals, no DRC marker | 0 markers after seven router passes; 0 routing violations, opens and shorts; DRC deck clean in its judged rules | 0 router markers, 0 routing and DRC deck violations | as 1.1 | as 1.1 | `closure-2`, `eco1-1`, sign-offs |
-| clock tree | clock pins at most 60 ps at TT; port registers near the mean | 0 of 7,042 pins over, worst 30.6 ps; port registers within 21.9 ps of the mean at SS (limit 62.5) | 1.0's tree and figures | 0 over, worst 35.2 ps; port registers within 37.6 ps of the mean at SS | 0 over, worst 38.3 ps; port registers within 28.1 ps of the mean at SS | all |
+| clock tree | clock pins at most 60 ps at TT; port registers near the mean | 0 of 7,042 pins over, worst 30.6 ps; port registers within 21.9 ps of the mean at SS (limit 62.5) | 1.0's tree and figures | 0 over, worst 35.2 ps; port registers within 37.6 ps of the mean at SS | 0 over, worst 38.3 ps; port registers within 21.7 ps of the mean at SS | all |
 | design rules | Liberty and SDC slew and capacitance | 0 pins over; worst 270.3 ps, 18.4 fF | 0 pins over | 0 pins over | 0 pins over | all |
 | IR drop | 2% per rail | 0.95% VDD, 1.29% VSS | 0.95%, 1.29% | 1.26% worst rail | 0.98% VDD, 1.21% VSS | all |
-| power | at the workload | 76.0 mW at TT, `func` (estimate) | 76.0 mW | 73.76 mW | 73.97 mW | all |
+| power | at the workload | 76.0 mW at TT, `func` (estimate) | 76.0 mW | 73.76 mW | 73.94 mW | all |
 | LVS, equivalence, gate-level, RTL match, crossings | pass | pass | pass; RTL match on random cycles for one register | pass; RTL match a full proof | pass; RTL match a full proof | all |
 | hand-off models | Liberty at SS and FF within 3 ps of the block's timing | within 0.05 ps | within 3 ps | within 3 ps | 0.0 ps at every group (one decimal) | all |
 
@@ -64,29 +64,27 @@ A release is signed off only by a `signoff` run that ends in SIGNOFF PASS.
 
 ## Closed and open
 
-Releases 1.0, 1.1 and 1.2 are signed off, each by a release run ending in
-SIGNOFF PASS, and 1.0 and 1.1 rebuild byte for byte from a clean checkout
-(`closure-4`). Release 1.3 is signed off in a working build
-(`signoff-dense-1`: SIGNOFF PASS, 29 passed, goals 10 of 10, and every own
-check), but is not released. The release notes give what each release
-closed, and every open item in full. Closed since 1.2: the windowed router's
-spacing misses (`router-1`: held patch metal and merged obstructions), and
-the code that `duplicates` found repeated in the recovery stage, merged with
-1.0's ECO and final databases, 1.1's ECO database and 1.2's recovery
-database rebuilt byte-equal in scratch copies. The ECO stage's swaps no
+Releases 1.0 to 1.3 are signed off, each by a release run ending in
+SIGNOFF PASS. Release 1.3 is released by `release-5` (SIGNOFF PASS under
+`--release`, 30 passed, goals 10 of 10). One clean checkout (`closure-5`)
+built all four: `make signoff`, `signoff-eco1`, `signoff-lp` and
+`signoff-dense` each ended in SIGNOFF PASS with every own check passing,
+and the views of 1.0, 1.1 and 1.2 equal their released checksums. The
+release notes give what each release closed, and every open item in full.
+Closed since 1.2: the windowed router's spacing misses (`router-1`: held
+patch metal and merged obstructions); the code that `duplicates` found
+repeated in the recovery stage, merged; the ECO stage's swaps, which no
 longer take clock-network cells (`dense-3`: 7 data cells in place of 18
 cells, six of them in the clock tree). Open:
 
-- 1.3 has no release run yet: `make signoff`, `signoff-eco1`, `signoff-lp`
-  and `signoff-dense` from one clean checkout, the views of 1.0 to 1.2
-  against their released checksums, then `--record` and `--release` on
-  1.3.
 - 1.3 starts at 69.5% utilization, against the requirements' 53%; the
   dense outline's die-area limit rules 53% out (`signoff/pending`).
-- 1.3's power is 73.97 mW, 0.03 mW under its goal.
-- `make signoff-dense` ended with the reset check failing on an SLVT clock
-  gate that its bench did not model; the check was fixed and passes when
-  run by hand (`signoff-dense-1`), and the whole target was not run again.
+- 1.3's power is 73.94 mW, 0.06 mW under its goal.
+- CI takes 13 min 51 s on a quiet machine (`ci-5`) and up to 29 min 55 s
+  on a loaded one (`ci-6`), over its 20-minute aim.
+- The sign-offs run side by side need about 19 GB each, and two routes
+  with a sign-off ran 1.0's router out of memory (`closure-5`); a
+  machine of 47 GB takes two such jobs at a time.
 - 1.1's ECO keeps the router's old handling of held wires
   (`ECO_ROUTE_HELD=boxes`), so that it rebuilds byte for byte; its route
   has no wire within 40 nm of a held patch. The DRC deck samples windows,
@@ -114,8 +112,8 @@ cells, six of them in the clock tree). Open:
 - The message of a052509 says the tree stage moved 45 sinks, its log 35.
 
 Figures come from commits fb3f990 (1.0, build `closure-2`), a59038e (1.1,
-`closure-3`), 1d5465d (1.2, `closure-4`) and 0c1e6b7 (1.3, `dense-2`),
-the first three released as 125b4b1, cfa19be and 3bd9486.
+`closure-3`), 1d5465d (1.2, `closure-4`) and 1e3fcee (1.3, `closure-5`),
+released as 125b4b1, cfa19be, 3bd9486 and 89bbabd.
 
 Documents, the release notes among them, are in `doc/`, run records in
 `runs/`.

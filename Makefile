@@ -14,6 +14,9 @@ hooks = $(if $(HOOKS),$(sort $(wildcard $(addsuffix /$(1)_*.tcl,$(HOOKS)))))
 FINISH_FROM ?= eco
 FINISH_INPUT ?= 5_eco.odb
 OPENROAD = openroad -no_init -no_splash -exit
+# the folder of the build's constraints, func.sdc and shift.sdc
+CONSTRAINTS ?= constraints
+export FLOW_CONSTRAINTS = $(CONSTRAINTS)
 
 # A stage runs again only when the content of one of its inputs, or of its own and earlier
 # stages' settings, has changed. Dates are useless here because every checkout is new, and the
@@ -37,31 +40,31 @@ synth:
 	$(call stage,synth,1_synth.v,$(RTL) flow/scripts/synth.tcl,synth,yosys -c flow/scripts/synth.tcl)
 
 floorplan: synth
-	$(call stage,floorplan,2_1_floorplan.odb,$(BUILD)/1_synth.v $(call hooks,floorplan) flow/scripts/floorplan.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan,$(OPENROAD) flow/scripts/floorplan.tcl)
+	$(call stage,floorplan,2_1_floorplan.odb,$(BUILD)/1_synth.v $(call hooks,floorplan) flow/scripts/floorplan.tcl flow/scripts/load.tcl $(CONSTRAINTS)/func.sdc,synth floorplan,$(OPENROAD) flow/scripts/floorplan.tcl)
 
 pdn: floorplan
-	$(call stage,pdn,2_2_pdn.odb,$(BUILD)/2_1_floorplan.odb flow/scripts/pdn.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn,$(OPENROAD) flow/scripts/pdn.tcl)
+	$(call stage,pdn,2_2_pdn.odb,$(BUILD)/2_1_floorplan.odb flow/scripts/pdn.tcl flow/scripts/load.tcl $(CONSTRAINTS)/func.sdc,synth floorplan pdn,$(OPENROAD) flow/scripts/pdn.tcl)
 
 place: pdn
-	$(call stage,place,3_place.odb,$(BUILD)/2_2_pdn.odb $(call hooks,place) flow/scripts/place.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place,$(OPENROAD) flow/scripts/place.tcl)
+	$(call stage,place,3_place.odb,$(BUILD)/2_2_pdn.odb $(call hooks,place) flow/scripts/place.tcl flow/scripts/load.tcl $(CONSTRAINTS)/func.sdc,synth floorplan pdn place,$(OPENROAD) flow/scripts/place.tcl)
 
 cts: place
-	$(call stage,cts,4_cts.odb,$(BUILD)/3_place.odb $(call hooks,cts) flow/scripts/cts.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts,$(OPENROAD) flow/scripts/cts.tcl)
+	$(call stage,cts,4_cts.odb,$(BUILD)/3_place.odb $(call hooks,cts) flow/scripts/cts.tcl flow/scripts/open.tcl flow/scripts/load.tcl $(CONSTRAINTS)/func.sdc,synth floorplan pdn place cts,$(OPENROAD) flow/scripts/cts.tcl)
 
 route: cts
-	$(call stage,route,5_route.odb,$(BUILD)/4_cts.odb $(call hooks,route) flow/scripts/route.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts route,$(OPENROAD) flow/scripts/route.tcl)
+	$(call stage,route,5_route.odb,$(BUILD)/4_cts.odb $(call hooks,route) flow/scripts/route.tcl flow/scripts/open.tcl flow/scripts/load.tcl $(CONSTRAINTS)/func.sdc,synth floorplan pdn place cts route,$(OPENROAD) flow/scripts/route.tcl)
 
 eco: route
-	$(call stage,eco,5_eco.odb,$(BUILD)/5_route.odb flow/scripts/extract.tcl $(call hooks,eco) flow/scripts/eco.tcl flow/scripts/open_routed.tcl flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts route eco,{ $(OPENROAD) flow/scripts/extract.tcl && $(OPENROAD) flow/scripts/eco.tcl; })
+	$(call stage,eco,5_eco.odb,$(BUILD)/5_route.odb flow/scripts/extract.tcl $(call hooks,eco) flow/scripts/eco.tcl flow/scripts/open_routed.tcl flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl $(CONSTRAINTS)/func.sdc,synth floorplan pdn place cts route eco,{ $(OPENROAD) flow/scripts/extract.tcl && $(OPENROAD) flow/scripts/eco.tcl; })
 
 finish: $(FINISH_FROM)
-	$(call stage,finish,6_final.gds,$(BUILD)/$(FINISH_INPUT) flow/scripts/finish.tcl flow/scripts/stream.py flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place cts route eco finish,FINISH_INPUT=$(BUILD)/$(FINISH_INPUT) $(OPENROAD) flow/scripts/finish.tcl)
+	$(call stage,finish,6_final.gds,$(BUILD)/$(FINISH_INPUT) flow/scripts/finish.tcl flow/scripts/stream.py flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl $(CONSTRAINTS)/func.sdc,synth floorplan pdn place cts route eco finish,FINISH_INPUT=$(BUILD)/$(FINISH_INPUT) $(OPENROAD) flow/scripts/finish.tcl)
 
 # views in the build folder given as BUILD_DIR
 VIEWS_COMMAND = { VIEW_CORNER=slow $(OPENROAD) flow/scripts/views.tcl && VIEW_CORNER=fast $(OPENROAD) flow/scripts/views.tcl && VIEW_MODE=func $(OPENROAD) flow/scripts/views_sdc.tcl && VIEW_MODE=shift $(OPENROAD) flow/scripts/views_sdc.tcl && klayout -zz -r flow/scripts/layout_picture.py -rd gds=$$BUILD_DIR/6_final.gds -rd picture=$$BUILD_DIR/views/fwd_engine.png; }
 
 views: finish
-	$(call stage,views,views/fwd_engine_fast.lib,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.v $(BUILD)/6_final.gds flow/scripts/views.tcl flow/scripts/views_sdc.tcl flow/scripts/layout_picture.py constraints/func.sdc constraints/shift.sdc,synth floorplan pdn place cts route finish,$(VIEWS_COMMAND))
+	$(call stage,views,views/fwd_engine_fast.lib,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.v $(BUILD)/6_final.gds flow/scripts/views.tcl flow/scripts/views_sdc.tcl flow/scripts/layout_picture.py $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc,synth floorplan pdn place cts route finish,$(VIEWS_COMMAND))
 
 # the outline the floorplan check holds a build to: release 1.0's, or dense
 CHECK_OUTLINE ?=
@@ -73,7 +76,7 @@ check-floorplan: place
 .PHONY: gpl check-floorplan-gpl
 
 gpl: pdn
-	$(call stage,gpl,3_1_gpl.odb,$(BUILD)/2_2_pdn.odb flow/scripts/global_place.tcl flow/scripts/place.tcl flow/scripts/load.tcl constraints/func.sdc,synth floorplan pdn place,$(OPENROAD) flow/scripts/global_place.tcl)
+	$(call stage,gpl,3_1_gpl.odb,$(BUILD)/2_2_pdn.odb flow/scripts/global_place.tcl flow/scripts/place.tcl flow/scripts/load.tcl $(CONSTRAINTS)/func.sdc,synth floorplan pdn place,$(OPENROAD) flow/scripts/global_place.tcl)
 
 check-floorplan-gpl: gpl
 	CHECK_OUTLINE=$(CHECK_OUTLINE) CHECK_DB=$(BUILD)/3_1_gpl.odb CHECK_GLOBAL=1 $(OPENROAD) scripts/check_floorplan.tcl
@@ -111,10 +114,10 @@ eco1-synth: eco1-src
 
 # the ECO database, from the release 1.0 database and its extracted wires
 eco1: finish eco1-synth
-	$(call stage,eco1,6_final.odb,$(BUILD)/6_final.odb flow/scripts/eco1.sh flow/scripts/eco_picture.py flow/scripts/eco1.tcl flow/scripts/eco_place.tcl flow/scripts/eco_route.tcl flow/scripts/eco1_repair.tcl flow/scripts/eco1_check.tcl flow/scripts/open_routed.tcl flow/scripts/finish.tcl flow/scripts/stream.py flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc constraints/shift.sdc,finish eco1 route,BUILD_DIR=$(ECO1) ECO_BASE=$(BUILD) flow/scripts/eco1.sh,$(ECO1))
+	$(call stage,eco1,6_final.odb,$(BUILD)/6_final.odb flow/scripts/eco1.sh flow/scripts/eco_picture.py flow/scripts/eco1.tcl flow/scripts/eco_place.tcl flow/scripts/eco_route.tcl flow/scripts/eco1_repair.tcl flow/scripts/eco1_check.tcl flow/scripts/open_routed.tcl flow/scripts/finish.tcl flow/scripts/stream.py flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc,finish eco1 route,BUILD_DIR=$(ECO1) ECO_BASE=$(BUILD) flow/scripts/eco1.sh,$(ECO1))
 
 eco1-views: eco1
-	$(call stage,views,views/fwd_engine_fast.lib,$(ECO1)/6_final.odb $(ECO1)/6_final.spef $(ECO1)/6_final.v $(ECO1)/6_final.gds flow/scripts/views.tcl flow/scripts/views_sdc.tcl flow/scripts/layout_picture.py constraints/func.sdc constraints/shift.sdc,finish,export BUILD_DIR=$(ECO1); $(VIEWS_COMMAND),$(ECO1))
+	$(call stage,views,views/fwd_engine_fast.lib,$(ECO1)/6_final.odb $(ECO1)/6_final.spef $(ECO1)/6_final.v $(ECO1)/6_final.gds flow/scripts/views.tcl flow/scripts/views_sdc.tcl flow/scripts/layout_picture.py $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc,finish,export BUILD_DIR=$(ECO1); $(VIEWS_COMMAND),$(ECO1))
 
 # the ECO database's sign-off and the project's own checks on it
 signoff-eco1: eco1-views
@@ -139,7 +142,7 @@ lp-%: lp-src
 	@$(MAKE) --no-print-directory $* $(LP_VARS)
 
 recover: eco
-	$(call stage,recover,5_recover.odb,$(BUILD)/5_eco.odb $(RECOVER) $(call hooks,recover) flow/scripts/eco_place.tcl flow/scripts/eco_route.tcl flow/scripts/open_routed.tcl flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/func.sdc constraints/shift.sdc,synth floorplan pdn place cts route eco recover,$(RECOVER))
+	$(call stage,recover,5_recover.odb,$(BUILD)/5_eco.odb $(RECOVER) $(call hooks,recover) flow/scripts/eco_place.tcl flow/scripts/eco_route.tcl flow/scripts/open_routed.tcl flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc,synth floorplan pdn place cts route eco recover,$(RECOVER))
 
 # the recovery's sign-off, whose frozen boundary is release 1.0's floorplan, and the project's own checks on it
 signoff-lp: floorplan lp-views
@@ -164,3 +167,26 @@ dense-%: dense-src
 # the dense build's sign-off, whose frozen ports and their order are release 1.0's floorplan's
 signoff-dense: floorplan dense-views
 	SIGNOFF_NAME=fwd_engine_dense SIGNOFF_BUILD=$(DENSE) scripts/signoff.sh
+
+# release 1.4: revision 1.1 at the 900 MHz speed grade, core_clk at 1.111 ns, with release 1.2's settings in release
+# 1.0's outline, in a build of its own. Its constraints are generated from its configuration (scripts/sdc.py).
+FAST = build/fast
+FAST_VARS = BUILD=$(FAST) RTL="$(addprefix $(FAST)/src/,$(RTL))" \
+	SETTINGS="flow/settings.tcl flow/lp/settings.tcl flow/fast/settings.tcl" HOOKS="flow/lp flow/fast" \
+	FINISH_FROM=recover FINISH_INPUT=5_recover.odb CONSTRAINTS=constraints/fast
+
+.PHONY: fast-src signoff-fast
+
+# revision 1.1's sources, then the speed grade's own patches on them
+fast-src:
+	$(call eco1_sources,$(FAST))
+	@for patch in $(sort $(wildcard eco/fast-*.patch)); do patch -s -d $(FAST)/src -p1 < $$patch || exit 1; done
+	@echo "$(FAST)/src patched with $(sort $(wildcard eco/fast-*.patch))"
+
+# any stage of the fast build, as fast-STAGE
+fast-%: fast-src
+	@$(MAKE) --no-print-directory $* $(FAST_VARS)
+
+# the fast build's sign-off, whose frozen ports, pins, their order and the outline are release 1.0's floorplan's
+signoff-fast: floorplan fast-views
+	SIGNOFF_NAME=fwd_engine_fast SIGNOFF_BUILD=$(FAST) scripts/signoff.sh

@@ -38,16 +38,21 @@ succeeded() {
     [ "$(cut -d' ' -f1 "$logs/$1.status")" = 0 ]
 }
 
-# the patched sources of releases 1.2 and 1.3 first, since the dense flow and both function checks read them
+# the patched sources of releases 1.2 to 1.4 first, since the fast flow and the function checks read them
 step lp-source make --no-print-directory lp-src
 step dense-source make --no-print-directory dense-src
+step fast-source make --no-print-directory fast-src
+
+# the fast build's constraints against its configuration, and the generator against the released constraints
+step sdc scripts/sdc.py --check
 
 # functional checks, beside the flow
 step model python3 model/check_model.py &
 step formal sh -c 'cd tests/formal && sby -f --prefix ../../build/check/formal/score_depth score_depth.sby' &
 
 # release 1.0, then ECO 1 on its patched copy of the sources, one after the other on the same cores. Releases 1.2
-# and 1.3 have the same patched sources and bench as ECO 1, so their lock and design alone are checked.
+# and 1.3 have the same patched sources and bench as ECO 1, and release 1.4 the same bench, so their lock and
+# design alone are checked.
 (
     step function signoff run signoff/fwd_engine.toml -j "$function_cores" --only lock,design,bench,coverage,mutants --out build/signoff-function
     step eco1-source make --no-print-directory eco1-src
@@ -66,15 +71,20 @@ step formal sh -c 'cd tests/formal && sby -f --prefix ../../build/check/formal/s
     else
         not_run dense-function "the release 1.3 sources could not be made"
     fi
+    if succeeded fast-source; then
+        step fast-function signoff run signoff/fwd_engine_fast.toml -j "$function_cores" --only lock,design --out build/signoff-function-fast
+    else
+        not_run fast-function "the release 1.4 sources could not be made"
+    fi
 ) &
 
-# the flow of release 1.3, the implementation under work, through global placement, then the two checks of its
+# the flow of release 1.4, the implementation under work, through global placement, then the two checks of its
 # database side by side
 (
-    step place make --no-print-directory dense-gpl
+    step place make --no-print-directory fast-gpl
     if succeeded place; then
-        step floorplan make --no-print-directory dense-check-floorplan-gpl &
-        step early signoff run signoff/fwd_engine_dense.toml -j "$early_cores" --early build/dense/3_1_gpl.odb --out build/signoff-early &
+        step floorplan make --no-print-directory fast-check-floorplan-gpl &
+        step early signoff run signoff/fwd_engine_fast.toml -j "$early_cores" --early build/fast/3_1_gpl.odb --out build/signoff-early &
         wait
     else
         not_run floorplan "global placement failed"
@@ -88,7 +98,7 @@ wait
 passed=0
 failed=0
 names=()
-for name in model formal function eco1-source eco1-function lp-source lp-function dense-source dense-function place floorplan early; do
+for name in model formal sdc function eco1-source eco1-function lp-source lp-function dense-source dense-function fast-source fast-function place floorplan early; do
     status=1
     seconds=0
     if [ -f "$logs/$name.status" ]; then

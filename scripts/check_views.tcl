@@ -3,6 +3,7 @@
 source flow/settings.tcl
 set build [expr {[info exists ::env(CHECK_BUILD)] ? $::env(CHECK_BUILD) : "build/flow"}]
 set views [expr {[info exists ::env(CHECK_VIEWS)] ? $::env(CHECK_VIEWS) : "$build/views"}]
+set constraints [expr {[info exists ::env(FLOW_CONSTRAINTS)] ? $::env(FLOW_CONSTRAINTS) : "constraints"}]
 set top $synth(top)
 set tolerance 3.0
 set corners {slow fast}
@@ -167,11 +168,11 @@ proc quiet {script} {
 
 # the functional constraints without their driving cell, which belongs to the chip, as the views have them
 proc model_constraints {work} {
-  set text [exec cat constraints/func.sdc]
+  set text [exec cat $::constraints/func.sdc]
   set lines [split $text \n]
   set kept [lsearch -all -inline -not -regexp $lines {^set_driving_cell }]
   if {[llength $lines] - [llength $kept] != 1} {
-    error "expected one set_driving_cell line in constraints/func.sdc"
+    error "expected one set_driving_cell line in $::constraints/func.sdc"
   }
   set file [open $work/func_without_driver.sdc w]
   puts $file [join $kept \n]

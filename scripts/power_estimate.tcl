@@ -128,7 +128,7 @@ foreach {kind objects} $sources {
 # clock network: every cell reached from a clock port up to the clock pins of registers and memories,
 # the clock gates included, since their outputs carry the clock
 set clock_ports {}
-set in [open constraints/func.sdc]
+set in [open [expr {[info exists ::env(FLOW_CONSTRAINTS)] ? $::env(FLOW_CONSTRAINTS) : "constraints"}]/func.sdc]
 foreach {match port} [regexp -all -inline -line {^create_clock .*\[get_ports (\w+)\]} [read $in]] {
   lappend clock_ports $port
 }

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # the sign-off command on the built design, then the project's own checks beyond it.
-# SIGNOFF_NAME picks the configuration (fwd_engine, fwd_engine_eco1, fwd_engine_lp or fwd_engine_dense) and
+# SIGNOFF_NAME picks the configuration (fwd_engine, fwd_engine_eco1, fwd_engine_lp, fwd_engine_dense or fwd_engine_fast) and
 # SIGNOFF_BUILD its build folder.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -14,6 +14,11 @@ mkdir -p $work
 hold_limit=
 if [ "$config" = fwd_engine_dense ]; then
     export FLOW_SETTINGS=flow/dense/settings.tcl CHECK_OUTLINE=dense
+    hold_limit=3000
+fi
+# the 900 MHz speed grade's settings and constraints, in release 1.0's outline, and its hold-fix cell target
+if [ "$config" = fwd_engine_fast ]; then
+    export FLOW_SETTINGS=flow/fast/settings.tcl FLOW_CONSTRAINTS=constraints/fast
     hold_limit=3000
 fi
 

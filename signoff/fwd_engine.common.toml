@@ -1,14 +1,6 @@
 # a flat block of about 90,000 cells, so the equivalence and gate-level runs get four times the default time-outs
 patience = 4
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # scan ports in functional mode: scan_in on the west edge, scan_out on the east
 [[timing.port]]
 name = ["scan_in*"]

@@ -9,7 +9,7 @@ set prefix $reports/recover_${name}_$mode
 
 # one mode on the extracted wires, both corners, as the sign-off times it
 read_parasitics $::env(RECOVER_SPEF)
-read_constraints constraints/$mode.sdc
+read_constraints $constraints/$mode.sdc
 if {$mode eq "func"} {
   check_constraints
 }

@@ -10,7 +10,7 @@ set reports $build/reports
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final.spef
 }
-read_constraints constraints/$mode.sdc
+read_constraints $constraints/$mode.sdc
 # in shift mode the functional inputs of the scan flip-flops are unconstrained by design
 if {$mode eq "func"} {
   check_constraints

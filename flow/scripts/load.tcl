@@ -1,5 +1,7 @@
 source $::env(FLOW_SETTINGS)
 set build $::env(BUILD_DIR)
+# the folder of the build's constraints, one file a mode
+set constraints [expr {[info exists ::env(FLOW_CONSTRAINTS)] ? $::env(FLOW_CONSTRAINTS) : "constraints"}]
 file mkdir $build/reports
 set_thread_count $kit(threads)
 
@@ -133,7 +135,7 @@ proc check_supplies {} {
 # the port budgets count from the registers' mean clock arrival, which the parasitics move, so a stage that has
 # a clock tree reads the constraints once its parasitics are in place, as the sign-off does
 proc read_flow_constraints {} {
-  read_constraints constraints/func.sdc
+  read_constraints $::constraints/func.sdc
   # scan_en is left free in the flow so that its tree is buffered and the shift paths are repaired; sign-off holds it by case analysis.
   # It switches only in shift, so it gets the shift budget: 6 ns of the 10 ns period once the tester's 4 ns are taken.
   unset_case_analysis [get_ports scan_en]

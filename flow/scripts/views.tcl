@@ -1,5 +1,6 @@
 source $::env(FLOW_SETTINGS)
 set build $::env(BUILD_DIR)
+set constraints [expr {[info exists ::env(FLOW_CONSTRAINTS)] ? $::env(FLOW_CONSTRAINTS) : "constraints"}]
 set corner $::env(VIEW_CORNER)
 if {$corner ni {slow fast}} {
   error "VIEW_CORNER must be slow or fast, not $corner"
@@ -146,10 +147,10 @@ read_spef $build/6_final.spef
 # model constraints
 # the driving cell is dropped so that the input arcs start at the pins and the driver at the top is not counted twice
 set model_sdc $build/views_func.sdc
-exec sed {/^set_driving_cell /d} constraints/func.sdc > $model_sdc
-set removed [expr {[llength [split [exec cat constraints/func.sdc] \n]] - [llength [split [exec cat $model_sdc] \n]]}]
+exec sed {/^set_driving_cell /d} $constraints/func.sdc > $model_sdc
+set removed [expr {[llength [split [exec cat $constraints/func.sdc] \n]] - [llength [split [exec cat $model_sdc] \n]]}]
 if {$removed != 1} {
-  error "expected one set_driving_cell line in constraints/func.sdc, removed $removed"
+  error "expected one set_driving_cell line in $constraints/func.sdc, removed $removed"
 }
 set ::clock_tree_built 1
 utl::redirectStringBegin

@@ -1,7 +1,7 @@
 source $::env(FLOW_SETTINGS)
 set build $::env(BUILD_DIR)
 set mode $::env(VIEW_MODE)
-set sdc constraints/$mode.sdc
+set sdc [expr {[info exists ::env(FLOW_CONSTRAINTS)] ? $::env(FLOW_CONSTRAINTS) : "constraints"}]/$mode.sdc
 set output $build/views/$synth(top)_$mode.sdc
 file delete -force $output
 if {![file isfile $build/6_final.odb]} {

@@ -170,7 +170,7 @@ signoff-dense: floorplan dense-views
 
 # release 1.4: revision 1.1 at the 900 MHz speed grade, core_clk at 1.111 ns, with release 1.2's settings in release
 # 1.0's outline, in a build of its own. Its constraints are generated from its configuration (scripts/sdc.py).
-FAST = build/fast
+FAST ?= build/fast
 FAST_VARS = BUILD=$(FAST) RTL="$(addprefix $(FAST)/src/,$(RTL))" \
 	SETTINGS="flow/settings.tcl flow/lp/settings.tcl flow/fast/settings.tcl" HOOKS="flow/lp flow/fast" \
 	FINISH_FROM=recover FINISH_INPUT=5_recover.odb CONSTRAINTS=constraints/fast

@@ -943,3 +943,463 @@ midway between two M8 VSS straps, VSS would drop 10.1 mV, so the figure
 depends on the bump array above. On the final layout the sign-off measured 6.86 mV
 (0.98%) on VDD and 8.45 mV (1.21%) on VSS (runs ``signoff-dense-1`` and
 ``release-5``).
+
+Speed grade
+-----------
+
+Release 1.4 (``fwd_engine_fast``) is revision 1.1 signed off with ``core_clk``
+at 1.111 ns (900 MHz) at SS. It keeps release 1.0's outline, ports, pin places
+and pin order, so that it replaces release 1.1 at the chip without a change at
+its boundary. The logic is synthesized again at the new period and laid out
+with release 1.2's flow settings. ``pclk`` stays at 5 ns. The port budgets stay
+in picoseconds and do not scale with the period, because the dispatcher abuts
+the block and the collector is a row away, and logic and wire outside the
+block set them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - release 1.1
+     - release 1.4
+   * - ``core_clk`` period at SS
+     - 1.25 ns
+     - 1.111 ns
+   * - macro power in the IR drop analysis (fakeram7_256x256,
+       fakeram7_64x256, fakeregfile_128x64)
+     - 5.0, 3.0 and 2.0 mW
+     - 5.625, 3.375 and 2.25 mW, scaled by 9/8
+   * - workload power goal
+     - none (76.05 mW measured)
+     - at most 85.5 mW, release 1.0's energy per cycle at 900 MHz
+
+Uncertainties, derates, port budgets and the ``shift`` mode are release
+1.1's. The figures below come from the speed grade's first placed and tree
+build (run ``fast-1``), timed by its tree stage on placement estimates at
+SS in ``func``, and from the kit's Liberty at SS (0.63 V, 100 C). Cell figures
+are read at 20 ps of input and clock slew and 2.88 fF of load, near the
+build's medians of 19.0 ps at flip-flop clock pins, 17.3 ps at their data
+inputs and 2.3 fF on their outputs.
+
+Clock tree
+~~~~~~~~~~
+
+A register's arrival is the midpoint of its early and late clock arrival, and
+the mean is taken over every register, leaving out memories and clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean latency
+     - registers from the mean
+   * - ``core_clk``
+     - SS
+     - 355.7 ps
+     - -22.2 to +26.6 ps
+   * - ``core_clk``
+     - FF
+     - 220.0 ps
+     - -14.2 to +22.6 ps
+   * - ``pclk``
+     - SS
+     - 60.0 ps
+     - -1.2 to +7.1 ps
+   * - ``pclk``
+     - FF
+     - 35.3 ps
+     - -0.8 to +1.1 ps
+
+The register nearest the mean (``u_lane0.match6[11]``) is the port budgets'
+reference. Its early and late arrivals at SS are 331.7 and 379.9 ps, so the
+derates on the tree open 48.2 ps between a late launch and an early
+capture at the mean. ``pclk``'s reference (``u_apb_reset_sync.stage2_q``)
+arrives at 55.4 and 64.5 ps. The sign-off holds the registers on port paths
+within 5% of the period of the mean, which is 55.6 ps at 1.111 ns against
+62.5 ps at 1.25 ns, and the whole register spread lies inside it.
+
+The tree stage reports a setup skew of 260.4 ps on ``core_clk``. That figure
+is not between registers. It runs from ``u_seq.hold_q`` (late, 403.9 ps) to
+the clock gate ``u_row.u_gate_pipe`` (early, 175.7 ps), with the 40 ps
+uncertainty and less 7.8 ps of CRPR. A clock gate sits above the subtree that
+it gates, so its clock arrives early, at 175.7 to 271.3 ps for the gates of
+the compute side. This skew bounds the global hold (see below), not the
+register paths.
+
+Register paths
+~~~~~~~~~~~~~~
+
+A register path launches and captures on SDFHx1_ASAP7_75t_L. Its clock to QN
+is 72.9 ps and its setup at D 24.1 ps. The 5% late derate applies to the
+launching flip-flop and the data path, and the 0.95 early derate to the
+capture clock, which CRPR recovers over the part of the tree that the two
+clocks share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - at 1.25 ns
+     - at 1.111 ns
+   * - period
+     - 1250.0 ps
+     - 1111.0 ps
+   * - setup uncertainty
+     - -40.0 ps
+     - -40.0 ps
+   * - clock to QN with the 5% late derate
+     - -76.6 ps
+     - -76.6 ps
+   * - setup at D
+     - -24.1 ps
+     - -24.1 ps
+   * - register spread, launch at +26.6 ps and capture at -22.2 ps
+     - -48.8 ps
+     - -48.8 ps
+   * - late launch less early capture at the mean
+     - -48.2 ps
+     - -48.2 ps
+   * - CRPR, median of the register paths
+     - +30.0 ps
+     - +30.0 ps
+   * - left for the data path, derated
+     - 1042.3 ps
+     - 903.3 ps
+   * - left for the data path at library delay
+     - 992.7 ps
+     - 860.3 ps
+
+The tree is therefore given 67.0 ps. Of the build's 3,000 worst setup
+endpoints on ``core_clk``, 2,619 end register paths. On those, the late
+launch less the early capture less CRPR is 16.8 ps at the median and
+55.7 ps at most, and CRPR recovers 7.8 to 49.2 ps. The worst of them
+(``u_row.mark[11]`` to ``u_row.carry2_state[0][19]``) meets by 4.1 ps.
+
+At library delay the speed grade leaves 132.4 ps less for logic, 13.3% against
+an 11.1% shorter period, because the flip-flop, the uncertainty and the tree
+take the same time at both periods. The SLVT twin (SDFHx1_ASAP7_75t_SL, 59.1 ps
+clock to QN and 20.8 ps setup) returns 14.5 ps at the launch and 3.3 ps at the
+capture.
+
+Memory paths
+~~~~~~~~~~~~
+
+The macros have a typical view only, and the constraints derate their delays
+by 10% at every corner. The derate does not apply to their setup times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - clock to output
+     - with the 10% derate
+     - setup of address, data and enable pins
+   * - fakeram7_256x256
+     - 218 ps
+     - 239.8 ps
+     - 50 ps (``addr_in``, ``wd_in``, ``ce_in``, ``we_in``)
+   * - fakeram7_64x256
+     - 218 ps
+     - 239.8 ps
+     - 50 ps (``addr_in``, ``wd_in``, ``ce_in``, ``we_in``)
+   * - fakeregfile_128x64
+     - 218 ps
+     - 239.8 ps
+     - 50 ps (``raddr_in``, ``waddr_in``, ``wdata_in``, ``wmask_in``,
+       ``ren_in``, ``wen_in``)
+
+The memory clocks are fed two levels up the register tree (Clocks, resets,
+modes and scan), so they arrive ahead of the register mean at SS. The lead
+is 27.9 to 31.9 ps at the emission macros, 56.5 to 60.5 ps at the transition
+macros and 19.9 to 41.5 ps at the register files. A read path gains the lead
+and a write path loses it. The table takes the least lead of each kind for a
+read, the greatest for a write, and the register at the edge of the spread. The
+late launch less early capture less CRPR is taken as 18.2 ps, as on a register
+path at the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - derated, at 1.25 ns
+     - derated, at 1.111 ns
+     - at library delay, at 1.111 ns
+   * - emission read
+     - 933.6 ps
+     - 794.6 ps
+     - 756.8 ps
+   * - transition read
+     - 962.2 ps
+     - 823.2 ps
+     - 784.0 ps
+   * - register file read
+     - 925.6 ps
+     - 786.6 ps
+     - 749.1 ps
+   * - emission write
+     - 1006.7 ps
+     - 867.7 ps
+     - 826.4 ps
+   * - transition write
+     - 978.1 ps
+     - 839.1 ps
+     - 799.1 ps
+   * - register file write
+     - 997.1 ps
+     - 858.1 ps
+     - 817.2 ps
+
+A read keeps 80.1 to 116.7 ps less than a register path, because the access
+takes 163.2 ps more than a flip-flop's clock to QN. The build's worst read
+(``u_emit1`` to ``u_seq.next_code[0][1]``) meets by 484.0 ps and its worst
+write (``u_seq.slot_pos[0][7]`` to ``u_emit1``'s ``addr_in[6]``) by 292.8 ps,
+so the memories do not limit the speed grade.
+
+Port paths
+~~~~~~~~~~
+
+An input's budget counts from the late arrival at the reference register, and
+its capture register is timed at its early arrival with no CRPR. An input path
+therefore carries the 48.2 ps between them and the capture register's offset
+from the mean, up to 22.2 ps. An output is timed against the reference's late
+arrival too, so an output path carries only the launching register's offset,
+up to 26.6 ps, after its 76.6 ps clock to QN. Scan inputs use the setup at
+``SI``, 19.3 ps. On ``pclk`` the reference's arrivals are 9.1 ps apart and the
+uncertainty is 150 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - between port and register
+     - room at 1.25 ns
+     - room at 1.111 ns
+     - build's slack
+   * - ``s_axis_tdata``, ``tkeep``, ``tuser``, ``tlast``, ``tvalid``
+     - 500 ps in
+     - logic: the skid or port select into the beat register, the count of
+       ``tkeep`` bits (up to 11 levels), the profile header compare and the
+       ready logic, 145 flip-flop inputs in ``u_unpack``
+     - 615.5 ps
+     - 476.5 ps
+     - +71.1 ps
+   * - ``s_axis_tready``
+     - 500 ps out
+     - a register (``input_ready``)
+     - 606.8 ps
+     - 467.8 ps
+     - +408.1 ps
+   * - ``m_axis_tdata``, ``tlast``, ``tvalid``
+     - 625 ps out
+     - registers
+     - 481.8 ps
+     - 342.8 ps
+     - +239.9 ps
+   * - ``m_axis_tready``
+     - 625 ps in
+     - logic: the handshake into the load enables of the output word, the
+       spare word and the credit return, 133 flip-flop inputs in ``u_score``
+       through up to 6 levels
+     - 490.5 ps
+     - 351.5 ps
+     - +10.8 ps
+   * - ``s_apb_*`` inputs
+     - 2,250 ps in
+     - logic: the address decode and read select into the APB registers
+     - 2565.6 ps
+     - 2565.6 ps
+     - +2,200.5 ps
+   * - ``s_apb_*`` outputs
+     - 2,250 ps out
+     - registers
+     - 2516.3 ps
+     - 2516.3 ps
+     - +2,435.7 ps
+   * - ``scan_in[7:1]``
+     - 500 ps in
+     - the first flip-flop of a chain
+     - 620.3 ps
+     - 481.3 ps
+     - +76.2 ps
+   * - ``scan_in[0]``, on ``pclk``
+     - 500 ps in
+     - the first flip-flop of chain 0
+     - 4320.4 ps
+     - 4320.4 ps
+     - +3,995.6 ps
+   * - ``scan_out[7:0]``
+     - 625 ps out
+     - the last flip-flop of a chain
+     - 481.8 ps
+     - 342.8 ps
+     - +40.0 ps
+
+The rooms are derated delay. The inputs also carry their hold repair. Their
+minimum budget is 0 ps, so at FF an input must take longer than its capture
+register's late clock less the reference's early clock. The build meets that
+with HB4xp67 hold buffers of about 77 ps each at SS, two on the worst
+``s_axis_tkeep`` path and one on ``m_axis_tready``. ``m_axis_tready`` is
+therefore the tightest port path of the speed grade. Its hold buffer and
+enable fan-out use 380.3 ps of the 391.1 ps that the build's worst path has.
+
+The scan ports lie together at the north-west corner (inputs) and on the
+east edge (outputs), and after the chains are stitched again by clock leaf a
+chain's first or last flip-flop can lie across the die. The build's longest
+scan input wire runs 326 um (Manhattan) from ``scan_in[6]`` to
+``u_lane2.q1[10]``.
+
+Global hold
+~~~~~~~~~~~
+
+The global hold leaves ``u_seq.hold_q`` at (90.5, 101.0) um and must reach
+every compute-side clock-gate enable and macro enable in the same cycle (Flow
+control and the global hold). Its combinational fan-out ends at 7 clock-gate
+enables, 12 macro enable pins and 221 flip-flop inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - loads of the hold net, synthesized
+     - clock-gate enables
+     - macro enables
+     - flip-flop inputs in its fan-out
+   * - ``u_seq``
+     - 13
+     - 1
+     - 0
+     - 38
+   * - ``u_lane0`` to ``u_lane3``
+     - 1 each
+     - 1 each
+     - 0
+     - 0
+   * - ``u_row``
+     - 2
+     - 2
+     - 0
+     - 0
+   * - ``u_score``
+     - 4
+     - 0
+     - 0
+     - 104
+   * - ``u_apb``
+     - 8
+     - 0
+     - 0
+     - 64
+   * - ``u_unpack``
+     - 0
+     - 0
+     - 0
+     - 15
+   * - memories
+     - 0
+     - 0
+     - ``ce_in`` and ``we_in`` of ``u_emit0`` and ``u_emit1``, ``ce_in``
+       of ``u_trans0`` and ``u_trans1``, ``ren_in`` and ``wen_in`` of the
+       three register files
+     - 0
+
+In the synthesized netlist the hold net is a tree of 9 inverters and buffers
+with 31 loads. In the tree build it is 12 inverters and buffers on 13 nets
+with 32 loads, one of them a scan hop, and carries 101.7 fF of estimated wire
+(about 590 um) and 27.8 fF of pins.
+
+The binding check is the setup of the clock gates' enables. The gate's clock
+arrives early and ``hold_q``'s late, and the tree stage's 260.4 ps setup skew
+is this pair. ICGx1_ASAP7_75t_L needs 45.2 ps of setup at ``ENA`` at 20 ps of
+enable slew, rising to 55.9 ps at 110 ps and 57.9 ps at 170 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - at 1.25 ns
+     - at 1.111 ns
+   * - period
+     - 1250.0 ps
+     - 1111.0 ps
+   * - setup skew, ``hold_q`` to the earliest gate, with uncertainty and CRPR
+     - -260.4 ps
+     - -260.4 ps
+   * - clock to QN of ``hold_q`` with the 5% late derate
+     - -76.6 ps
+     - -76.6 ps
+   * - setup at ``ENA``
+     - -45.2 ps
+     - -45.2 ps
+   * - left for wire, buffers and the enable's own gate, derated
+     - 867.8 ps
+     - 728.8 ps
+   * - the same at library delay
+     - 826.5 ps
+     - 694.1 ps
+
+The macro enables have more time, because the memory clocks arrive at 277.8 ps
+at the earliest against the pipeline gates' 175.7 ps. The farthest enable is
+``u_emit1``'s ``ce_in``, 146.9 um from ``hold_q`` (Manhattan), and the
+farthest clock gate ``u_lane3.u_gate_pipe``, 114.2 um. The die's far corner is
+240.0 um away.
+
+A buffered net on the kit's M4 or M5 wire covers that easily. The table gives a
+stage of one buffer and its wire to the next, with the buffer's delay from the
+Liberty at its own output slew and the wire's distributed RC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer and layer
+     - spacing
+     - stage delay
+     - per um
+     - reach in 694.1 ps
+     - 394.3 um (half the die's perimeter)
+   * - BUFx4_ASAP7_75t_L on M4 (20.3 ohm/um, 0.189 fF/um)
+     - 130 um
+     - 117.1 ps
+     - 0.90 ps
+     - 770 um
+     - 355 ps
+   * - BUFx8_ASAP7_75t_L on M5 (19.3 ohm/um, 0.172 fF/um)
+     - 110 um
+     - 75.9 ps
+     - 0.69 ps
+     - 1,006 um
+     - 272 ps
+
+Even across the whole die the hold net needs at most about half of its time,
+and the rest is left for its fan-out and the enable gates. In the build the
+farthest gate's enable (``u_lane1.u_gate_pipe``) arrives 305.4 ps after
+``hold_q``'s output and meets by 409.2 ps. Its last inverter stands at
+(120.7, 25.6) um, 93 um (Manhattan) from the gate, and gives the enable a
+170 ps slew.
+
+Changes for the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 keeps revision 1.1's RTL and release 1.2's synthesis, floorplan,
+tree and route settings. The flow's ABC script maps for delay by its own
+passes and ignores the period, so the synthesized netlist equals release
+1.2's (run ``fast-1``). The flow's repair closes the groups of run
+``fast-1`` by sizing, threshold voltage and buffering, within the 28% SLVT
+share.
+
+- The constraints are generated from the configuration's limits
+  (``scripts/sdc.py``), so the period and the port budgets have one source.
+- The ECO stage gives every path under 10 ps at SS on the extracted wires
+  SLVT twins, as margin for the sign-off's own extraction (0 ps in releases
+  1.0 to 1.2).
+- The recovery stage keeps 10 ps of setup at every pin of a cell that it
+  swaps back to LVT, and its floor is 0 ps, because the speed grade has no
+  setup goal above zero (release 1.2: 15 and 10 ps).
+
+Register copies for the operand selects of the row unit and the sequencer's
+start and init fields took 40 ps off the worst path at placement and 13 ps
+at global route (run ``fast-2``), but the copies of the markers spread the
+markers' gated clock across the register-file column, and its clock pin
+slew at global route exceeded the flow's limit. They are not part of release
+1.4.

@@ -59,7 +59,9 @@ A release is signed off only by a `signoff` run that ends in SIGNOFF PASS.
 | `make gpl`, `place`, `cts`, `route`, `eco`, `finish`, `views` | release 1.0's stages in `build/flow/` |
 | `make eco1-src`, `eco1-synth`, `eco1`, `eco1-views` | release 1.1 in `build/eco1` |
 | `make lp-STAGE`, `make dense-STAGE` | a stage of release 1.2 in `build/lp`, or of 1.3 in `build/dense` |
-| `make signoff`, `signoff-eco1`, `signoff-lp`, `signoff-dense` | builds 1.0, 1.1, 1.2 or 1.3, then runs `signoff run` (1.3 on `signoff/fwd_engine_dense.toml`) and the own checks |
+| `make fast-STAGE` | a stage of release 1.4 in `build/fast` |
+| `make signoff`, `signoff-eco1`, `signoff-lp`, `signoff-dense`, `signoff-fast` | builds 1.0, 1.1, 1.2, 1.3 or 1.4, then runs `signoff run` on its configuration in `signoff/` and the own checks |
+| `scripts/sdc.py --check` | the generated constraints of 1.4 against its configuration |
 | `make -C tests/arith` | all operator pairs, about 20 minutes on four threads |
 
 ## Closed and open

@@ -433,6 +433,58 @@ place of 229.554 um, so 128 engines take 3.628 mm2 in place of 4.839 mm2, a
 saving of 1.211 mm2. The input dispatcher and the score collector abut the
 west and east edges as before, over the new pin spans above.
 
+Speed grade (release 1.4)
+-------------------------
+
+Release 1.4 (``fwd_engine_fast``) is revision 1.1 closed with ``core_clk``
+at 1.111 ns (900 MHz) at SS, in release 1.0's outline. It replaces release
+1.1 at the chip as a drop-in. Its ports, pin places, pin order, outline,
+supply straps, keep-out and layers are release 1.0's, and the sign-off holds
+ports, pins, pin order and outline to the 1.0 floorplan. Its function,
+register map and ``ID`` are 1.1's, and ``make fast-views`` writes the same
+set of views as 1.0's into ``build/fast/views``, timed at the new period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.4
+   * - ``core_clk`` at SS
+     - 1.25 ns (800 MHz)
+     - 1.111 ns (900 MHz)
+   * - ``pclk``, scan shift, port budgets
+     - 5 ns, 100 MHz, west 500 ps, east 625 ps, APB 2.25 ns
+     - unchanged
+   * - throughput, one engine
+     - 3.5795 cells a cycle, 2.864 x 10^9 cells/s
+     - 3.5795 cells a cycle, 3.222 x 10^9 cells/s
+   * - throughput, 128 engines
+     - 366.6 x 10^9 cells/s
+     - 412.4 x 10^9 cells/s
+   * - workload power, one engine
+     - 76.05 mW
+     - 83.06 mW
+   * - workload power, 128 engines
+     - 9.73 W
+     - 10.63 W
+   * - supply current at 0.7 V, one engine
+     - 108.6 mA a rail
+     - 118.7 mA a rail
+   * - current a bump (15 VDD, 12 VSS bumps over the block)
+     - 7.2 mA VDD, 9.1 mA VSS
+     - 7.9 mA VDD, 9.9 mA VSS
+   * - static IR drop at TT, VDD / VSS
+     - 0.95% / 1.29%
+     - 1.01% / 1.42%, macro power scaled by 9/8
+
+At the chip, 1.4 changes the clock, the timing models and the supply current.
+The core clock source must give 1.111 ns with the same 40 ps of setup and
+10 ps of hold uncertainty, and the chip's timing must use 1.4's Liberty
+views, whose arcs are timed at the new period. Every bump carries 9% more current, so the chip's own drop from a bump to
+the M9 pad grows with it. Figures are those of run ``signoff-fast-1``. The dispatcher and the collector keep their budgets in ps, so their
+logic and wire must fit the same 500 and 625 ps in a cycle 139 ps shorter.
+
 Estimates
 ---------
 

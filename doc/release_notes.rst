@@ -11,6 +11,136 @@ have a typical view only and a 10% cell derate stands in for the missing
 corners (integration notes, Estimates). Every figure below names the run that
 made it.
 
+Release 1.4 (not yet released)
+------------------------------
+
+Release 1.4 is ``fwd_engine_fast``: revision 1.1 closed with ``core_clk`` at
+1.111 ns (900 MHz) at SS, in release 1.0's outline with release 1.2's flow
+settings. It replaces release 1.1 at the chip as a drop-in, with the same
+ports, pin places, pin order and outline, which the sign-off holds to the
+1.0 floorplan. Its function, register map and ``ID`` are 1.1's. The build of
+commit 19d3821 ended in SIGNOFF PASS in a clean checkout, with every own
+check passing (run ``signoff-fast-1``). The release run and the rebuild of
+releases 1.0 to 1.3 from the release commit have not been run, so 1.4 is
+not released.
+
+Changes
+~~~~~~~
+
+- A configuration of its own (``signoff/fwd_engine_fast.toml``), a build in
+  ``build/fast`` (``make fast-STAGE``, ``make signoff-fast``) and settings
+  in ``flow/fast`` on release 1.2's (specification, Speed grade).
+- The constraints of both modes are generated from the configuration's
+  limits by ``scripts/sdc.py``, which also rebuilds release 1.0's hand-written
+  constraints byte for byte from its configuration. The flow's scripts read
+  the constraints folder from ``FLOW_CONSTRAINTS``.
+- The ECO stage swaps paths under 10 ps at SS to SLVT, and the recovery
+  stage keeps 10 ps at the pins that it changes, with a floor of 0 ps.
+- The RTL is revision 1.1's. Register copies for the operand selects were
+  tried and not taken (run ``fast-2``).
+- ``scripts/path_groups.tcl`` groups the failing endpoints of a database by
+  where they start and end, with a slack histogram.
+- CI runs release 1.4's flow through global placement in place of 1.3's,
+  and checks the generated constraints (``ci-7``).
+
+Results
+~~~~~~~
+
+Figures of ``signoff-fast-1`` against release 1.1 (``signoff-eco1-1``).
+Release 1.1's placement and global route are release 1.0's, and its clock
+skew and hold-fix cells were read on its database as rebuilt in
+``closure-5``. Placement is timed on placement estimates with ideal
+clocks, global route after the route stage's repair, both at SS. Clock
+skew is the spread of the late clock arrivals at the flip-flops at SS
+(``scripts/clock_skew.tcl``), and hold-fix cells are counted by
+``scripts/hold_cells.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.4
+     - target
+   * - ``core_clk`` period at SS
+     - 1.25 ns
+     - 1.111 ns
+     - 1.111 ns
+   * - setup at placement
+     - +87.3 ps
+     - +6.0 ps
+     - within 55 ps of met
+   * - setup at global route
+     - +26.0 ps
+     - +5.6 ps
+     - no overflow, within 55 ps of met
+   * - setup at sign-off, SS
+     - +29.6 ps
+     - +11.3 ps
+     - at least 0
+   * - hold at SS, TT and FF
+     - +4.6, +5.7, +3.8 ps
+     - +15.8, +10.3, +5.2 ps
+     - at least 0
+   * - workload power
+     - 76.05 mW
+     - 83.06 mW
+     - at most 85.5 mW
+   * - energy per cycle
+     - 95.1 pJ
+     - 92.3 pJ
+     - at most 1.0's
+   * - cell area
+     - 10,513 um2
+     - 9,870 um2
+     - -
+   * - SLVT share of cells
+     - 23.1%
+     - 7.1%
+     - at most 28%
+   * - hold-fix cells
+     - 10,569
+     - 704 (308 on scan links alone)
+     - at most 3,000
+   * - clock skew at the flip-flops
+     - 55.7 ps
+     - 43.2 ps
+     - -
+   * - static IR drop, VDD / VSS
+     - 0.95% / 1.29%
+     - 1.01% / 1.42%, macro power scaled by 9/8
+     - at most 2% per rail
+   * - wire length
+     - 492,910 um
+     - 483,618 um
+     - -
+   * - throughput
+     - 3.5795 cells a cycle
+     - 3.5795 cells a cycle
+     - 3.5795
+   * - die area
+     - 37,807.5 um2
+     - 37,807.5 um2
+     - 37,400 to 38,200 um2
+   * - router markers, DRC deck
+     - 0, clean
+     - 0, clean in its judged rules
+     - 0
+
+Open
+~~~~
+
+- The release run (``--release``) and the rebuild of releases 1.0 to 1.3
+  from the release commit, with their sign-offs, have not been run. A
+  rebuild was started beside run ``fast-1`` and stopped to leave the cores
+  and memory to release 1.4, so it decided nothing.
+- Run ``fast-2``'s register copies gained 13 ps at global route but
+  stopped at the route stage's clock pin slew limit (66.0 ps against
+  55 ps), on the markers' gated clock stretched across the register-file
+  column. A tree with a leaf on each side of the column was not tried.
+- CI took 20 min 47 s beside a detailed route (``ci-7``), 47 s over its aim.
+- The hold at FF is +5.2 ps, and the setup at SS +11.3 ps.
+
 Release 1.3
 -----------
 

@@ -488,13 +488,49 @@ and macros over the core. A stage not reached is marked with a dash.
      - 0
      - 0 in the routing check and in the deck's judged rules
      - 54.7% routed
+   * - ``fast-1``
+     - 3980fc9
+     - release 1.4 measured at 1.111 ns, then routed unchanged: placement, tree, global route (+5.6 ps, 0 overflow), 0 markers, ECO stage +22.1 ps, recovery +11.3 ps
+     - +11.3
+     - 0
+     - +5.2
+     - 0
+     - 0 router markers
+     - 53.0% routed
+   * - ``fast-2``
+     - 3980fc9 with ``runs/fast-2.patch``
+     - register copies for the operand selects: placement +45.7 ps, global route +19.0 ps, stopped by the route stage's clock pin slew limit (66.0 ps)
+     - +19.0
+     - 0
+     - +12.0
+     - 0
+     - -
+     - -
+   * - ``ci-7``
+     - 1d02eaa
+     - ``.ci/run`` on a clean clone beside a detailed route: 15 passed in 20 min 47 s under load 6 to 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``signoff-fast-1``
+     - 19d3821, build of ``fast-1``
+     - ``make signoff-fast`` with ``--record`` in a clean checkout: SIGNOFF PASS, 29 passed; 8 own checks passed
+     - +11.3
+     - 0
+     - +5.2
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 53.0% routed
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.
 Those of ``route-3`` are the finish stage's, on parasitics extracted from the
 routed wires (hold +6.0 ps at SS, +3.4 ps at FF). Those of ``signoff-1`` to
 ``signoff-3``, and from ``signoff-4`` on, are the sign-off command's, worst
-over both modes and SS, TT and FF. Those of ``closure-1`` and ``closure-2`` are the ECO stage's, on
+over both modes and SS, TT and FF. Those of ``fast-2`` are the route stage's global route after repair. Those of ``closure-1`` and ``closure-2`` are the ECO stage's, on
 extracted parasitics, those of ``closure-3`` the finish stage's and those of ``eco1-1`` the ECO
 stage's check, both on extracted parasitics. ``gap-1`` gives estimate / extraction.
 Function runs of the sign-off command

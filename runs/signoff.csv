@@ -50,6 +50,23 @@ fwd_engine_eco1,setup_slack_ns,0.029618
 fwd_engine_eco1,synth_cells,76862
 fwd_engine_eco1,timed_endpoints,31004
 fwd_engine_eco1,wire_length_um,492910
+fwd_engine_fast,bench_cells_per_cycle,3.5795
+fwd_engine_fast,bench_cycles,173906
+fwd_engine_fast,bench_workload_end_ns,192994
+fwd_engine_fast,bench_workload_start_ns,2043.3
+fwd_engine_fast,cell_area_um2,9870.27
+fwd_engine_fast,core_area_um2,36960.6
+fwd_engine_fast,die_area_um2,37807.5
+fwd_engine_fast,excepted_endpoints,886
+fwd_engine_fast,exceptions,18
+fwd_engine_fast,hold_slack_ns,0.005246
+fwd_engine_fast,max_delays_ns,16.111
+fwd_engine_fast,period_ns,1.111
+fwd_engine_fast,power_mw,83.0591
+fwd_engine_fast,setup_slack_ns,0.011283
+fwd_engine_fast,synth_cells,76851
+fwd_engine_fast,timed_endpoints,30956
+fwd_engine_fast,wire_length_um,483618
 fwd_engine_lp,bench_cells_per_cycle,3.5795
 fwd_engine_lp,bench_cycles,173877
 fwd_engine_lp,bench_workload_end_ns,216939

@@ -11,18 +11,22 @@ have a typical view only and a 10% cell derate stands in for the missing
 corners (integration notes, Estimates). Every figure below names the run that
 made it.
 
-Release 1.4 (not yet released)
-------------------------------
+Release 1.4
+-----------
 
 Release 1.4 is ``fwd_engine_fast``: revision 1.1 closed with ``core_clk`` at
 1.111 ns (900 MHz) at SS, in release 1.0's outline with release 1.2's flow
 settings. It replaces release 1.1 at the chip as a drop-in, with the same
 ports, pin places, pin order and outline, which the sign-off holds to the
-1.0 floorplan. Its function, register map and ``ID`` are 1.1's. The build of
-commit 19d3821 ended in SIGNOFF PASS in a clean checkout, with every own
-check passing (run ``signoff-fast-1``). The release run and the rebuild of
-releases 1.0 to 1.3 from the release commit have not been run, so 1.4 is
-not released.
+1.0 floorplan; its abstract is 1.0's byte for byte. Its function, register
+map and ``ID`` are 1.1's. The build of commit 19d3821 ended in SIGNOFF PASS
+in a clean checkout, with every own check passing (run ``signoff-fast-1``).
+Release 1.4 is commit 2bfe218, on which the release run ``release-6`` ended
+in SIGNOFF PASS under ``--release`` in a clean checkout, with the same
+figures; that run lists the views' sha256. From clean checkouts with the
+release commit's build inputs, releases 1.0, 1.1 and 1.2 were rebuilt to
+their released sha256 and signed off again (run ``closure-6``); release
+1.3's rebuild there was stopped in its route and is open.
 
 Changes
 ~~~~~~~
@@ -130,10 +134,10 @@ skew is the spread of the late clock arrivals at the flip-flops at SS
 Open
 ~~~~
 
-- The release run (``--release``) and the rebuild of releases 1.0 to 1.3
-  from the release commit, with their sign-offs, have not been run. A
-  rebuild was started beside run ``fast-1`` and stopped to leave the cores
-  and memory to release 1.4, so it decided nothing.
+- Release 1.3 was not rebuilt from 1.4's release commit: its route was
+  stopped (``closure-6``), and ``make signoff-dense`` did not run there.
+  Its last rebuild to its released views, with its sign-off and own
+  checks, is ``closure-5``.
 - Run ``fast-2``'s register copies gained 13 ps at global route but
   stopped at the route stage's clock pin slew limit (66.0 ps against
   55 ps), on the markers' gated clock stretched across the register-file

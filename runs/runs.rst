@@ -524,6 +524,51 @@ and macros over the core. A stage not reached is marked with a dash.
      - 0
      - 0 in the routing check and in the deck's judged rules
      - 53.0% routed
+   * - ``release-6``
+     - 2bfe218, build of ``fast-1``
+     - release 1.4: SIGNOFF PASS under ``--release`` in a clean checkout, 30 passed, goals 8 of 8
+     - +11.3
+     - 0
+     - +5.2
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 53.0% routed
+   * - ``closure-6``
+     - 3980fc9 and 2bfe218
+     - clean clones: releases 1.0 to 1.2 rebuilt, 32 views and databases equal to their released checksums; 1.3's route stopped after its clock tree
+     - -
+     - -
+     - -
+     - 0
+     - 0 router markers
+     - -
+   * - ``signoff-10``
+     - 2bfe218, build of ``closure-6``
+     - ``make signoff`` on release 1.0 rebuilt byte for byte: SIGNOFF PASS, 29 passed; 7 own checks passed
+     - +29.6
+     - 0
+     - +3.8
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 54.7% routed
+   * - ``signoff-eco1-4``
+     - 2bfe218, build of ``closure-6``
+     - ``make signoff-eco1`` on release 1.1's ECO database rebuilt byte for byte: SIGNOFF PASS, 30 passed; 6 own checks passed
+     - +29.6
+     - 0
+     - +3.8
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 54.7% routed
+   * - ``signoff-lp-3``
+     - 2bfe218, build of ``closure-6``
+     - ``make signoff-lp`` on release 1.2 rebuilt byte for byte: SIGNOFF PASS, 30 passed; 7 own checks passed
+     - +16.6
+     - 0
+     - +2.1
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 52.9% routed
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.

@@ -55,4 +55,5 @@ spread of the late clock arrivals at the flip-flops is 43.2 ps at SS
 
 The release run
 (``--release``) and the rebuild of releases 1.0 to 1.3 from the release
-commit were not run.
+commit were not run with this one; they are ``release-6`` and
+``closure-6``.

@@ -68,64 +68,40 @@ A release is signed off only by a `signoff` run that ends in SIGNOFF PASS.
 
 ## Closed and open
 
-Releases 1.0 to 1.3 are signed off, each by a release run ending in
-SIGNOFF PASS. Release 1.3 is released by `release-5` (SIGNOFF PASS under
-`--release`, 30 passed, goals 10 of 10). One clean checkout (`closure-5`)
-built all four: `make signoff`, `signoff-eco1`, `signoff-lp` and
-`signoff-dense` each ended in SIGNOFF PASS with every own check passing,
-and the views of 1.0, 1.1 and 1.2 equal their released checksums. The
-release notes give what each release closed, and every open item in full.
-Closed since 1.2: the windowed router's spacing misses (`router-1`: held
-patch metal and merged obstructions); the code that `duplicates` found
-repeated in the recovery stage, merged; the ECO stage's swaps, which no
-longer take clock-network cells (`dense-3`: 7 data cells in place of 18
-cells, six of them in the clock tree). Release 1.4 ended in SIGNOFF PASS
-with every own check in a clean checkout (`signoff-fast-1`) and is not yet
-released. Open:
+Releases 1.0 to 1.4 are signed off, each by a release run ending in
+SIGNOFF PASS; 1.4 is released by `release-6` (SIGNOFF PASS under
+`--release`, 30 passed, goals 8 of 8) at 2bfe218. From clean checkouts
+with the build inputs of that commit, releases 1.0, 1.1 and 1.2 were rebuilt to their released sha256 (32 of 32
+equal), and `make signoff`, `signoff-eco1` and `signoff-lp` each ended in
+SIGNOFF PASS with every own check passing (`closure-6`).
+The release notes give what each release closed, and every open item in
+full. Open:
 
-- 1.4's release run and the rebuild of 1.0 to 1.3 from its release commit
-  were not run.
-- Register copies for 1.4's operand selects (`fast-2`) gained 13 ps at
-  global route, and stopped at the route stage's clock pin slew limit.
-
+- 1.3 was not rebuilt from 1.4's release commit: its route was stopped
+  (`closure-6`). Its last rebuild and sign-off is `closure-5`.
 - 1.3 starts at 69.5% utilization, against the requirements' 53%; the
   dense outline's die-area limit rules 53% out (`signoff/pending`).
-- 1.3's power is 73.94 mW, 0.06 mW under its goal.
-- CI took 20 min 47 s beside a detailed route (`ci-7`), over its
-  20-minute aim; the fast build's synthesis and global placement set it.
-- The sign-offs run side by side need about 19 GB each, and two routes
-  with a sign-off ran 1.0's router out of memory (`closure-5`); a
-  machine of 47 GB takes two such jobs at a time.
-- 1.1's ECO keeps the router's old handling of held wires
-  (`ECO_ROUTE_HELD=boxes`), so that it rebuilds byte for byte; its route
-  has no wire within 40 nm of a held patch. The DRC deck samples windows,
-  so it may have missed ECO 1's nets, and the router crashed on a window
-  over most of the die.
-- The recovery stage resizes no cell in 1.2 or 1.3; the router fix allows
-  it, and it was not tried again.
-- 1.0's ECO stage routes its cell path over the whole block (`eco-2`), not
-  in a window as ECO 1 does, and fails where it leaves a marker. 1.0's build
-  does not take that path.
-- 1.1's RTL match rests on 20,000 random cycles for `u_seq.hold_q`, as its
-  netlist is released.
-- `flow/scripts/eco1_repair.tcl` (1.1's) calls the resizer without an
-  incremental global route, which crashed it in trials, and marks fill as
-  fixed, which stops ECO placement (ODB-0362).
-- Exit code 134 of `eco-3` was not reproduced, so the router's new exit
-  path is unproven against that crash.
-- 1.0's placement stage keeps its 20-minute first timing-driven iteration,
-  because its script is frozen with 1.0.
-- `scripts/power_estimate.tcl` reads about five times high on propagated
-  activity, so tree-stage figures are compared only with each other.
-- The scan shift check has no delays, and the reset check runs on gates
-  because Icarus cannot elaborate the RTL.
-- The kit has no antenna rules, so antenna was not measured.
-- The message of a052509 says the tree stage moved 45 sinks, its log 35.
+- 1.4's hold at FF is +5.2 ps and its setup at SS +11.3 ps. Register
+  copies for its operand selects (`fast-2`) gained 13 ps at global route
+  and stopped at the route stage's clock pin slew limit; a tree with a leaf
+  on each side of the register-file column was not tried.
+- CI took 20 min 47 s beside a detailed route (`ci-7`), over its 20-minute
+  aim; the fast build's synthesis and global placement set it.
+- A sign-off run needs about 19 GB and a detailed route 17.5 GB, so a
+  machine of 47 GB takes two such jobs at a time (`closure-5`).
+- 1.1's RTL match rests on 20,000 random cycles for `u_seq.hold_q`, and its
+  ECO keeps the router's old handling of held wires so that it rebuilds
+  byte for byte. The DRC deck samples windows, so it may have missed ECO
+  1's nets.
+- The recovery stage swaps threshold voltages alone and downsizes no cell
+  in 1.2 to 1.4, and 1.0's ECO stage routes its cell path over the whole block (`eco-2`).
+- The scan shift check has no delays, the reset check runs on gates, and
+  the kit has no antenna rules, so antenna was not measured.
 
 Figures come from commits fb3f990 (1.0, build `closure-2`), a59038e (1.1,
 `closure-3`), 1d5465d (1.2, `closure-4`), 1e3fcee (1.3, `closure-5`) and
-19d3821 (1.4, `signoff-fast-1`); 1.0 to 1.3 were released as 125b4b1,
-cfa19be, 3bd9486 and 89bbabd.
+19d3821 (1.4, `signoff-fast-1`); 1.0 to 1.4 were released as 125b4b1,
+cfa19be, 3bd9486, 89bbabd and 2bfe218.
 
 Documents, the release notes among them, are in `doc/`, run records in
 `runs/`.

@@ -142,7 +142,8 @@ Open
   stopped at the route stage's clock pin slew limit (66.0 ps against
   55 ps), on the markers' gated clock stretched across the register-file
   column. A tree with a leaf on each side of the column was not tried.
-- CI took 20 min 47 s beside a detailed route (``ci-7``), 47 s over its aim.
+- CI took 20 min 47 s beside a detailed route (``ci-7``) and 21 min 29 s
+  with no route beside it (``ci-8``), over its 20-minute aim.
 - The hold at FF is +5.2 ps, and the setup at SS +11.3 ps.
 
 Release 1.3

@@ -569,6 +569,15 @@ and macros over the core. A stage not reached is marked with a dash.
      - 0
      - 0 in the routing check and in the deck's judged rules
      - 52.9% routed
+   * - ``ci-8``
+     - 2bfe218
+     - ``.ci/run`` on a clean clone with no route or sign-off beside it: 15 passed in 21 min 29 s under load 1 to 2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.

@@ -85,8 +85,9 @@ full. Open:
   copies for its operand selects (`fast-2`) gained 13 ps at global route
   and stopped at the route stage's clock pin slew limit; a tree with a leaf
   on each side of the register-file column was not tried.
-- CI took 20 min 47 s beside a detailed route (`ci-7`), over its 20-minute
-  aim; the fast build's synthesis and global placement set it.
+- CI took 21 min 29 s with no route beside it (`ci-8`), over its
+  20-minute aim; the fast build's synthesis (ABC) and global placement
+  set it.
 - A sign-off run needs about 19 GB and a detailed route 17.5 GB, so a
   machine of 47 GB takes two such jobs at a time (`closure-5`).
 - 1.1's RTL match rests on 20,000 random cycles for `u_seq.hold_q`, and its

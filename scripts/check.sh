@@ -4,8 +4,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# cores per step, at most 15 at once: the model check, the formal check and synthesis take one each,
-# floorplan to global placement take kit(threads) of flow/settings.tcl, eight
+# cores per step, at most 15 at once: the model check, the formal check and synthesis take one each, the function
+# checks that follow synthesis six, and floorplan to global placement kit(threads) of flow/settings.tcl, eight
 function_cores=6
 early_cores=6
 
@@ -52,8 +52,15 @@ step formal sh -c 'cd tests/formal && sby -f --prefix ../../build/check/formal/s
 
 # release 1.0, then ECO 1 on its patched copy of the sources, one after the other on the same cores. Releases 1.2
 # and 1.3 have the same patched sources and bench as ECO 1, and release 1.4 the same bench, so their lock and
-# design alone are checked.
+# design alone are checked. They start when the fast build's synthesis has ended (its checksum file is written on
+# success) or the flow step has stopped: synthesis maps in one ABC process whose time follows the machine's load,
+# and it sets the length of the flow step, while these checks have room beside floorplan to global placement.
 (
+    waited=$SECONDS
+    until [ -f build/fast/synth.sha256 ] || [ -f "$logs/place.status" ]; do
+        sleep 5
+    done
+    echo "== function checks: waited $((SECONDS - waited)) s for the fast build's synthesis"
     step function signoff run signoff/fwd_engine.toml -j "$function_cores" --only lock,design,bench,coverage,mutants --out build/signoff-function
     step eco1-source make --no-print-directory eco1-src
     if succeeded eco1-source; then

@@ -25,8 +25,10 @@ Release 1.4 is commit 2bfe218, on which the release run ``release-6`` ended
 in SIGNOFF PASS under ``--release`` in a clean checkout, with the same
 figures; that run lists the views' sha256. From clean checkouts with the
 release commit's build inputs, releases 1.0, 1.1 and 1.2 were rebuilt to
-their released sha256 and signed off again (run ``closure-6``); release
-1.3's rebuild there was stopped in its route and is open.
+their released sha256 and signed off again (run ``closure-6``), and
+release 1.3 too (runs ``closure-7`` and ``signoff-dense-3``), each by its
+``make signoff`` target ending in SIGNOFF PASS with every own check
+passing.
 
 Changes
 ~~~~~~~
@@ -45,7 +47,9 @@ Changes
 - ``scripts/path_groups.tcl`` groups the failing endpoints of a database by
   where they start and end, with a slack histogram.
 - CI runs release 1.4's flow through global placement in place of 1.3's,
-  and checks the generated constraints (``ci-7``).
+  and checks the generated constraints (``ci-7``). Its function checks
+  start when the fast build's synthesis has ended, which brought CI on a
+  quiet machine to 19 min 8 s (``ci-9``).
 
 Results
 ~~~~~~~
@@ -134,16 +138,15 @@ skew is the spread of the late clock arrivals at the flip-flops at SS
 Open
 ~~~~
 
-- Release 1.3 was not rebuilt from 1.4's release commit: its route was
-  stopped (``closure-6``), and ``make signoff-dense`` did not run there.
-  Its last rebuild to its released views, with its sign-off and own
-  checks, is ``closure-5``.
 - Run ``fast-2``'s register copies gained 13 ps at global route but
   stopped at the route stage's clock pin slew limit (66.0 ps against
   55 ps), on the markers' gated clock stretched across the register-file
   column. A tree with a leaf on each side of the column was not tried.
-- CI took 20 min 47 s beside a detailed route (``ci-7``) and 21 min 29 s
-  with no route beside it (``ci-8``), over its 20-minute aim.
+- CI took 19 min 8 s on a quiet machine (``ci-9``), 52 s inside its
+  20-minute aim. That margin is smaller than the spread between runs, so
+  on a loaded machine CI can run over: 26 min 40 s at ``nice 19`` beside a
+  route (``ci-9``), and 20 min 47 s beside a route before this change
+  (``ci-7``).
 - The hold at FF is +5.2 ps, and the setup at SS +11.3 ps.
 
 Release 1.3

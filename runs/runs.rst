@@ -578,6 +578,33 @@ and macros over the core. A stage not reached is marked with a dash.
      - -
      - -
      - -
+   * - ``closure-7``
+     - 2bfe218, build of ``closure-6``
+     - clean clone: release 1.3 rebuilt from its clock tree on, 11 views and databases equal to their released checksums
+     - -
+     - -
+     - -
+     - 0
+     - 0 router markers
+     - -
+   * - ``signoff-dense-3``
+     - 2bfe218, build of ``closure-7``
+     - ``make signoff-dense`` on release 1.3 rebuilt byte for byte: SIGNOFF PASS, 30 passed; 8 own checks passed
+     - +19.0
+     - 0
+     - +7.1
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 70.7% routed
+   * - ``ci-9``
+     - f1a8ff3
+     - ``.ci/run`` on a clean clone, the function checks after synthesis: 15 passed in 19 min 8 s on a quiet machine, 26 min 40 s at ``nice 19`` beside a route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.

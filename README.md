@@ -71,23 +71,23 @@ A release is signed off only by a `signoff` run that ends in SIGNOFF PASS.
 Releases 1.0 to 1.4 are signed off, each by a release run ending in
 SIGNOFF PASS; 1.4 is released by `release-6` (SIGNOFF PASS under
 `--release`, 30 passed, goals 8 of 8) at 2bfe218. From clean checkouts
-with the build inputs of that commit, releases 1.0, 1.1 and 1.2 were rebuilt to their released sha256 (32 of 32
-equal), and `make signoff`, `signoff-eco1` and `signoff-lp` each ended in
-SIGNOFF PASS with every own check passing (`closure-6`).
+with the build inputs of that commit, releases 1.0 to 1.3 were rebuilt to
+their released sha256 (43 of 43 equal), and `make signoff`,
+`signoff-eco1`, `signoff-lp` and `signoff-dense` each ended in SIGNOFF
+PASS with every own check passing (`closure-6`, `closure-7`). CI passes in
+19 min 8 s on a quiet machine (`ci-9`).
 The release notes give what each release closed, and every open item in
 full. Open:
 
-- 1.3 was not rebuilt from 1.4's release commit: its route was stopped
-  (`closure-6`). Its last rebuild and sign-off is `closure-5`.
 - 1.3 starts at 69.5% utilization, against the requirements' 53%; the
   dense outline's die-area limit rules 53% out (`signoff/pending`).
 - 1.4's hold at FF is +5.2 ps and its setup at SS +11.3 ps. Register
   copies for its operand selects (`fast-2`) gained 13 ps at global route
   and stopped at the route stage's clock pin slew limit; a tree with a leaf
   on each side of the register-file column was not tried.
-- CI took 21 min 29 s with no route beside it (`ci-8`), over its
-  20-minute aim; the fast build's synthesis (ABC) and global placement
-  set it.
+- CI's margin on its 20-minute aim is 52 s (`ci-9`), so on a loaded
+  machine it can run over; the fast build's synthesis (ABC) and global
+  placement set its length.
 - A sign-off run needs about 19 GB and a detailed route 17.5 GB, so a
   machine of 47 GB takes two such jobs at a time (`closure-5`).
 - 1.1's RTL match rests on 20,000 random cycles for `u_seq.hold_q`, and its

@@ -49,7 +49,8 @@ Changes
 - CI runs release 1.4's flow through global placement in place of 1.3's,
   and checks the generated constraints (``ci-7``). Its function checks
   start when the fast build's synthesis has ended, which brought CI on a
-  quiet machine to 19 min 8 s (``ci-9``).
+  quiet machine to 19 min 8 s (``ci-9``), but not in every run
+  (``ci-10``).
 
 Results
 ~~~~~~~
@@ -142,11 +143,12 @@ Open
   stopped at the route stage's clock pin slew limit (66.0 ps against
   55 ps), on the markers' gated clock stretched across the register-file
   column. A tree with a leaf on each side of the column was not tried.
-- CI took 19 min 8 s on a quiet machine (``ci-9``), 52 s inside its
-  20-minute aim. That margin is smaller than the spread between runs, so
-  on a loaded machine CI can run over: 26 min 40 s at ``nice 19`` beside a
-  route (``ci-9``), and 20 min 47 s beside a route before this change
-  (``ci-7``).
+- CI is not held within its 20-minute aim. The same steps took 19 min 8 s
+  (``ci-9``) and, an hour later, 23 min 56 s (``ci-10``), both on an idle
+  machine. Beside a route they took 26 min 40 s at ``nice 19`` (``ci-9``).
+  The fast build's chain of synthesis, power grid, global placement and
+  early sign-off takes 1,130 to 1,430 s on this machine. The power grid's
+  two connection checks take 136 s of it.
 - The hold at FF is +5.2 ps, and the setup at SS +11.3 ps.
 
 Release 1.3

@@ -77,6 +77,6 @@ The function checks took 354 s in all. They ended during global placement.
 
 Synthesis took 395 s beside the formal check alone, against 500 s in
 ``ci-8``. The early sign-off took 175 s, against 147 s in ``ci-8``. The
-52 s of margin is less than the spread seen between runs, so CI on a
-loaded machine can still exceed 20 minutes. ``ci-7`` took 20 min 47 s
-beside a route.
+52 s of margin is less than the spread seen between runs, so CI can still
+exceed 20 minutes. ``ci-7`` took 20 min 47 s beside a route, and the same
+steps took 23 min 56 s on the idle machine an hour later (``ci-10``).

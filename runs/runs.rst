@@ -605,6 +605,15 @@ and macros over the core. A stage not reached is marked with a dash.
      - -
      - -
      - -
+   * - ``ci-10``
+     - bd69918
+     - ``.ci/run`` on a clean clone, nothing beside it, an hour after ``ci-9``: 15 passed in 23 min 56 s, every step of the fast build's chain slower
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.

@@ -74,8 +74,7 @@ SIGNOFF PASS; 1.4 is released by `release-6` (SIGNOFF PASS under
 with the build inputs of that commit, releases 1.0 to 1.3 were rebuilt to
 their released sha256 (43 of 43 equal), and `make signoff`,
 `signoff-eco1`, `signoff-lp` and `signoff-dense` each ended in SIGNOFF
-PASS with every own check passing (`closure-6`, `closure-7`). CI passes in
-19 min 8 s on a quiet machine (`ci-9`).
+PASS with every own check passing (`closure-6`, `closure-7`).
 The release notes give what each release closed, and every open item in
 full. Open:
 
@@ -85,9 +84,10 @@ full. Open:
   copies for its operand selects (`fast-2`) gained 13 ps at global route
   and stopped at the route stage's clock pin slew limit; a tree with a leaf
   on each side of the register-file column was not tried.
-- CI's margin on its 20-minute aim is 52 s (`ci-9`), so on a loaded
-  machine it can run over; the fast build's synthesis (ABC) and global
-  placement set its length.
+- CI meets its 20-minute aim only when the machine runs at its faster
+  rate: the same steps took 19 min 8 s (`ci-9`) and, an hour later,
+  23 min 56 s (`ci-10`). The fast build's chain sets it: synthesis, power
+  grid, global placement and the early sign-off.
 - A sign-off run needs about 19 GB and a detailed route 17.5 GB, so a
   machine of 47 GB takes two such jobs at a time (`closure-5`).
 - 1.1's RTL match rests on 20,000 random cycles for `u_seq.hold_q`, and its

@@ -10,6 +10,10 @@ shift-mode constraints after layout. Rows 12 to 19 come from the review of
 release 1.3's dense floorplan, by a reviewer who read only the requirements
 and the specification's clocking, floorplan and power grid sections and
 measured the floorplan and grid databases, before the floorplan was settled.
+Rows 20 to 29 come from the review of release 1.5's spare-cell plan
+(specification, Spare cells), by a reviewer who had no part in it, read the
+plan, its scripts and release 1.4's placement, and measured the planned sites
+against that placement, before the first spare build.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +222,77 @@ measured the floorplan and grid databases, before the floorplan was settled.
      - Table corrected; the floorplan steps them down one M4 pitch to keep
        their pins on the tracks.
      - floorplan check (macros inside the core)
+   * - 20
+     - The planned sites ignored release 1.4's ordinary cells: 612 of 868
+       planned spares overlapped a placed cell, and the tree stage's
+       legalization moved them away.
+     - high
+     - The plan takes only sites that no placed cell, macro clearance or
+       blockage covers.
+     - ``spare-plan-1``; the tree stage's legalization displacement beside
+       release 1.4's
+   * - 21
+     - The reach was judged against the root clock only; against a spare on
+       a flip-flop's own gated branch, 1,953 flip-flops had none within 50 um,
+       and no branch but the main ones has spares.
+     - high
+     - The reach is stated per clock of the constraints, and a state bit on
+       another gated branch is a main-branch spare with an AO22 as its
+       enable, exact from a free-running spare. The check lists the
+       flip-flops with no spare on their own branch.
+     - the spare check's report; listed as open in the release notes
+   * - 22
+     - The count argument gave 23 gates a group (20) and did not follow ECO
+       1's ratio of spare cells to library cells; 306 flip-flops had fewer
+       than three groups in reach.
+     - high
+     - AND2, OR2, AO21 and OA21 added (24 gates a group), two groups added in
+       the east column, and the argument restated on measured groups in reach.
+     - the spare check's groups-in-reach figures
+   * - 23
+     - A spare flip-flop stitched by SI alone never shifts with SE on the low
+       tie, a spare on another clock needs a lockup latch, and the chains stay
+       balanced only if it joins a shortest one.
+     - high
+     - The text gives SE, SI and the next SI, a shortest chain and a place
+       between flip-flops of its own clock.
+     - not run: no trial fix on a copy of the final database (open)
+   * - 24
+     - The mix had no AND, OR, AO21 or OA21, the block's commonest gates.
+     - medium
+     - Added to both mixes.
+     - ``spare-plan-1``
+   * - 25
+     - The scan shift check counted spares by name, so a stitched spare would
+       fail it and a used, unstitched one would pass.
+     - medium
+     - It exempts only spare flip-flops whose QN is unconnected.
+     - the scan shift check at sign-off
+   * - 26
+     - The spare check did not fail on a lost dont_touch, a tie net, a macro
+       clearance or a far leaf, and no bad input had been run.
+     - medium
+     - Those items added. Faulty copies (no spares, an input cut, a cell
+       moved by one site, an output with a load, a cell resized, dont_touch
+       cleared) each fail it.
+     - ``tests/spares/faults.sh``, in continuous integration and
+       ``spare-plan-1``
+   * - 27
+     - A tap loads the tapped net by up to 9 fF, about 45 ps behind a drive-1
+       gate, which the reach does not count.
+     - low
+     - The text says to tap a net with that slack or through a spare buffer.
+     - the first fix's sign-off timing
+   * - 28
+     - The power estimate for the spare flip-flops' clock pins was not
+       measured.
+     - low
+     - None.
+     - the sign-off's power figure against release 1.4's
+   * - 29
+     - The spare check's make target read the tree database, the plan cited
+       a run with no record, group 12's place was misnamed and the tie text
+       contradicted the OAI22's level.
+     - low
+     - Corrected.
+     - ``runs/spare-plan-1.rst``

@@ -1403,3 +1403,274 @@ at global route (run ``fast-2``), but the copies of the markers spread the
 markers' gated clock across the register-file column, and its clock pin
 slew at global route exceeded the flow's limit. They are not part of release
 1.4.
+
+Spare cells
+-----------
+
+Release 1.5 (``fwd_engine_spare``) is release 1.4 built again with planned
+groups of spare cells in its base layers: revision 1.1, with no RTL change,
+``core_clk`` at 1.111 ns, in release 1.0's outline, with release 1.4's ports,
+pin places, pin order and limits. A logic fix found after the base masks are
+made can then be made by a change of metal and vias alone, which the
+sign-off holds by its frozen key ``base_layers`` against release 1.5's final
+database. This section is the plan, written before the first spare build and
+corrected after its review (design review, Spare cells).
+
+Mix
+~~~
+
+The mix follows the changes that a fix of this block makes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - spare kind and cell
+   * - a new state bit
+     - scan flip-flop ``SDFHx1``, two in every group: on ``core_clk`` in 36
+       groups and on ``pclk`` in the two groups at the APB registers
+   * - decode
+     - ``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``NOR3x1``, ``AND2x2``,
+       ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``,
+       ``AO21x1``, ``OA21x2``
+   * - select
+     - ``AO22x1``, with an ``INVx1`` on the select; the kit has no
+       multiplexer cell
+   * - compare
+     - ``XOR2x1``, ``XNOR2x1``
+   * - inversion
+     - ``INVx1``
+   * - a net that crosses a unit
+     - ``BUFx4``: 1.29 ps/fF at SS, so a 180 um net (31 fF) costs it about
+       40 ps, against 5.1 ps/fF for a drive-1 gate
+   * - tie-off
+     - ``TIEHIx1`` and ``TIELOx1``, one each a group
+
+AND2, OR2, AO21 and OA21 are the block's commonest gates (6,639, 7,044 and
+4,082 of the AND2, AO21 and OA21 in release 1.4), so a fix that copies logic
+of the block needs no inverter for them. Every spare is LVT, which the
+recovery's threshold-voltage swaps never reach, and of drive 1 or more, so
+that a spare can drive the wire that a fix adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flip-flops
+     - gates
+     - tie cells
+     - area
+   * - ``core``
+     - 2
+     - 3 NAND2, 1 NAND3, 3 NOR2, 1 NOR3, one each of AND2, OR2, AOI21,
+       OAI21, AOI22, OAI22, AO21, OA21, XOR2 and XNOR2, 2 AO22, 3 INV and
+       1 BUFx4: 24
+     - 2
+     - 3.40 um2
+   * - ``apb``
+     - 2, on ``pclk``
+     - as ``core`` with 2 NAND3, 3 NOR3 and 1 AO22, for the APB registers'
+       address and state decode: 26
+     - 2
+     - 3.75 um2
+
+ECO 1 as a case
+~~~~~~~~~~~~~~~
+
+ECO 1 added 12 library cells: two OR5, one NOR2, three NOR3, one AND5, one
+AND4, one AND3, two OR2 and a BUFx2. Built from spare kinds alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO 1 term
+     - spare cells
+   * - address bits 11 to 2 zero (OR5, OR5, NOR2)
+     - NOR3 of bits 2 to 4, of 5 to 7 and of 8 to 10, NAND3 of the three,
+       NOR2 of that and bit 11: 5 cells
+   * - idle read (NOR3)
+     - NOR3: 1 cell
+   * - ID read (AND5)
+     - NOR2 of a NAND3 and a NAND2: 3 cells
+   * - ID bit 0 (OR2 into the old D input)
+     - OR2: 1 cell
+   * - capture terms (two NOR3)
+     - two NOR3: 2 cells
+   * - ``STATUS`` select (AND4)
+     - NOR2 of two NAND2: 3 cells
+   * - output valid (AND3)
+     - NAND3 and INV: 2 cells
+   * - ``STATUS`` bit 3 (OR2 into the old D input)
+     - OR2: 1 cell
+   * - tap of ``m_axis_tvalid`` (BUFx2)
+     - BUFx4: 1 cell
+
+That is 19 cells for 12: 6 NOR3, 3 NAND3, 3 NAND2, 3 NOR2, 2 OR2, an
+inverter and a buffer, 1.6 spare cells for each library cell. Groups 34 and
+35 (``apb``) and group 36 (``core``, on the core side of the APB handshake)
+hold 7 NOR3, 5 NAND3, 9 NAND2, 9 NOR2, 3 OR2 and 9 inverters, all within
+25 um of the APB registers, and the score unit's groups hold the buffer
+beside the ``m_axis_tvalid`` flip-flop, from which the one long net of the
+fix runs to the APB registers. ECO 1 needed no new state.
+
+Count and area
+~~~~~~~~~~~~~~
+
+The specification's ECO bound is 60 cells, about 100 spare cells at ECO 1's
+ratio. Within the reach below, the median flip-flop of the block has 6 or
+more groups (144 gates or more), and every flip-flop at least 2 (48 gates),
+so a fix at the bound fits beside most of the logic, and near the die's
+edges takes the groups' buffers to reach further (run ``spare-plan-1``). The
+units get groups by their control logic and flip-flops: the lanes 23 in
+their bands, the row unit 5, the unpacker 3, the sequencer 2, the APB
+registers 3 and the score unit 2, which share the east column with three
+lane-3 groups.
+
+That gives 38 groups: 1,068 cells and 129.79 um2 (run ``spare-plan-1``),
+1.31% of release 1.4's 9,870 um2 of cells. They raise the core's
+utilization by 0.35 points, from release 1.4's 53.0% routed, on sites that
+release 1.4's placement leaves free, and their tie nets are each under
+15 um long inside their group, so the routing of release 1.4 has room for
+them. Their leakage at TT from the Liberty state tables is about 1 uW, and
+their 76 flip-flop clock pins (0.49 fF and about 1 fJ of internal energy an
+edge) add about 0.1 mW of clock power at 900 MHz, within the 2.4 mW between
+release 1.4's 83.06 mW and the 85.5 mW goal; the sign-off's power figure
+measures it.
+
+Reach
+~~~~~
+
+A fix adds wire from the logic that it taps to its spare and back. At SS a
+drive-1 gate (``NAND2x1``) costs 5.1 ps/fF and the wire 0.173 fF/um, so 0.9
+ps/um in the driver, and its output slew grows by 11.6 ps/fF, of which about
+a third reaches the next gate's delay: about 1.6 ps/um in all, with the
+wire's own RC (2.8e-3 ps/um2) under 10 ps up to 60 um. Of the 1,071 ps that
+the 40 ps uncertainty leaves of 1.111 ns, a new state bit's path takes about
+55 ps of clock-to-output, 25 ps of setup, 5% of the period for the derates,
+six spare gates of about 35 ps, and up to half the period for the logic that
+it taps, which leaves about 170 ps for two hops. At 80 ps a hop, the reach is
+50 um:
+
+    every flip-flop of the block lies within 50 um, by Manhattan distance and
+    on its side of the macros, of a group with a spare flip-flop on its clock
+    (``core_clk`` or ``pclk``).
+
+A path that needs more takes the group's buffer. A tap also loads the net
+that it taps, by a spare input and up to 50 um of wire (about 9 fF, 45 ps
+behind a drive-1 gate at SS), so a fix taps a net whose paths have that
+slack, or taps it through a spare buffer; release 1.4's worst paths have
+11 ps.
+
+The clock is the one that the constraints define. The block's registers sit
+on gated branches of ``core_clk`` (the lanes' and row unit's pipeline,
+capture, mark, product and speculation gates, the sequencer's gate) and on
+the free-running branch ``core_clk_regs``. A group's flip-flops join its
+unit's main branch, so a state bit on another gated branch is a spare
+flip-flop with an AO22 that holds it while that branch's enable is low. That
+is exact from a free-running spare (the unpacker, sequencer, score and APB
+groups), and from a pipeline spare only where the pipeline runs whenever the
+other branch does. The spare check lists the flip-flops with no spare on
+their own branch within reach.
+
+Placement of the groups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each group fills free sites of release 1.4's placement, up to 10 um a row,
+from its corner north, at least 6 um from every macro, so that no group takes
+the hold-buffer strips at the macros' pin edges. The groups follow the
+units' places in release 1.4's layout:
+
+- the unpacker: its input registers at the west edge, the west column, and
+  the channel between ``u_trans0`` and ``u_emit0`` (groups 1, 2, 4);
+- the sequencer: west of the monitor keep-out's north half, and its slot and
+  node control north of the keep-out (12, 16);
+- the row unit: its band across the centre on both sides of the
+  register-file column, the east side of the keep-out, and its north end
+  east of the column (10, 11, 13, 23, 27);
+- the score output: beside its port registers at the east edge (31, 37);
+- the APB registers: two ``apb`` groups on ``pclk`` and one ``core`` group
+  on the core side of the handshake, at the south edge (34, 35, 36);
+- each lane's band: lanes 0 and 1 west of the register-file column, on both
+  sides of the keep-out, lanes 2 and 3 east of it, in the channels between
+  the macro pairs and in the east column (3, 5 to 9, 14, 15, 17 to 22, 24 to
+  26, 28 to 30, 32, 33, 38).
+
+A group's flip-flops join the nearest clock tree leaf of its unit's branch on
+its side of the macros, within a leaf's 40 um diameter: ``core_clk_regs``
+for the unpacker, sequencer, score output and the core side of the APB
+registers, the unit's ``pipe_clk`` for the lanes and the row unit, so that a
+new state bit follows the unit's global hold, and ``pclk`` for the ``apb``
+groups. A leaf drives register clock pins alone, and one that already drives
+13 sinks, the tree stage's bound after moving sinks, is passed over while
+another is in reach.
+
+Tie-off
+~~~~~~~
+
+Each input of a spare gate sits on its group's ``TIEHIx1`` or ``TIELOx1`` at
+the level with the least leakage in the kit's Liberty state tables at TT, any
+constant level holding the output still: low on NAND, AND, OAI21 and OA21
+inputs, high on NOR, OR, AOI, AO, OAI22, XOR and XNOR inputs and on the
+inverter, low on the buffer. A spare flip-flop's D, SI and SE sit on the low
+tie, so that scan stays off and its output settles at the first clock edge.
+Outputs stay unconnected.
+
+The spare flip-flops do not join the eight chains. A chain through a spare
+would make its output drive the next SI, change release 1.4's chains and
+their lengths, and make a fix that takes the spare cut a chain. A fix that
+takes a spare flip-flop stitches it into one of the shortest chains by
+metal, between two flip-flops of its own clock so that no lockup latch is
+needed: its SE moves from the low tie to the nearest ``scan_en`` net, its SI
+to the QN of the flip-flop before it, and the next flip-flop's SI to its QN.
+The floorplan check and the scan shift check exempt only spare flip-flops
+whose output drives nothing.
+
+Names
+~~~~~
+
+A spare is ``spare_gNN_KIND`` or ``spare_gNN_KIND_I``, with the group number
+``NN`` (01 to 38), the kind (``sdfh``, ``nand2``, ``nand3``, ``nor2``,
+``nor3``, ``and2``, ``or2``, ``aoi21``, ``oai21``, ``aoi22``, ``oai22``,
+``ao21``, ``oa21``, ``ao22``, ``xor2``, ``xnor2``, ``inv``, ``buf``,
+``tiehi``, ``tielo``) and an index where a group holds more than one. Tie
+nets are ``spare_net_gNN_tiehi`` and ``spare_net_gNN_tielo``. A fix and a
+frozen table find them by the prefix ``spare_``.
+
+Keeping them through the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare stage runs in the tree stage, once the tree is built and its leaf
+and chain scripts have run, so after global placement and legalization. It
+creates each spare on its planned site and orientation, fixed, connects its
+inputs and clock, and sets every spare, tie cell and tie net dont_touch. The
+tree stage's next legalization moves the tree's new buffers off the spares'
+sites.
+
+- The placement stage is left as release 1.4 has it: it stitches every scan
+  flip-flop that it finds into the chains, so spares created there would join
+  them.
+- The tree builder never sees a spare flip-flop, so it never meets a
+  dont_touch sink, which stops it.
+- A fixed cell is never moved by legalization, the database refuses to move
+  it, and the stages' own lock and unlock steps touch movable cells alone.
+- The resizer, the recovery stage and the ECO stage skip dont_touch cells and
+  nets, so no stage resizes, swaps, buffers or removes a spare or its tie
+  nets.
+
+The spare check holds a database to the plan: each spare present, of its
+planned master, on its planned site and orientation, fixed and dont_touch,
+at least 6 um from every macro and off the keep-out; each input on its
+group's tie cell at its planned level; each flip-flop on a leaf of its
+planned branch within 40 um of the leaf's buffer; no output and no tie net
+driving anything else; no other cell with the spare prefix; and the reach. It
+writes the spare list that a fix starts from.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only fix moves a spare's inputs from the tie nets to the signals that
+it taps and connects its output to the loads that it feeds, by wires and vias
+alone, and keeps every cell, place and fill cell of release 1.5. The
+sign-off's frozen key ``base_layers`` against release 1.5's final database
+holds that. The tie cells stay; a tie net that loses all its loads stays as a
+stub on the tie cell's pin.

@@ -14,6 +14,8 @@ hooks = $(if $(HOOKS),$(sort $(wildcard $(addsuffix /$(1)_*.tcl,$(HOOKS)))))
 FINISH_FROM ?= eco
 FINISH_INPUT ?= 5_eco.odb
 OPENROAD = openroad -no_init -no_splash -exit
+# files other than scripts that a build's tree stage reads, such as the spare build's planned cells
+CTS_INPUTS ?=
 # the folder of the build's constraints, func.sdc and shift.sdc
 CONSTRAINTS ?= constraints
 export FLOW_CONSTRAINTS = $(CONSTRAINTS)
@@ -49,7 +51,7 @@ place: pdn
 	$(call stage,place,3_place.odb,$(BUILD)/2_2_pdn.odb $(call hooks,place) flow/scripts/place.tcl flow/scripts/load.tcl $(CONSTRAINTS)/func.sdc,synth floorplan pdn place,$(OPENROAD) flow/scripts/place.tcl)
 
 cts: place
-	$(call stage,cts,4_cts.odb,$(BUILD)/3_place.odb $(call hooks,cts) flow/scripts/cts.tcl flow/scripts/open.tcl flow/scripts/load.tcl $(CONSTRAINTS)/func.sdc,synth floorplan pdn place cts,$(OPENROAD) flow/scripts/cts.tcl)
+	$(call stage,cts,4_cts.odb,$(BUILD)/3_place.odb $(call hooks,cts) $(CTS_INPUTS) flow/scripts/cts.tcl flow/scripts/open.tcl flow/scripts/load.tcl $(CONSTRAINTS)/func.sdc,synth floorplan pdn place cts,$(OPENROAD) flow/scripts/cts.tcl)
 
 route: cts
 	$(call stage,route,5_route.odb,$(BUILD)/4_cts.odb $(call hooks,route) flow/scripts/route.tcl flow/scripts/open.tcl flow/scripts/load.tcl $(CONSTRAINTS)/func.sdc,synth floorplan pdn place cts route,$(OPENROAD) flow/scripts/route.tcl)
@@ -190,3 +192,40 @@ fast-%: fast-src
 # the fast build's sign-off, whose frozen ports, pins, their order and the outline are release 1.0's floorplan's
 signoff-fast: floorplan fast-views
 	SIGNOFF_NAME=fwd_engine_fast SIGNOFF_BUILD=$(FAST) scripts/signoff.sh
+
+# release 1.5: release 1.4's build with planned groups of spare cells in its base layers, in a build of its own. The
+# spare settings load those of release 1.4 and add the spare stage to the tree stage (specification, Spare cells).
+SPARE ?= build/spare
+SPARE_VARS = BUILD=$(SPARE) RTL="$(addprefix $(SPARE)/src/,$(RTL))" \
+	SETTINGS="flow/settings.tcl flow/lp/settings.tcl flow/fast/settings.tcl flow/spare/settings.tcl" \
+	HOOKS="flow/lp flow/fast flow/spare" FINISH_FROM=recover FINISH_INPUT=5_recover.odb CONSTRAINTS=constraints/fast \
+	CTS_INPUTS="flow/spare/cells.txt flow/spare/ties.txt"
+
+.PHONY: spare-src check-spares check-spares-gpl signoff-spare
+
+# revision 1.1's sources with the speed grade's patches, as the fast build has them
+spare-src:
+	$(call eco1_sources,$(SPARE))
+	@for patch in $(sort $(wildcard eco/fast-*.patch)); do patch -s -d $(SPARE)/src -p1 < $$patch || exit 1; done
+	@echo "$(SPARE)/src patched with $(sort $(wildcard eco/fast-*.patch))"
+
+# any stage of the spare build, as spare-STAGE
+spare-%: spare-src
+	@$(MAKE) --no-print-directory $* $(SPARE_VARS)
+
+# the spare cells of a database against their plan, and their list (SPARE_DB, SPARE_OUT)
+SPARE_DB ?= $(SPARE)/6_final.odb
+check-spares:
+	CHECK_DB=$(SPARE_DB) CHECK_OUT=$(or $(SPARE_OUT),$(SPARE)/reports/spare_check.txt) $(OPENROAD) scripts/check_spares.tcl
+
+# for continuous integration: the spare stage on the globally placed database, where no tree is built, then the spare
+# check on its result and on copies of it with one fault each
+check-spares-gpl: gpl
+	SPARE_TRIAL_DB=$(BUILD)/3_1_gpl.odb SPARE_TRIAL_OUT=$(BUILD)/3_1_spares.odb $(OPENROAD) scripts/spare_trial.tcl > $(BUILD)/spare_trial.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/spare_trial.log; exit 1; }
+	CHECK_DB=$(BUILD)/3_1_spares.odb CHECK_OUT=$(BUILD)/reports/spare_check_gpl.txt CHECK_TREE=0 $(OPENROAD) scripts/check_spares.tcl
+	FAULT_DIR=$(BUILD)/faults tests/spares/faults.sh $(BUILD)/3_1_gpl.odb $(BUILD)/3_1_spares.odb 0
+
+# the spare build's sign-off, whose frozen ports, pins, their order and the outline are release 1.0's floorplan's
+signoff-spare: floorplan spare-views
+	SIGNOFF_NAME=fwd_engine_spare SIGNOFF_BUILD=$(SPARE) scripts/signoff.sh

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # the sign-off command on the built design, then the project's own checks beyond it.
-# SIGNOFF_NAME picks the configuration (fwd_engine, fwd_engine_eco1, fwd_engine_lp, fwd_engine_dense or fwd_engine_fast) and
-# SIGNOFF_BUILD its build folder.
+# SIGNOFF_NAME picks the configuration (fwd_engine, fwd_engine_eco1, fwd_engine_lp, fwd_engine_dense, fwd_engine_fast or
+# fwd_engine_spare) and SIGNOFF_BUILD its build folder.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -20,6 +20,13 @@ fi
 if [ "$config" = fwd_engine_fast ]; then
     export FLOW_SETTINGS=flow/fast/settings.tcl FLOW_CONSTRAINTS=constraints/fast
     hold_limit=3000
+fi
+# release 1.5: the speed grade's constraints and targets with the spare cells, which their own check holds to their plan
+spares=
+if [ "$config" = fwd_engine_spare ]; then
+    export FLOW_SETTINGS=flow/spare/settings.tcl FLOW_CONSTRAINTS=constraints/fast
+    hold_limit=3000
+    spares=1
 fi
 
 passed=0
@@ -54,6 +61,10 @@ step layout env CHECK_DB=$build/6_final.odb openroad -no_init -no_splash -exit s
 if [ -n "$hold_limit" ]; then
     step hold-cells env HOLD_DB=$build/6_final.odb HOLD_LIMIT=$hold_limit HOLD_OUT=$work/hold_cells.txt \
         openroad -no_init -no_splash -exit scripts/hold_cells.tcl
+fi
+if [ -n "$spares" ]; then
+    step spares env CHECK_DB=$build/6_final.odb CHECK_OUT=$work/spare_check.txt CHECK_LIST=$build/views/fwd_engine_spares.txt \
+        openroad -no_init -no_splash -exit scripts/check_spares.tcl
 fi
 step scan env CHECK_WORK=$work/scan scripts/scan_shift.sh $build/6_final.v
 step views env CHECK_BUILD=$build CHECK_WORK=$work/views openroad -no_init -no_splash -exit scripts/check_views.tcl

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # the project's test command: model, formal and function checks beside the flow through global placement,
-# then the floorplan check and the early sign-off on the globally placed design
+# then the floorplan check, the early sign-off and the spare check on the globally placed design
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -38,10 +38,11 @@ succeeded() {
     [ "$(cut -d' ' -f1 "$logs/$1.status")" = 0 ]
 }
 
-# the patched sources of releases 1.2 to 1.4 first, since the fast flow and the function checks read them
+# the patched sources of releases 1.2 to 1.5 first, since the spare flow and the function checks read them
 step lp-source make --no-print-directory lp-src
 step dense-source make --no-print-directory dense-src
 step fast-source make --no-print-directory fast-src
+step spare-source make --no-print-directory spare-src
 
 # the fast build's constraints against its configuration, and the generator against the released constraints
 step sdc scripts/sdc.py --check
@@ -51,16 +52,16 @@ step model python3 model/check_model.py &
 step formal sh -c 'cd tests/formal && sby -f --prefix ../../build/check/formal/score_depth score_depth.sby' &
 
 # release 1.0, then ECO 1 on its patched copy of the sources, one after the other on the same cores. Releases 1.2
-# and 1.3 have the same patched sources and bench as ECO 1, and release 1.4 the same bench, so their lock and
-# design alone are checked. They start when the fast build's synthesis has ended (its checksum file is written on
+# and 1.3 have the same patched sources and bench as ECO 1, and releases 1.4 and 1.5 the same bench, so their lock
+# and design alone are checked. They start when the spare build's synthesis has ended (its checksum file is written on
 # success) or the flow step has stopped: synthesis maps in one ABC process whose time follows the machine's load,
 # and it sets the length of the flow step, while these checks have room beside floorplan to global placement.
 (
     waited=$SECONDS
-    until [ -f build/fast/synth.sha256 ] || [ -f "$logs/place.status" ]; do
+    until [ -f build/spare/synth.sha256 ] || [ -f "$logs/place.status" ]; do
         sleep 5
     done
-    echo "== function checks: waited $((SECONDS - waited)) s for the fast build's synthesis"
+    echo "== function checks: waited $((SECONDS - waited)) s for the spare build's synthesis"
     step function signoff run signoff/fwd_engine.toml -j "$function_cores" --only lock,design,bench,coverage,mutants --out build/signoff-function
     step eco1-source make --no-print-directory eco1-src
     if succeeded eco1-source; then
@@ -83,19 +84,26 @@ step formal sh -c 'cd tests/formal && sby -f --prefix ../../build/check/formal/s
     else
         not_run fast-function "the release 1.4 sources could not be made"
     fi
+    if succeeded spare-source; then
+        step spare-function signoff run signoff/fwd_engine_spare.toml -j "$function_cores" --only lock,design --out build/signoff-function-spare
+    else
+        not_run spare-function "the release 1.5 sources could not be made"
+    fi
 ) &
 
-# the flow of release 1.4, the implementation under work, through global placement, then the two checks of its
-# database side by side
+# the flow of release 1.5, the implementation under work, through global placement, then the three checks of its
+# database side by side: the spare check runs on the spare stage's cells placed there without a tree
 (
-    step place make --no-print-directory fast-gpl
+    step place make --no-print-directory spare-gpl
     if succeeded place; then
-        step floorplan make --no-print-directory fast-check-floorplan-gpl &
-        step early signoff run signoff/fwd_engine_fast.toml -j "$early_cores" --early build/fast/3_1_gpl.odb --out build/signoff-early &
+        step floorplan make --no-print-directory spare-check-floorplan-gpl &
+        step early signoff run signoff/fwd_engine_spare.toml -j "$early_cores" --early build/spare/3_1_gpl.odb --out build/signoff-early &
+        step spares make --no-print-directory spare-check-spares-gpl &
         wait
     else
         not_run floorplan "global placement failed"
         not_run early "global placement failed"
+        not_run spares "global placement failed"
     fi
 ) &
 
@@ -105,7 +113,7 @@ wait
 passed=0
 failed=0
 names=()
-for name in model formal sdc function eco1-source eco1-function lp-source lp-function dense-source dense-function fast-source fast-function place floorplan early; do
+for name in model formal sdc function eco1-source eco1-function lp-source lp-function dense-source dense-function fast-source fast-function spare-source spare-function place floorplan early spares; do
     status=1
     seconds=0
     if [ -f "$logs/$name.status" ]; then

@@ -326,8 +326,15 @@ proc check {path} {
   # scan
   set flops {}
   set plain 0
+  set spares 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    # a spare flip-flop stays off the chains until a fix takes it, that is while its output drives nothing
+    set output [$inst findITerm QN]
+    if {[string match spare_* [$inst getName]] && $output ne "NULL" && ([$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] + [llength [[$output getNet] getBTerms]] == 1)} {
+      incr spares
+      continue
+    }
     if {[string match $::floorplan(scan_flop)* $master]} {
       dict set flops [$inst getName] 0
     } elseif {[string match DFF* $master] && ![regexp {stage[12]_q$} [$inst getName]]} {
@@ -398,6 +405,9 @@ proc check {path} {
       incr missed [expr {!$on}]
     }
     expect {$missed == 0} "$missed scan flops on no chain"
+    if {$spares} {
+      puts "scan: $spares spare flip-flops off the chains"
+    }
   } else {
     puts "scan: not stitched before placement"
   }

@@ -44,8 +44,17 @@ done > $work/clock_gates.v
 # shifting flip-flops toggle makes a full-netlist run take many minutes. The
 # D pins and the clock gates' ENA pins are left open and read as X, which
 # reaches scan_out if scan_en fails to select SI or to open a gate.
-flops=$(grep -cE '^\s*SDFH\w+\s' "$netlist")
+# spare flip-flops stay off the chains while their output drives nothing
+spares=$(python3 - "$netlist" <<'END'
+import re, sys
+text = open(sys.argv[1]).read()
+print(sum(1 for statement in re.findall(r"\bSDFH\w+\s+spare_\w+\s*\((.*?)\);", text, re.S)
+          if not re.search(r"\.QN\s*\(\s*[^\s)]", statement)))
+END
+) || fail "unreadable netlist $netlist"
+flops=$(( $(grep -cE '^\s*SDFH\w+\s' "$netlist") - spares ))
 [ "$flops" -gt 0 ] || fail "no scan flip-flops in $netlist"
+[ "$spares" -eq 0 ] || echo "scan_shift: $spares spare flip-flops off the chains"
 cone=$(python3 tests/scan/scan_chains.py cone "$netlist" $work/cells.v $work/chains.v) || exit 1
 echo "$cone"
 cone_flops=$(echo "$cone" | awk '{print $(NF - 2)}')

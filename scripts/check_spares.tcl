@@ -34,30 +34,12 @@ if {[catch {source flow/spare/tree_procs.tcl} message]} {
   exit 1
 }
 
-# the clock port behind a clock pin, through buffers, inverters and clock gates
+# the clock port behind a clock pin, or nothing where the net is open or undriven
 proc clock_root {net} {
-  for {set step 0} {$step < 64} {incr step} {
-    if {$net eq "NULL"} {
-      return ""
-    }
-    if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-    }
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
+  if {$net eq "NULL" || [catch {clock_source $net} port]} {
+    return ""
   }
-  return ""
+  return $port
 }
 
 # tie levels

@@ -213,6 +213,11 @@ spare-src:
 spare-%: spare-src
 	@$(MAKE) --no-print-directory $* $(SPARE_VARS)
 
+# the checks of the spare build's global placement read the sources that spare-gpl made, so that continuous integration
+# can run them side by side without one removing the sources that the other reads
+spare-check-floorplan-gpl spare-check-spares-gpl: spare-%:
+	@$(MAKE) --no-print-directory $* $(SPARE_VARS)
+
 # the spare cells of a database against their plan, and their list (SPARE_DB, SPARE_OUT)
 SPARE_DB ?= $(SPARE)/6_final.odb
 check-spares:

@@ -485,6 +485,32 @@ views, whose arcs are timed at the new period. Every bump carries 9% more curren
 the M9 pad grows with it. Figures are those of run ``signoff-fast-1``. The dispatcher and the collector keep their budgets in ps, so their
 logic and wire must fit the same 500 and 625 ps in a cycle 139 ps shorter.
 
+Spare cells (release 1.5)
+-------------------------
+
+Release 1.5 (``fwd_engine_spare``) is release 1.4 with 38 groups of spare
+cells in its base layers (specification, Spare cells). It replaces release
+1.4 at the chip as a drop-in. Its ports, pin places, pin order, outline,
+supply straps, keep-out, layers and abstract are release 1.4's, and its
+function, register map and ``ID`` are revision 1.1's. ``make spare-views``
+writes the same views as 1.4's into ``build/spare/views``, timed at 1.111 ns,
+and the sign-off adds the spare list ``fwd_engine_spares.txt``.
+
+@@TABLE@@
+
+At the chip nothing changes at the boundary. The power and leakage figures
+grow by the spares' clock pins and leakage (table above), and the timing
+models are 1.5's own, since every path of the block was laid out again.
+
+A fix that uses the spares starts from the spare list, which gives each
+spare's kind, name, group, unit, place, orientation and clock leaf. It moves
+spare inputs from the tie nets to the nets that it taps, connects spare
+outputs to their loads, and for a new state bit stitches the spare
+flip-flop into a shortest scan chain (specification, Spare cells), by wires
+and vias alone. The cells, their places and the fill stay those of release
+1.5, which the sign-off's frozen key ``base_layers`` holds against release
+1.5's final database, and the new views replace 1.5's at the chip.
+
 Estimates
 ---------
 

@@ -11,6 +11,39 @@ have a typical view only and a 10% cell derate stands in for the missing
 corners (integration notes, Estimates). Every figure below names the run that
 made it.
 
+Release 1.5
+-----------
+
+Release 1.5 is ``fwd_engine_spare``: release 1.4 built again with 38 planned
+groups of spare cells in its base layers, 1,068 cells and 129.79 um2, so that
+a later logic fix can be made by a change of metal and vias alone
+(specification, Spare cells). It is revision 1.1 with no RTL change, with
+``core_clk`` at 1.111 ns in release 1.0's outline, and replaces release 1.4
+at the chip as a drop-in: the same ports, pin places, pin order and
+outline, which the sign-off holds to the 1.0 floorplan.
+
+Changes
+~~~~~~~
+
+- A configuration of its own (``signoff/fwd_engine_spare.toml``, on the
+  locked ``fwd_engine_spare`` limits, which equal release 1.4's), a build in
+  ``build/spare`` (``make spare-STAGE``, ``make signoff-spare``) and
+  settings in ``flow/spare`` on release 1.4's.
+- The spare stage runs in the tree stage once the tree is built. It creates
+  the cells of ``flow/spare/cells.txt`` on their planned sites, fixed and
+  dont_touch, ties every input to its group's tie cell at the level of
+  ``flow/spare/ties.txt`` and joins each spare flip-flop to a leaf of its
+  unit's clock. ``flow/spare/plan.tcl`` and ``flow/spare/ties.py`` generate
+  those two files from the group table and the kit's Liberty.
+- The spare check (``scripts/check_spares.tcl``) holds the final database to
+  the plan and writes the spare list, ``views/fwd_engine_spares.txt``. It is
+  one of the own checks of ``make signoff-spare``, and it fails on a database
+  without spares and on five faulty copies (``tests/spares/faults.sh``).
+- The floorplan check and the scan shift check exempt spare flip-flops whose
+  output drives nothing from the eight chains.
+- CI runs release 1.5's flow through global placement in place of 1.4's, the
+  spare stage on that database and the spare check with its faulty copies.
+
 Release 1.4
 -----------
 

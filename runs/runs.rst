@@ -614,6 +614,33 @@ and macros over the core. A stage not reached is marked with a dash.
      - -
      - -
      - -
+   * - ``spare-plan-1``
+     - 492e7fa
+     - the spare plan laid out on release 1.4's placement, and the tree stage with the spare stage: 1,068 cells, 129.79 um2, tree figures equal release 1.4's, spare check passed, six faults caught
+     - +4.3
+     - 0
+     - +9.0
+     - -
+     - -
+     - -
+   * - ``closure-8``
+     - e94b877
+     - ``make signoff-fast`` from an empty build folder: 11 of 11 sha256 equal to ``release-6``, SIGNOFF PASS, 30 passed; 8 own checks passed
+     - +11.3
+     - 0
+     - +5.2
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 53.0% routed
+   * - ``ci-11``
+     - 492e7fa
+     - ``.ci/run`` on a clean clone at ``nice 19`` beside two routes: 17 passed, the spare check failed on a race of two makes over the spare sources, fixed in 6a729b9
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.

@@ -84,3 +84,20 @@ fwd_engine_lp,setup_slack_ns,0.016643
 fwd_engine_lp,synth_cells,76851
 fwd_engine_lp,timed_endpoints,30956
 fwd_engine_lp,wire_length_um,479095
+fwd_engine_spare,bench_cells_per_cycle,3.5795
+fwd_engine_spare,bench_cycles,173906
+fwd_engine_spare,bench_workload_end_ns,192994
+fwd_engine_spare,bench_workload_start_ns,2043.3
+fwd_engine_spare,cell_area_um2,10000.1
+fwd_engine_spare,core_area_um2,36960.6
+fwd_engine_spare,die_area_um2,37807.5
+fwd_engine_spare,excepted_endpoints,886
+fwd_engine_spare,exceptions,18
+fwd_engine_spare,hold_slack_ns,0.003917
+fwd_engine_spare,max_delays_ns,16.111
+fwd_engine_spare,period_ns,1.111
+fwd_engine_spare,power_mw,83.1753
+fwd_engine_spare,setup_slack_ns,0.010766
+fwd_engine_spare,synth_cells,76851
+fwd_engine_spare,timed_endpoints,30956
+fwd_engine_spare,wire_length_um,484502

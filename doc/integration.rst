@@ -496,11 +496,46 @@ function, register map and ``ID`` are revision 1.1's. ``make spare-views``
 writes the same views as 1.4's into ``build/spare/views``, timed at 1.111 ns,
 and the sign-off adds the spare list ``fwd_engine_spares.txt``.
 
-@@TABLE@@
+.. list-table::
+   :header-rows: 1
 
-At the chip nothing changes at the boundary. The power and leakage figures
-grow by the spares' clock pins and leakage (table above), and the timing
-models are 1.5's own, since every path of the block was laid out again.
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - ``core_clk``, ``pclk``, scan shift, port budgets
+     - 1.111 ns, 5 ns, 100 MHz, west 500 ps, east 625 ps, APB 2.25 ns
+     - unchanged
+   * - abstract, constraints views
+     - ``fwd_engine.lef``, ``fwd_engine_func.sdc``, ``fwd_engine_shift.sdc``
+     - byte-equal to release 1.4's
+   * - workload power, one engine
+     - 83.06 mW
+     - 83.18 mW
+   * - of it leakage
+     - 1.033 mW
+     - 1.036 mW
+   * - workload power, 128 engines
+     - 10.63 W
+     - 10.65 W
+   * - supply current at 0.7 V, one engine
+     - 118.7 mA a rail
+     - 118.8 mA a rail
+   * - static IR drop at TT, VDD / VSS
+     - 1.01% / 1.42%
+     - 1.02% / 1.42%
+   * - setup at SS, hold at FF
+     - +11.3 ps, +5.2 ps
+     - +10.8 ps, +3.9 ps
+   * - spare cells
+     - none
+     - 1,068 in 38 groups, 129.79 um2, of them 76 scan flip-flops off the
+       chains
+
+At the chip nothing changes at the boundary. Power grows by 0.12 mW an
+engine, most of it on the spare flip-flops' clock pins, and leakage by
+0.003 mW. The Liberty views are 1.5's own, since every path of the block was
+laid out again, and the chip's timing must use them. Figures are those of
+run ``signoff-spare-1``.
 
 A fix that uses the spares starts from the spare list, which gives each
 spare's kind, name, group, unit, place, orientation and clock leaf. It moves

@@ -20,7 +20,14 @@ a later logic fix can be made by a change of metal and vias alone
 (specification, Spare cells). It is revision 1.1 with no RTL change, with
 ``core_clk`` at 1.111 ns in release 1.0's outline, and replaces release 1.4
 at the chip as a drop-in: the same ports, pin places, pin order and
-outline, which the sign-off holds to the 1.0 floorplan.
+outline, which the sign-off holds to the 1.0 floorplan; its abstract is
+1.0's byte for byte. Its function, register map and ``ID`` are 1.1's. The
+build of commit 492e7fa ran from an empty build folder in a clean checkout
+and ended in SIGNOFF PASS with every own check passing (run
+``signoff-spare-1``). Release 1.5 is commit ba1b179, on which the release run
+``release-7`` ended in SIGNOFF PASS under ``--release`` on the same
+databases; that run lists the views' sha256. Release 1.4 was built from an
+empty build folder too, to its released sha256 (run ``closure-8``).
 
 Changes
 ~~~~~~~
@@ -42,7 +49,107 @@ Changes
 - The floorplan check and the scan shift check exempt spare flip-flops whose
   output drives nothing from the eight chains.
 - CI runs release 1.5's flow through global placement in place of 1.4's, the
-  spare stage on that database and the spare check with its faulty copies.
+  spare stage on that database and the spare check with its faulty copies,
+  and passed in 17 min 19 s (``ci-12``).
+
+Results
+~~~~~~~
+
+Figures of ``signoff-spare-1`` against release 1.4 (``closure-8``, equal to
+``release-6``), measured as for release 1.4 below; the run record has the
+full table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.4
+     - 1.5
+     - target
+   * - setup at placement, global route and sign-off, SS
+     - +6.0, +5.6, +11.3 ps
+     - +6.0, +5.0, +10.8 ps
+     - within 55 ps of met, no overflow, at least 0
+   * - hold at SS, TT and FF, both modes
+     - +15.8, +10.3, +5.2 ps
+     - +13.6, +8.4, +3.9 ps
+     - at least 0
+   * - workload power, leakage
+     - 83.06 mW, 1.033 mW
+     - 83.18 mW, 1.036 mW
+     - at most 85.5 mW
+   * - cell area, placed cells
+     - 9,870 um2, 76,937
+     - 10,000 um2, 78,007
+     - under 100,000 cells
+   * - SLVT share of cells
+     - 7.1%
+     - 7.2%
+     - at most 28%
+   * - hold-fix cells
+     - 704
+     - 703
+     - at most 3,000
+   * - clock skew at the flip-flops, ``core_clk``
+     - 43.2 ps
+     - 42.0 ps
+     - -
+   * - clock pins at TT, port registers from the mean at SS
+     - 32.3 ps, 18.2 ps
+     - 31.9 ps, 18.2 ps
+     - at most 60 ps, at most 55.6 ps
+   * - static IR drop, VDD / VSS
+     - 1.01% / 1.42%
+     - 1.02% / 1.42%
+     - at most 2% per rail
+   * - wire length
+     - 483,618 um
+     - 484,502 um
+     - -
+   * - spare cells
+     - none
+     - 1,068 in 38 groups, 129.79 um2 (1.31%), 76 flip-flops
+     - about 1 to 2% of cell area
+   * - farthest flip-flop from a spare flip-flop on its clock
+     - -
+     - 28.7 um
+     - at most 50 um
+   * - throughput, die area
+     - 3.5795 cells a cycle, 37,807.5 um2
+     - the same
+     - 3.5795, 37,400 to 38,200 um2
+   * - router markers, DRC deck
+     - 0, clean in its judged rules
+     - the same
+     - 0
+
+The spare check found every spare on its planned site, master and ties in
+the final database, and caught each of its six faulty inputs
+(``spare-plan-1``, and CI). The equivalence and RTL checks proved the 7,029
+registers of the RTL; the 76 spare flip-flops drive nothing and were not
+compared.
+
+Open
+~~~~
+
+- The spare flip-flops join each unit's main clock branch. A new state bit
+  on another gated branch (the lanes' capture gates, the row unit's
+  speculation, mark and product gates, the sequencer's gate) takes a spare
+  with an AO22 as its enable, which is exact only from a free-running spare
+  or where the main branch runs whenever the other one does. The spare check
+  lists, by branch, the flip-flops with no spare on their own branch within
+  reach.
+- Every flip-flop has at least 2 groups within reach, and the median 6; a
+  fix at the ECO bound of 60 cells near the die's edges needs the groups'
+  buffers to reach further.
+- A fix that takes a spare, and a spare flip-flop stitched into a chain,
+  were not tried on a copy of the final database (design review, row 23).
+- A tap loads the tapped net by up to 9 fF, about 45 ps behind a drive-1
+  gate at SS, and release 1.5's worst paths have 10.8 ps.
+- Hold at FF is +3.9 ps, 1.3 ps below release 1.4's.
+- CI's 20-minute aim is not held on a slow run, as for release 1.4 (see
+  there).
+
 
 Release 1.4
 -----------

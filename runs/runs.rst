@@ -641,6 +641,33 @@ and macros over the core. A stage not reached is marked with a dash.
      - -
      - -
      - -
+   * - ``signoff-spare-1``
+     - 492e7fa, empty build folder
+     - ``make signoff-spare`` with ``--record``: release 1.5 from an empty build folder, SIGNOFF PASS, 29 passed; 9 own checks passed, the spare check among them
+     - +10.8
+     - 0
+     - +3.9
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 53.3% routed
+   * - ``release-7``
+     - ba1b179, build of ``signoff-spare-1``
+     - ``signoff run signoff/fwd_engine_spare.toml --release``: SIGNOFF PASS
+     - +10.8
+     - 0
+     - +3.9
+     - 0
+     - 0 in the routing check and in the deck's judged rules
+     - 53.3% routed
+   * - ``ci-12``
+     - ba1b179
+     - ``.ci/run`` on a clean clone beside ``release-7``: 18 passed in 17 min 19 s, the spare step among them
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.

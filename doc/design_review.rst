@@ -256,7 +256,9 @@ against that placement, before the first spare build.
      - high
      - The text gives SE, SI and the next SI, a shortest chain and a place
        between flip-flops of its own clock.
-     - not run: no trial fix on a copy of the final database (open)
+     - ``spare-stitch-1``: a copy of the final database with a spare
+       stitched so passes both chain checks, and one with a spare taken and
+       not stitched fails both; no routed fix was tried
    * - 24
      - The mix had no AND, OR, AO21 or OA21, the block's commonest gates.
      - medium

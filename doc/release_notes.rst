@@ -142,8 +142,10 @@ Open
 - Every flip-flop has at least 2 groups within reach, and the median 6; a
   fix at the ECO bound of 60 cells near the die's edges needs the groups'
   buffers to reach further.
-- A fix that takes a spare, and a spare flip-flop stitched into a chain,
-  were not tried on a copy of the final database (design review, row 23).
+- A spare flip-flop stitched into a chain on a copy of the final database
+  passed both chain checks, and one taken and not stitched failed both
+  (``spare-stitch-1``); those were connections alone. A routed metal-only
+  fix, and the frozen ``base_layers`` check on it, were not tried.
 - A tap loads the tapped net by up to 9 fF, about 45 ps behind a drive-1
   gate at SS, and release 1.5's worst paths have 10.8 ps.
 - Hold at FF is +3.9 ps, 1.3 ps below release 1.4's.

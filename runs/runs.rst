@@ -668,6 +668,15 @@ and macros over the core. A stage not reached is marked with a dash.
      - -
      - -
      - -
+   * - ``spare-stitch-1``
+     - 1010ee0
+     - a spare flip-flop stitched into a shortest chain on a copy of release 1.5's final database: both chain checks passed, and failed on a spare taken and not stitched
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.

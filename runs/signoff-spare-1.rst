@@ -138,5 +138,5 @@ latest clock pin is now a spare flip-flop's (``spare_g35_sdfh_0``, 67.7 ps);
 a spare flip-flop takes no data, so that skew times no path.
 
 Not checked: the spare flip-flops are off the chains, so the scan shift check
-does not shift them. A fix that takes a spare was not tried on a copy of the
-final database (design review, row 23).
+does not shift them. A routed fix that takes a spare was not tried; the
+stitching rule was tried by connections alone (``spare-stitch-1``).

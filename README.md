@@ -85,8 +85,9 @@ full. Open:
 - 1.3 starts at 69.5% utilization, against the requirements' 53%; the
   dense outline's die-area limit rules 53% out (`signoff/pending`).
 - 1.5's spare flip-flops sit on each unit's main clock branch, so a state
-  bit on another gated branch needs an AO22 as its enable; a fix that
-  takes a spare was not tried on a copy of the final database.
+  bit on another gated branch needs an AO22 as its enable. A spare was
+  stitched into a chain on a copy by connections alone (`spare-stitch-1`);
+  a routed metal-only fix was not tried.
 - 1.4's hold at FF is +5.2 ps (1.5: +3.9 ps) and its setup at SS +11.3 ps
   (1.5: +10.8 ps). Register
   copies for its operand selects (`fast-2`) gained 13 ps at global route

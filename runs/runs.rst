@@ -669,7 +669,7 @@ and macros over the core. A stage not reached is marked with a dash.
      - -
      - -
    * - ``spare-stitch-1``
-     - 1010ee0
+     - 503839e
      - a spare flip-flop stitched into a shortest chain on a copy of release 1.5's final database: both chain checks passed, and failed on a spare taken and not stitched
      - -
      - -

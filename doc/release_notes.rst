@@ -149,8 +149,9 @@ Open
 - A tap loads the tapped net by up to 9 fF, about 45 ps behind a drive-1
   gate at SS, and release 1.5's worst paths have 10.8 ps.
 - Hold at FF is +3.9 ps, 1.3 ps below release 1.4's.
-- CI's 20-minute aim is not held on a slow run, as for release 1.4 (see
-  there).
+- CI took 12 min 31 s on a quiet machine (``ci-13``) and 17 min 19 s
+  beside a release run (``ci-12``), within its 20-minute aim, but the
+  machine's rate varies (``ci-10``: 23 min 56 s for release 1.4's chain).
 
 
 Release 1.4

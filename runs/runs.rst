@@ -677,6 +677,15 @@ and macros over the core. A stage not reached is marked with a dash.
      - -
      - -
      - -
+   * - ``ci-13``
+     - a9d7ce4
+     - ``.ci/run`` on a clean clone, nothing beside it: 18 passed in 12 min 31 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.

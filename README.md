@@ -93,11 +93,11 @@ full. Open:
   copies for its operand selects (`fast-2`) gained 13 ps at global route
   and stopped at the route stage's clock pin slew limit; a tree with a leaf
   on each side of the register-file column was not tried.
-- CI meets its 20-minute aim only when the machine runs at its faster
-  rate: the same steps took 19 min 8 s (`ci-9`) and, an hour later,
-  23 min 56 s (`ci-10`). The spare build's chain, which equals the fast
-  build's up to global placement, sets it: synthesis, power grid, global
-  placement and the early sign-off.
+- CI's 20-minute aim held in the last two runs, 12 min 31 s on a quiet
+  machine (`ci-13`) and 17 min 19 s beside a release run (`ci-12`), but
+  the machine's rate varies: the same chain took 23 min 56 s in `ci-10`.
+  The spare build's chain of synthesis, power grid, global placement and
+  early sign-off sets it.
 - A sign-off run needs about 19 GB and a detailed route 17.5 GB, so a
   machine of 47 GB takes two such jobs at a time (`closure-5`).
 - 1.1's RTL match rests on 20,000 random cycles for `u_seq.hold_q`, and its

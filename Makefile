@@ -234,3 +234,38 @@ check-spares-gpl: gpl
 # the spare build's sign-off, whose frozen ports, pins, their order and the outline are release 1.0's floorplan's
 signoff-spare: floorplan spare-views
 	SIGNOFF_NAME=fwd_engine_spare SIGNOFF_BUILD=$(SPARE) scripts/signoff.sh
+
+# release 1.6: functional ECO 2 (revision 1.2, STATUS.PROFILE_VALID) on release 1.5's final database by a change of
+# metal alone, in a build of its own (specification, ECO 2). Revision 1.2's sources are revision 1.1's with the speed
+# grade's and ECO 2's patches; their synthesis alone, with release 1.5's settings, is the reference netlist.
+ECO2 ?= build/eco2
+SPARE_SETTINGS = flow/settings.tcl flow/lp/settings.tcl flow/fast/settings.tcl flow/spare/settings.tcl
+ECO2_VARS = BUILD=$(ECO2) RTL="$(addprefix $(ECO2)/src/,$(RTL))" SETTINGS="$(SPARE_SETTINGS)" CONSTRAINTS=constraints/fast
+
+.PHONY: eco2-src eco2-synth
+
+# revision 1.1's sources with the speed grade's patches, then ECO 2's
+eco2-src:
+	$(call eco1_sources,$(ECO2))
+	@for patch in $(sort $(wildcard eco/fast-*.patch)) $(sort $(wildcard eco/eco2-*.patch)); do patch -s -d $(ECO2)/src -p1 < $$patch || exit 1; done
+	@echo "$(ECO2)/src patched with $(sort $(wildcard eco/fast-*.patch)) $(sort $(wildcard eco/eco2-*.patch))"
+
+eco2-synth: eco2-src
+	@$(MAKE) --no-print-directory synth $(ECO2_VARS)
+
+.PHONY: eco2-fix eco2-views signoff-eco2
+
+# the fix on release 1.5's final database: connections, the windowed route of the nets that they touch, the final
+# database, GDS and extraction, and timing in both modes
+ECO2_SETTINGS = $(SPARE_SETTINGS) flow/eco2/settings.tcl
+ECO2_ENV = BUILD_DIR=$(ECO2) FLOW_SETTINGS=flow/eco2/settings.tcl FLOW_CONSTRAINTS=constraints/fast
+eco2-fix eco2-views: SETTINGS = $(ECO2_SETTINGS)
+eco2-fix: spare-finish eco2-synth
+	$(call stage,fix,6_final.odb,$(SPARE)/6_final.odb flow/eco2/settings.tcl flow/eco2/fix.sh flow/eco2/connect.tcl flow/eco2/route.tcl flow/eco2/check.tcl flow/eco2/picture.py flow/eco2/terms.py flow/eco2/base.sha256 flow/eco2/patch.txt flow/eco2/taken.txt flow/scripts/eco_route.tcl flow/scripts/eco_place.tcl flow/scripts/finish.tcl flow/scripts/stream.py flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/fast/func.sdc constraints/fast/shift.sdc,place route finish eco2,$(ECO2_ENV) ECO_BASE=$(SPARE) flow/eco2/fix.sh,$(ECO2))
+
+eco2-views: eco2-fix
+	$(call stage,views,views/fwd_engine_fast.lib,$(ECO2)/6_final.odb $(ECO2)/6_final.spef $(ECO2)/6_final.v $(ECO2)/6_final.gds flow/scripts/views.tcl flow/scripts/views_sdc.tcl flow/scripts/layout_picture.py constraints/fast/func.sdc constraints/fast/shift.sdc,finish,export $(ECO2_ENV); $(VIEWS_COMMAND),$(ECO2))
+
+# the fix's sign-off, whose frozen start is release 1.5's final database, and the project's own checks on it
+signoff-eco2: eco2-views
+	SIGNOFF_NAME=fwd_engine_eco2 SIGNOFF_BUILD=$(ECO2) SIGNOFF_BASE=$(SPARE) scripts/signoff.sh

@@ -13,7 +13,12 @@ measured the floorplan and grid databases, before the floorplan was settled.
 Rows 20 to 29 come from the review of release 1.5's spare-cell plan
 (specification, Spare cells), by a reviewer who had no part in it, read the
 plan, its scripts and release 1.4's placement, and measured the planned sites
-against that placement, before the first spare build.
+against that placement, before the first spare build. Rows 30 to 44 come
+from the review of revision 1.2's function and ECO 2's plan (interface
+specification, APB registers; specification, ECO 2), by a reviewer who had
+no part in them, read the RTL, the plan and its scripts, and ran the term
+proof, the scan shift check and the mask list on a trial of the fix, before
+the fix was built for release.
 
 .. list-table::
    :header-rows: 1
@@ -298,3 +303,103 @@ against that placement, before the first spare build.
      - low
      - Corrected.
      - ``runs/spare-plan-1.rst``
+   * - 30
+     - Nothing tied the fix to release 1.5 as released. A rebuilt base that
+       differed would still pass the frozen check and the mask list, and
+       the patch named generated nets without saying which net each moved pin
+       left.
+     - high
+     - The fix stage and the sign-off check the base's database, netlist and
+       GDS against release 1.5's sha256, the fix stage runs the term proof
+       on the base's netlist, and each patch line names the pin's old net,
+       which the connection script checks.
+     - ``tests/eco2/fix_faults.sh`` (a changed base, a wrong old net and
+       release 1.4's netlist each fail), the fix stage and ``make
+       signoff-eco2``
+   * - 31
+     - The interface specification put the end of a load where busy falls,
+       but busy falls one edge after ``PROFILE_VALID`` rises, so a read can
+       return busy 1 with the bit already 1.
+     - high
+     - The text gives the end of the load as the edge at which the loader
+       leaves it, and says that busy falls one edge later.
+     - the bench's load-edge checks
+   * - 32
+     - "Scores of sequences sent while the bit reads 1 are defined" is false
+       for sequences sent behind a queued profile header, which are scored
+       with the new profile while the bit still reads 1 for the old one.
+     - medium
+     - The text bounds the defined scores by the next profile header in the
+       stream.
+     - the bench's queued-header check
+   * - 33
+     - The plan said that the term proof proves ``load_start``, but its
+       check of ``net3901`` is structural.
+     - medium
+     - The plan says so, and that the equivalence check proves the rest.
+     - the sign-off's equivalence check
+   * - 34
+     - The plan miscounted the new and tapped nets and the moved pins, and
+       the long net's length, which is beyond the 50 um reach.
+     - medium
+     - Corrected, and the plan says why the long net needs no spare buffer.
+     - the release run's count from the fix's net list
+   * - 35
+     - Chain 1 changes from inverting to non-inverting, which the documents
+       did not say.
+     - medium
+     - The integration notes give release 1.6's chains and polarity.
+     - the scan shift check in ``make signoff-eco2``
+   * - 36
+     - The fix ran the final stage at six threads and loaded at eight.
+     - medium
+     - The fix's settings pin four threads throughout.
+     - the fix stage's log
+   * - 37
+     - The plan did not say which masks change.
+     - low
+     - It does, and the mask list gives them for the release.
+     - the mask list in ``make signoff-eco2``
+   * - 38
+     - The per-spare slack report printed slack in units of 1e-12 ps.
+     - low
+     - Corrected.
+     - the fix stage's report
+   * - 39
+     - The fix stage's checksum left out the placement and route settings
+       that the router reads.
+     - low
+     - Added.
+     - the Makefile
+   * - 40
+     - The connection script's comment said that a net left with one pin
+       loses its wire, but the script stops, which the spare plan's stub rule
+       does not ask for.
+     - low
+     - The comment says that such a net stops the stage. ECO 2 leaves none.
+     - none
+   * - 41
+     - Nothing asserted that a profile error comes while the load is busy,
+       on which the bit's never reading 1 after a bad load rests.
+     - low
+     - Revision 1.2's RTL asserts it.
+     - every bench run
+   * - 42
+     - The spare check's fix mode holds a taken spare to its place alone, so
+       a taken flip-flop on another clock leaf would pass it.
+     - low
+     - None in the check. The frozen ``clock_tree`` key holds every sink.
+     - the sign-off's frozen check
+   * - 43
+     - The specification cited a design review section that did not exist
+       and said "releases 1.0".
+     - low
+     - Corrected.
+     - none
+   * - 44
+     - The trial of the fix was older than some of its scripts, and its
+       sign-off ran four checks.
+     - low
+     - The release build runs the fix and every check from an empty build
+       folder.
+     - the release run

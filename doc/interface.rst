@@ -301,7 +301,7 @@ registered, it is first asserted in the access cycle.
    * - 0x000
      - ``ID``
      - read
-     - 0x46570100 (1.0), 0x46570101 (1.1)
+     - 0x46570100 (1.0), 0x46570101 (1.1), 0x46570102 (1.2)
      - block identifier and revision
    * - 0x004
      - ``STATUS``
@@ -309,8 +309,8 @@ registered, it is first asserted in the access cycle.
      - 0x00000000
      - bit 0 busy (a slot running, a packet queued or a load in progress),
        bit 1 ``PROFILE_ERROR``, bit 2 ``OPCODE_ERROR``, bit 3
-       ``OUTPUT_VALID`` (1.1 only, 0 in 1.0), bits 22:16 ``W - 1`` of the
-       loaded profile
+       ``OUTPUT_VALID`` (from 1.1, 0 in 1.0), bit 4 ``PROFILE_VALID``
+       (1.2, 0 before), bits 22:16 ``W - 1`` of the loaded profile
    * - 0x008
      - ``CONTROL``
      - write
@@ -354,13 +354,53 @@ registered, it is first asserted in the access cycle.
      - end-of-batch words sent
 
 The ``ID`` register gives the revision in its low byte (0x00 for 1.0, 0x01
-for 1.1). Revision 1.1 differs from 1.0 in ``ID`` and in ``STATUS`` bit 3
-alone. ``OUTPUT_VALID`` is the value of ``m_axis_tvalid`` at the ``core_clk``
+for 1.1, 0x02 for 1.2). Revision 1.1 differs from 1.0 in ``ID`` and in
+``STATUS`` bit 3 alone, and revision 1.2 from 1.1 in ``ID`` and in ``STATUS``
+bit 4 alone. ``OUTPUT_VALID`` is the value of ``m_axis_tvalid`` at the ``core_clk``
 edge at which the core takes the request, like the other ``STATUS`` bits, so a
 word that leaves at that edge reads as 1. It is 0 after a core reset. Read
 together with busy, it tells an engine that waits on its collector
 (``OUTPUT_VALID`` 1 over successive reads) from one that computes (busy 1,
 ``OUTPUT_VALID`` 0).
+
+``PROFILE_VALID`` (1.2) is 1 while the profile in use is complete, so that
+scores are defined. A load starts at the ``core_clk`` edge at which the loader
+takes the profile header from the head of the packet queue, which is the edge
+at which ``W - 1`` in ``STATUS`` takes the new profile's value. It ends at the
+edge at which the loader, its last word written, leaves the load. The
+sequencer leaves its load state one edge later, so busy, where nothing else
+holds it, falls one edge after the end of the load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ``PROFILE_VALID``
+   * - core reset
+     - 0 from the reset, until a later load ends with the exact beat count
+   * - a load starts
+     - 0 from that edge until the load ends
+   * - a load ends with the exact beat count
+     - 1 from that edge until the next load starts or a core reset
+   * - a load ends with another beat count (it sets ``PROFILE_ERROR``)
+     - stays 0
+   * - ``CONTROL`` clear, APB reset, opcode error, sequences and batches
+     - unchanged
+
+``PROFILE_VALID`` is read as a snapshot with the other ``STATUS`` bits, at
+the edge at which the core takes the request (rule 4 of APB wait states). A
+read that the core takes at the edge where a load starts returns the value
+from before the load together with the old ``W - 1``, and one taken at any
+later edge of the load returns 0 with the new ``W - 1``. A read taken at the
+edge where a load ends returns 0, and one taken at the next edge returns 1
+after a load with the exact beat count. Software that has sent a profile
+reads ``STATUS`` until busy is 0, and then takes ``PROFILE_VALID`` 1 as a
+complete load and 0 as a load to repeat. The sequences that follow a load
+that ended with the bit at 1, up to the next profile header in the stream,
+have defined scores. A bit that reads 1 while a later profile header is still
+queued belongs to the earlier load. Unlike the sticky ``PROFILE_ERROR``, the bit needs
+neither a ``CONTROL`` clear nor a reset after a bad load, because the next
+complete load sets it.
 
 Counters are 32 bits wide and wrap. A snapshot read copies the addressed
 register alone, at the ``core_clk`` edge at which the core takes the request,
@@ -498,6 +538,18 @@ user must not rely on one.
        core takes the request in or after the reset, together with the other
        bits of the same instant. The first ``STATUS`` read after a core reset
        returns 0 in bit 3 until a result reaches the output.
+   * - ``STATUS`` read across a core reset (1.2)
+     - The order is free, as above. The read returns ``PROFILE_VALID`` from
+       before the reset, or 0. After the reset it reads 0 until a load ends
+       with the exact beat count.
+   * - ``STATUS`` read while a profile loads (1.2)
+     - A profile header queued behind sequences does not start its load, so
+       ``PROFILE_VALID`` stays 1 while the sequences ahead of it are scored
+       with the old profile. It reads 0 from the edge after the load starts
+       and until the edge after it ends, as given under APB registers.
+   * - ``CONTROL`` clear with a profile loaded (1.2)
+     - ``PROFILE_ERROR`` and the counters are zeroed. ``PROFILE_VALID`` is not
+       changed, so after a bad load it stays 0 until a complete load.
    * - reads of two registers
      - Each has its own instant. ``RUN_COUNT`` and ``HOLD_COUNT`` read one
        after the other add up to the ``core_clk`` cycles since the counters

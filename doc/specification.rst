@@ -1674,3 +1674,226 @@ alone, and keeps every cell, place and fill cell of release 1.5. The
 sign-off's frozen key ``base_layers`` against release 1.5's final database
 holds that. The tie cells stay; a tie net that loses all its loads stays as a
 stub on the tie cell's pin.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``ID``
+     - change from the one before
+     - made as
+   * - 1.0
+     - 0x46570100
+     - none
+     - release 1.0
+   * - 1.1
+     - 0x46570101
+     - ``STATUS`` bit 3, ``OUTPUT_VALID``
+     - ECO 1 on release 1.0's database (release 1.1), then laid out anew
+       (releases 1.2 to 1.5)
+   * - 1.2
+     - 0x46570102
+     - ``STATUS`` bit 4, ``PROFILE_VALID``
+     - ECO 2 on release 1.5's final database by a change of metal alone
+       (release 1.6)
+
+Each revision's function is given in the interface specification (APB
+registers). The RTL of 1.1 and 1.2 is the released RTL with the patches
+``eco/eco1-rtl.patch`` and then ``eco/eco2-rtl.patch``, which make applies to
+a copy, so the released RTL stays as it is. Revision 1.2 adds one register,
+``u_apb.profile_good``, set at the start of a profile load and cleared by a
+profile error or a core reset, and ``PROFILE_VALID`` is ``profile_good`` while
+no load is in progress.
+
+ECO 2
+-----
+
+Release 1.6 (``fwd_engine_eco2``) is revision 1.2 made on release 1.5's final
+database by rewiring spare cells of its base layers. Every cell, fill cell and
+place of release 1.5 stays, and so do its clock tree and boundary, which the
+sign-off's frozen keys ``base_layers``, ``clock_tree``, ``ports``, ``pins``,
+``pin_order`` and ``outline`` hold against that database. The limits are
+release 1.5's (``core_clk`` at 1.111 ns). This section is the plan, written
+before the fix was built for release and corrected after its review (design
+review, rows 30 to 44).
+
+Registers that change
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1.2 synthesized alone with release 1.5's settings
+(``build/eco2/1_synth.v``) is the reference netlist. Against revision 1.1 the
+RTL changes three next-state functions and adds one register, because
+``STATUS`` bit 4 reaches only the snapshot register's bit 4 through the
+select, and ``ID`` only the APB read data:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - next state in revision 1.2
+   * - ``u_apb.profile_good`` (new, ``core_clk``)
+     - ``~core_reset & (load_start | (profile_good & ~ev_profile_error))``
+   * - ``u_apb.snapshot[4]``
+     - at a capture, bit 4 of the selected register, with ``STATUS`` bit 4
+       = ``profile_good & ~load_busy`` in place of 0
+   * - ``u_apb.s_apb_prdata[0]``, ``[1]`` (``pclk``)
+     - at an immediate read of address 0, 0 and 1 in place of 1 and 0
+
+Terms on release 1.5's netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each term is built from release 1.5's own nets. ``flow/eco2/terms.py``
+evaluates their cones on release 1.5's netlist over every combination of
+their flip-flop outputs and ports, with the cells' Liberty functions, and
+proves each net's function and each patched next state. ``load_start`` is the
+exception: its cone is too wide to tabulate, so the script checks only that
+``net3901`` buffers the gate whose output forms the loader's ``load_busy``
+next state with ``load_busy`` itself, and the equivalence check of the final
+netlist proves the rest. The ECO stage runs the script on the database that
+it starts from. The new cells' outputs go only to new nets, and four existing
+pins move onto them: ``profile_w[1]`` SI, the snapshot's AO21 input and the
+two read data D inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - release 1.5 nets tapped
+     - spare cells (group)
+   * - ``profile_good`` next state: NOR2 of ``~profile_good`` and the error
+     pulse, NOR2 of that and ``load_start``, NOR2 of that and the core reset
+     - ``ev_profile_error``, ``net3901`` (``load_start`` buffered),
+       ``net5221`` (core reset tree)
+     - 3 NOR2 (12)
+   * - ``profile_good``: its D on the next state, its QN ``~profile_good``
+     - none
+     - SDFH (12), on leaf ``clknet_leaf_10_core_clk_regs`` of the
+       free-running branch
+   * - ``~PROFILE_VALID = ~profile_good | load_busy``, the one long net
+       (110 um routed in the trial, to the APB registers' core side)
+     - ``load_busy``
+     - OR2x2 (12)
+   * - ``STATUS`` selected and ``PROFILE_VALID``: NAND3 of the complements
+       of ``request_select``, NOR2 of that and ``~PROFILE_VALID``
+     - ``u_apb._2370_`` to ``_2372_`` (``request_select`` QN)
+     - NAND3, NOR2 (36)
+   * - snapshot bit 4: OR2 of the counters' bit 4 and that term, onto the
+       A2 input of the AO21 that forms ``capture ? value : hold``
+     - ``u_apb._1338_``, which is 0 whenever ``STATUS`` is selected
+     - OR2 (36)
+   * - ``~ID read``: NOR3 of ``~setup``, ``paddr[11:6] | pwrite`` and
+       ``paddr[5:4]``, NAND3 of that, ``~paddr[2]`` and ``~paddr[3]``
+     - ``u_apb._1728_``, ``_1732_``, ``_1695_``, ``_1697_``, ``_1719_``
+     - NOR3, NAND3 (34)
+   * - read data bit 0: AND2 of its old next state and ``~ID read``
+     - ``u_apb._1811_``
+     - AND2 (34)
+   * - read data bit 1: OR2 of its old next state and
+       ``NOR2(~ID read, APB reset)``
+     - ``u_apb._1809_``, ``_3_`` (APB reset)
+     - NOR2, OR2 (34)
+
+That is 13 spare cells of three groups: group 12 (the sequencer's, beside
+the loader's ``load_busy`` register), group 36 (``core``, on the core side of
+the APB handshake) and group 34 (``apb``, on ``pclk``). No tie net reaches a
+cell outside its group. ``flow/eco2/patch.txt`` lists every pin's net after
+the fix and ``flow/eco2/taken.txt`` the taken spares, which the ECO stage
+checks against each other.
+
+The flip-flop joins chain 1 by the stitching rule of the spare plan, between
+two flip-flops of its own clock that are 0.5 um away
+(``u_unpack.profile_w[0]`` and ``[1]``): its SE moves to their ``scan_en`` net
+``net1423``, its SI to ``profile_w[0]``'s QN, and ``profile_w[1]``'s SI to its
+QN. Chain 1 grows from 877 to 878 flip-flops, the length of the five longest.
+Because each SDFH passes its data inverted to the next SI, chain 1 changes
+from inverting to non-inverting, and the tester's patterns for it follow
+(integration notes, release 1.6).
+
+Timing
+~~~~~~
+
+The new paths and the tapped nets were timed before routing on release 1.5's
+placement with estimated wires (``estimate_parasitics -placement``), with
+each spare's Liberty view. Every tap is on a net whose paths have at least
+380 ps of setup slack, against about 45 ps that a tap can cost behind a
+drive-1 gate, so no tap needs a spare buffer, and release 1.5's worst paths
+(+10.8 ps) tap nothing of the fix. The one net beyond the 50 um reach of the
+spare plan, ``~PROFILE_VALID``, is driven by the group's OR2x2 rather than
+through its buffer, because its path has about 600 ps of slack and the OR2x2
+keeps its slew within the limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - setup at SS
+     - hold at FF
+   * - ``spare_g12_sdfh_0`` D (from ``load_start``; hold on its own loop)
+     - +427.0 ps
+     - +40.1 ps
+   * - ``u_apb.snapshot[4]`` D (from ``request_select``)
+     - +609.6 ps
+     - +41.9 ps
+   * - ``u_apb.s_apb_prdata[0]`` D
+     - +931.4 ps
+     - +32.4 ps
+   * - ``u_apb.s_apb_prdata[1]`` D
+     - +927.9 ps
+     - +49.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - tapped net
+     - worst setup slack through it, before and after
+   * - ``net3901`` (``load_start``, 13 loads)
+     - +388.0 ps, +382.2 ps
+   * - ``net5221`` (core reset)
+     - +557.2 ps, +553.6 ps
+   * - ``ev_profile_error``, ``load_busy``
+     - +842.4 ps and +843.2 ps, +762.7 ps and +734.6 ps on the new paths
+   * - ``request_select`` QN, ``u_apb._1338_``
+     - +660.7 ps and more, +609.6 ps on the new path
+   * - the ``pclk`` taps and ``_3_``
+     - over +2 ns, within 50 ps of before
+
+The fix's stage times both modes on the extracted wires and fails on any miss.
+A miss could be mended only by another tap, another spare, a spare buffer or
+the routing, because no cell can be added.
+
+Routing
+~~~~~~~
+
+The ECO stage routes only the nets whose pins change: the 13 new nets, the 18
+tapped or moved-from nets, and the six tie nets that lose inputs, which keep
+their stubs to the spares left. It uses the windowed router of the ECO
+stages, which holds every other wire in place as an obstruction and writes
+the routed nets alone into the full database. The specification's ECO bound
+allows 500 rerouted nets. The router takes any layer from M2 to M7 that the
+held wires leave free, so the fix changes metal masks from M1 (the pin
+contacts) to M6 in the trial, and the mask list gives them for the release.
+
+Equivalence
+~~~~~~~~~~~
+
+The equivalence check pairs registers of the final netlist with those of
+revision 1.2's synthesis by name where they match and by function where they
+are renamed. The new register is ``u_apb.profile_good`` in synthesis and
+``spare_g12_sdfh_0`` in the layout, with the same polarity (its D is the next
+state and its QN the complement, as synthesis maps ``profile_good`` onto a
+flip-flop with an inverted output), so it is paired as a renamed register.
+The RTL match compares the same netlist with revision 1.2's RTL.
+
+After the fix
+~~~~~~~~~~~~~
+
+The spare check reads the taken list. It holds every other spare to the
+plan, the taken ones to their places, and fails on a spare taken but not
+listed and on a listed spare still tied off, and it reports the reach rule
+for the spares left. It writes the list of spares left with the views, from
+which a later fix starts. The mask list (``scripts/mask_list.py``) compares
+release 1.5's and release 1.6's GDS by XOR, one layer at a time, and fails if a
+layer below the first metal differs.

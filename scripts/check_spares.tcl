@@ -1,17 +1,22 @@
 # usage: openroad -no_init -exit scripts/check_spares.tcl, with CHECK_DB naming a database of the spare build (default
 # build/spare/6_final.odb), CHECK_OUT the report and CHECK_LIST, where given, the spare list for a later fix;
-# CHECK_TREE=0 accepts a spare flip-flop on its clock's net where no tree is built.
+# CHECK_TREE=0 accepts a spare flip-flop on its clock's net where no tree is built; CHECK_TAKEN names the list of
+# spares that a metal-only fix takes, one instance name a line, for the fix mode below.
 # Holds the spare cells to their plan (specification, Spare cells): every planned spare is there, on its planned site
 # and orientation, fixed, of its planned master; every input is on a tie cell of its group at the planned level and a
 # spare flip-flop's clock pin on a leaf of its planned clock; no spare output and no tie net drives anything else; no
 # cell outside the plan bears the spare prefix; and every flip-flop of the block lies within the reach of a group with a
 # spare flip-flop on its clock, by Manhattan distance and on the same side of the macros. It fails on any miss and
 # on anything that it cannot read.
+# In the fix mode a listed spare is held to its place, master, fixed status and dont_touch alone, and must be off its
+# plan's tie-off; a listed tie cell's net may feed cells outside its group. Every other spare is held to the whole plan,
+# the reach is reported for the spare flip-flops left without failing, and the spare list holds the spares left.
 set db_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/spare/6_final.odb"}]
 set out_file [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/spare/reports/spare_check.txt"}]
 set tree [expr {![info exists ::env(CHECK_TREE)] || $::env(CHECK_TREE) ne "0"}]
+set taken_file [expr {[info exists ::env(CHECK_TAKEN)] ? $::env(CHECK_TAKEN) : ""}]
 source flow/spare/settings.tcl
-foreach file [list $db_file flow/spare/cells.txt flow/spare/ties.txt] {
+foreach file [concat [list $db_file flow/spare/cells.txt flow/spare/ties.txt] [expr {$taken_file eq "" ? {} : [list $taken_file]}]] {
   if {![file exists $file]} {
     puts "check_spares: FAIL, $file is missing"
     exit 1
@@ -24,6 +29,12 @@ set failures {}
 set lines {}
 proc fail {message} {
   lappend ::failures $message
+}
+proc off_plan {message} {
+  incr ::off
+  if {!$::listed} {
+    fail $message
+  }
 }
 proc um {value} {
   return [expr {$value / double($::dbu)}]
@@ -79,6 +90,30 @@ foreach line $plan {
   dict set planned [lindex $line 0] 1
 }
 
+# spares taken by the fix
+set fix [expr {$taken_file ne ""}]
+set taken [dict create]
+if {$fix} {
+  set file [open $taken_file]
+  set text [read $file]
+  close $file
+  foreach line [split $text \n] {
+    set name [string trim [lindex [split $line #] 0]]
+    if {$name eq ""} continue
+    if {![regexp {^\w+$} $name]} {
+      puts "check_spares: FAIL, unreadable line in $taken_file: $line"
+      exit 1
+    }
+    if {[dict exists $taken $name]} {
+      fail "$name is listed twice in $taken_file"
+    }
+    if {![dict exists $planned $name]} {
+      fail "$name in $taken_file is not a planned spare"
+    }
+    dict set taken $name 1
+  }
+}
+
 # macros, which no spare may come within the plan's clearance of
 set spare_clearance 6.0
 set clearance [expr {round($spare_clearance * $dbu)}]
@@ -96,6 +131,10 @@ set spare_flops {}
 foreach line $plan {
   lassign $line name master_name group unit kind clock x y orient
   dict incr counts "$group $kind"
+  set listed [dict exists $taken $name]
+  set off 0
+  set tied 1
+  set outside 0
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     fail "$name is missing"
@@ -148,7 +187,8 @@ foreach line $plan {
       set others [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
       if {$kind ni {tiehi tielo}} {
         if {$others > 0} {
-          fail "$name/$pin drives $others loads on [$net getName]"
+          off_plan "$name/$pin drives $others loads on [$net getName]"
+          set tied 0
         }
         continue
       }
@@ -163,7 +203,12 @@ foreach line $plan {
         set load_name [[$load getInst] getName]
         if {$load_name eq $name} continue
         if {![dict exists $planned $load_name] || ![string match spare_${group}_* $load_name]} {
-          fail "tie net [$net getName] of $name drives $load_name/[[$load getMTerm] getName], outside group $group"
+          set outside 1
+          if {$fix} {
+            off_plan "tie net [$net getName] of $name drives $load_name/[[$load getMTerm] getName], outside group $group, and $name is not listed in $taken_file"
+          } else {
+            fail "tie net [$net getName] of $name drives $load_name/[[$load getMTerm] getName], outside group $group"
+          }
         }
       }
       continue
@@ -171,23 +216,24 @@ foreach line $plan {
     if {$pin eq "CLK"} {
       if {$net eq "NULL"} {
         fail "$name/CLK is on no clock"
+        incr off
         continue
       }
       set root [clock_root $net]
       set wanted [expr {$clock eq "pclk" ? "pclk" : "core_clk"}]
       if {$root ne $wanted} {
-        fail "$name/CLK is on [$net getName], whose clock is '$root', planned $wanted"
+        off_plan "$name/CLK is on [$net getName], whose clock is '$root', planned $wanted"
       }
       if {!$tree && ([$net getName] eq $clock || ($clock eq "core_clk_regs" && [$net getName] eq "core_clk"))} {
         set leaf $clock
         continue
       }
       if {![regexp "^clknet_(leaf_\[0-9\]+_|\[0-9_\]+__leaf_)[string map {. \\.} $clock]\$" [$net getName]]} {
-        fail "$name/CLK is on [$net getName], not on a leaf of $clock"
+        off_plan "$name/CLK is on [$net getName], not on a leaf of $clock"
       }
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && [[$load getMTerm] getName] ne "CLK"} {
-          fail "$name/CLK is on [$net getName], which also drives [[$load getInst] getName]/[[$load getMTerm] getName]"
+          off_plan "$name/CLK is on [$net getName], which also drives [[$load getInst] getName]/[[$load getMTerm] getName]"
           break
         }
       }
@@ -198,13 +244,15 @@ foreach line $plan {
         lassign [inst_centre [$driver getInst]] lx ly
         set leaf_distance [expr {abs($lx - $fx) + abs($ly - $fy)}]
         if {$leaf_distance > round($cts(cluster_diameter) * $dbu)} {
-          fail [format "%s is %.1f um from its leaf buffer, over a leaf's diameter of %.0f um" $name [um $leaf_distance] $cts(cluster_diameter)]
+          off_plan [format "%s is %.1f um from its leaf buffer, over a leaf's diameter of %.0f um" $name [um $leaf_distance] $cts(cluster_diameter)]
         }
       }
       continue
     }
     if {$net eq "NULL"} {
       fail "$name/$pin is open"
+      incr off
+      set tied 0
       continue
     }
     set driver [$net getFirstOutput]
@@ -216,8 +264,22 @@ foreach line $plan {
     set level [dict get $ties $master_name $pin]
     set tie [expr {$level ? "spare_${group}_tiehi" : "spare_${group}_tielo"}]
     if {$driver_name ne $tie || [llength [$net getBTerms]]} {
-      fail "$name/$pin is on [$net getName], driven by '$driver_name', not on $tie"
+      off_plan "$name/$pin is on [$net getName], driven by '$driver_name', not on $tie"
+      set tied 0
     }
+  }
+
+  # taken and listed, or neither
+  if {$listed} {
+    if {$kind in {tiehi tielo} && !$outside} {
+      fail "$name is listed in $taken_file but its tie net feeds its own group alone"
+    } elseif {$kind ni {tiehi tielo} && $tied} {
+      fail "$name is listed in $taken_file but still tied off as planned"
+    }
+    continue
+  }
+  if {$fix && $off} {
+    fail "$name is connected off its plan but not listed in $taken_file"
   }
   if {$kind eq "sdfh"} {
     lappend spare_flops [list $inst [expr {$clock eq "pclk" ? "pclk" : "core_clk"}] $group]
@@ -245,6 +307,7 @@ set worst 0
 set worst_name ""
 set flops 0
 set beyond 0
+set short {}
 set centres {}
 foreach item $spare_flops {
   lassign $item inst clock group
@@ -288,6 +351,10 @@ foreach inst [$block getInsts] {
   }
   if {$best eq "" || $best > $reach} {
     incr beyond
+    if {$fix} {
+      lappend short [format "%s (%s) %s" $name $clock [expr {$best eq "" ? "none on its side" : [format "%.1f um" [um $best]]}]]
+      continue
+    }
     if {$beyond <= 20} {
       fail [format "%s (%s) has no spare flip-flop on its clock within %.0f um: %s" $name $clock $cts(spare_reach) [expr {$best eq "" ? "none on its side" : [format "%.1f um" [um $best]]}]]
     }
@@ -298,7 +365,7 @@ foreach inst [$block getInsts] {
     set worst_name $name
   }
 }
-if {$beyond > 20} {
+if {!$fix && $beyond > 20} {
   fail "[expr {$beyond - 20}] more flip-flops beyond reach"
 }
 if {$flops == 0} {
@@ -308,13 +375,29 @@ if {$flops == 0} {
 # report
 set report [open $out_file w]
 puts $report "spare cells of $db_file against flow/spare/cells.txt"
+if {$fix} {
+  set taken_kinds [dict create]
+  foreach line $plan {
+    if {[dict exists $taken [lindex $line 0]]} {
+      dict incr taken_kinds [lindex $line 4]
+    }
+  }
+  puts $report "taken by the fix in $taken_file: [dict size $taken] spares[expr {[dict size $taken_kinds] ? ", [join [lmap {kind count} $taken_kinds {string cat $count " " $kind}] {, }]" : ""}], held to their places alone"
+}
 set kinds [dict create]
 dict for {key count} $counts {
   dict incr kinds [lindex $key 1] $count
 }
 puts $report "planned: [llength $plan] cells in [llength [lsort -unique [lmap line $plan {lindex $line 2}]]] groups, [join [lmap {kind count} $kinds {string cat $count " " $kind}] {, }]"
 puts $report [format "spare-prefixed cells in the database: %.2f um2" $spare_area]
-puts $report [format "reach: %d flip-flops, the farthest %.1f um from a spare flip-flop on its clock (%s), rule %.0f um" $flops [um $worst] $worst_name $cts(spare_reach)]
+if {$fix} {
+  puts $report [format "reach of the spare flip-flops left: %d flip-flops, the farthest within the rule %.1f um from a spare flip-flop on its clock (%s), rule %.0f um; %d beyond it, listed below, which the fix mode reports and does not fail" $flops [um $worst] $worst_name $cts(spare_reach) $beyond]
+  foreach miss $short {
+    puts $report "  beyond reach: $miss"
+  }
+} else {
+  puts $report [format "reach: %d flip-flops, the farthest %.1f um from a spare flip-flop on its clock (%s), rule %.0f um" $flops [um $worst] $worst_name $cts(spare_reach)]
+}
 if {[llength $group_counts]} {
   set sorted [lsort -integer $group_counts]
   set histogram [dict create]
@@ -333,7 +416,12 @@ foreach failure $failures {
 close $report
 if {[info exists ::env(CHECK_LIST)]} {
   set list [open $::env(CHECK_LIST) w]
-  puts $list "# spare cells of release 1.5, written by scripts/check_spares.tcl from $db_file"
+  if {$fix} {
+    puts $list "# spare cells of release 1.5 left after the fix in $taken_file, written by scripts/check_spares.tcl from $db_file"
+    puts $list "# taken: [dict size $taken] of [llength $plan] planned spares, left out of this list"
+  } else {
+    puts $list "# spare cells of release 1.5, written by scripts/check_spares.tcl from $db_file"
+  }
   puts $list "# kind, name, group, dont_touch, unit, x and y of the cell's south-west corner (um), orientation, clock leaf"
   foreach line $lines {
     puts $list $line

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # the sign-off command on the built design, then the project's own checks beyond it.
-# SIGNOFF_NAME picks the configuration (fwd_engine, fwd_engine_eco1, fwd_engine_lp, fwd_engine_dense, fwd_engine_fast or
-# fwd_engine_spare) and SIGNOFF_BUILD its build folder.
+# SIGNOFF_NAME picks the configuration (fwd_engine, fwd_engine_eco1, fwd_engine_lp, fwd_engine_dense, fwd_engine_fast,
+# fwd_engine_spare or fwd_engine_eco2) and SIGNOFF_BUILD its build folder.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,6 +27,19 @@ if [ "$config" = fwd_engine_spare ]; then
     export FLOW_SETTINGS=flow/spare/settings.tcl FLOW_CONSTRAINTS=constraints/fast
     hold_limit=3000
     spares=1
+fi
+
+# release 1.6: the fix on release 1.5's final database, whose taken spares the spare check reads, and whose masks are
+# listed against release 1.5's GDS
+taken=
+masks=
+if [ "$config" = fwd_engine_eco2 ]; then
+    export FLOW_SETTINGS=flow/eco2/settings.tcl FLOW_CONSTRAINTS=constraints/fast
+    hold_limit=3000
+    spares=1
+    taken=flow/eco2/taken.txt
+    base=${SIGNOFF_BASE:-build/spare}
+    masks=$base/6_final.gds
 fi
 
 passed=0
@@ -64,7 +77,12 @@ if [ -n "$hold_limit" ]; then
 fi
 if [ -n "$spares" ]; then
     step spares env CHECK_DB=$build/6_final.odb CHECK_OUT=$work/spare_check.txt CHECK_LIST=$build/views/fwd_engine_spares.txt \
-        openroad -no_init -no_splash -exit scripts/check_spares.tcl
+        CHECK_TAKEN=$taken openroad -no_init -no_splash -exit scripts/check_spares.tcl
+fi
+if [ -n "$masks" ]; then
+    step base sh -c "cd $base && sha256sum --check --strict" < flow/eco2/base.sha256
+    step masks klayout -zz -r scripts/mask_list.py -rd before=$masks -rd after=$build/6_final.gds \
+        -rd out=$build/views/fwd_engine_masks.txt -rd threads=4
 fi
 step scan env CHECK_WORK=$work/scan scripts/scan_shift.sh $build/6_final.v
 step views env CHECK_BUILD=$build CHECK_WORK=$work/views openroad -no_init -no_splash -exit scripts/check_views.tcl

@@ -546,6 +546,39 @@ and vias alone. The cells, their places and the fill stay those of release
 1.5, which the sign-off's frozen key ``base_layers`` holds against release
 1.5's final database, and the new views replace 1.5's at the chip.
 
+Revision 1.2 by metal alone (release 1.6)
+-----------------------------------------
+
+Release 1.6 (``fwd_engine_eco2``) is revision 1.2 made on release 1.5's final
+database by rewiring 13 of its spare cells (specification, ECO 2). It
+replaces release 1.5 at the chip as a drop-in. Its ports, pin places, pin
+order, outline, supply straps, keep-out and every cell, place and fill cell
+are release 1.5's, and ``make eco2-views`` writes the same views as 1.5's
+into ``build/eco2/views``. The sign-off adds the list of spares left,
+``fwd_engine_spares.txt``, from which a later fix starts, and the mask list,
+``fwd_engine_masks.txt``.
+
+Software sees two changes (interface specification, APB registers): ``ID``
+reads 0x46570102, and ``STATUS`` bit 4 is ``PROFILE_VALID``. After sending a
+profile, software reads ``STATUS`` until busy is 0 and then takes
+``PROFILE_VALID`` 1 as a complete load and 0 as a load to send again. A bad
+load no longer needs a reset, a reload and a ``CONTROL`` clear to be told
+apart from a good one, and the bit is not sticky, so a complete load after a
+bad one sets it. Software written for 1.1 that ignores bit 4 of ``STATUS``
+and the low byte of ``ID`` works unchanged.
+
+The fix changes metal masks alone. The masks that differ from release 1.5's
+are listed, with their counts of differing shapes, in
+``fwd_engine_masks.txt``; every layer below M1 is unchanged, which the mask
+list checks. The base masks of release 1.5 serve release 1.6.
+
+Scan stays eight chains with one lockup latch. The new flip-flop joins chain
+1 after ``u_unpack.profile_w[0]``, so chain 1 grows from 877 to 878 flip-flops
+and passes its data without inversion. In release 1.6 chains 0 and 2 hold 877
+flip-flops and invert their data, and chains 1 and 3 to 7 hold 878 and do
+not. A tester's patterns for chain 1 change with it.
+
+
 Estimates
 ---------
 

@@ -11,6 +11,129 @@ have a typical view only and a 10% cell derate stands in for the missing
 corners (integration notes, Estimates). Every figure below names the run that
 made it.
 
+Release 1.6
+-----------
+
+Release 1.6 is ``fwd_engine_eco2``: revision 1.2, which adds ``STATUS`` bit
+4 ``PROFILE_VALID`` and reads ``ID`` as 0x46570102 (interface specification,
+APB registers), made on release 1.5's final database by rewiring 13 of its
+spare cells, a change of metal and vias alone (specification, ECO 2). Every
+cell, fill cell and place of release 1.5 stays, as do its clock tree, ports,
+pins, pin order and outline, which the sign-off's frozen keys hold against
+release 1.5's final database with 0 changes each. It replaces release 1.5 at
+the chip as a drop-in; its abstract and constraints views are 1.5's byte for
+byte. In a clean checkout with an empty build folder, release 1.5 was built
+first to its released sha256 (11 of 11 equal to ``release-7``), then the fix
+and ``make signoff-eco2`` ran to SIGNOFF PASS with every own check passing
+(run ``signoff-eco2-1``), and the release run ``release-8`` ended in SIGNOFF
+PASS under ``--release``.
+
+Changes
+~~~~~~~
+
+- Revision 1.2's RTL and bench are ``eco/eco2-rtl.patch`` and
+  ``eco/eco2-bench.patch``, which make applies after ECO 1's to a copy in
+  ``build/eco2/src``. The reference model gives ``profile_valid``. The bench
+  checks the bit on every ``STATUS`` read, at the exact edges where a load
+  starts and ends, after short, long, header-only and opcode-error packets,
+  ``CONTROL`` clears and both resets, and under 30% input gaps and output
+  backpressure, with scores bit-exact.
+- A configuration of its own (``signoff/fwd_engine_eco2.toml``, on the locked
+  ``fwd_engine_eco2`` limits, which equal release 1.5's), a build in
+  ``build/eco2`` (``make eco2-src``, ``eco2-synth``, ``eco2-fix``,
+  ``eco2-views``, ``signoff-eco2``) and settings in ``flow/eco2``.
+- The fix stage (``flow/eco2/fix.sh``) checks the base against release 1.5's
+  sha256, proves the tapped nets' functions on its netlist
+  (``flow/eco2/terms.py``), makes the connections of ``flow/eco2/patch.txt``,
+  routes the 37 nets that they touch with every other wire held in place,
+  writes the final database, GDS and parasitics, and times both modes.
+- The spare check reads the fix's list of taken spares
+  (``flow/eco2/taken.txt``), holds every other spare to the plan, and writes
+  the list of spares left with the views. The mask list
+  (``scripts/mask_list.py``) compares release 1.5's and 1.6's GDS layer by
+  layer and fails if a layer below M1 differs. Both are own checks of
+  ``make signoff-eco2``, and each new failure was shown on a bad input
+  (``tests/spares/fix_faults.sh``, ``tests/masks/faults.sh``,
+  ``tests/eco2/fix_faults.sh``).
+- CI runs revision 1.2's bench on its RTL.
+
+Results
+~~~~~~~
+
+Figures of ``signoff-eco2-1`` against release 1.5 (``signoff-spare-1``,
+equal to ``release-7``); the run record has the full table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.5
+     - 1.6
+     - target
+   * - setup at SS
+     - +10.8 ps
+     - +10.8 ps
+     - at least 0
+   * - hold at SS, TT and FF, both modes
+     - +13.6, +8.4, +3.9 ps
+     - +13.9, +8.6, +4.1 ps
+     - at least 0
+   * - workload power, leakage
+     - 83.18 mW, 1.036 mW
+     - 83.18 mW, 1.036 mW
+     - at most 85.5 mW
+   * - cells added, removed, resized, moved
+     - -
+     - 0, 0, 0, 0
+     - 0 each
+   * - nets rerouted
+     - -
+     - 37
+     - at most 500
+   * - wire length
+     - 484,502 um
+     - 484,795 um
+     - -
+   * - spares taken, left
+     - 0, 1,068
+     - 13, 1,055
+     - -
+   * - farthest flip-flop from a spare flip-flop left on its clock
+     - 28.7 um
+     - 28.7 um
+     - at most 50 um
+   * - static IR drop, VDD / VSS
+     - 1.02% / 1.42%
+     - 1.02% / 1.42%
+     - at most 2% per rail
+   * - clock skew at the flip-flops, ``core_clk`` and ``pclk``
+     - 42.0, 6.5 ps
+     - 42.0, 6.6 ps
+     - -
+   * - masks changed
+     - -
+     - M1 to M6 and V1 to V5, 11 layers
+     - none below M1
+
+The equivalence and RTL checks proved every register, the new flip-flop
+among them, which the equivalence check paired with ``u_apb.profile_good``
+although it keeps its spare name. The 12 hand-made mutants of the new logic
+were all caught by the bench (``tests/eco2/mutants.sh``).
+
+Open
+~~~~
+
+- The sign-off's drawn sample of mutants did not fall on the new logic; the
+  hand-made mutants cover it.
+- Chain 1 now passes its data without inversion (integration notes,
+  release 1.6).
+- The fix's one long net, ``~PROFILE_VALID`` (110 um), is beyond the spare
+  plan's 50 um reach; its path has about 600 ps of slack.
+- ``flow/scripts/eco_picture.py``, which ECO 1's stage runs, ends with status
+  0 when it finds no cell to mark, because KLayout takes ``SystemExit`` as
+  success; release 1.1 rebuilds through it, so it is left as it is, and the
+  fix's own picture script raises an error instead.
+
 Release 1.5
 -----------
 

@@ -50,6 +50,23 @@ fwd_engine_eco1,setup_slack_ns,0.029618
 fwd_engine_eco1,synth_cells,76862
 fwd_engine_eco1,timed_endpoints,31004
 fwd_engine_eco1,wire_length_um,492910
+fwd_engine_eco2,bench_cells_per_cycle,3.5795
+fwd_engine_eco2,bench_cycles,173906
+fwd_engine_eco2,bench_workload_end_ns,192994
+fwd_engine_eco2,bench_workload_start_ns,2043.3
+fwd_engine_eco2,cell_area_um2,10000.1
+fwd_engine_eco2,core_area_um2,36960.6
+fwd_engine_eco2,die_area_um2,37807.5
+fwd_engine_eco2,excepted_endpoints,886
+fwd_engine_eco2,exceptions,18
+fwd_engine_eco2,hold_slack_ns,0.004064
+fwd_engine_eco2,max_delays_ns,16.111
+fwd_engine_eco2,period_ns,1.111
+fwd_engine_eco2,power_mw,83.176
+fwd_engine_eco2,setup_slack_ns,0.010768
+fwd_engine_eco2,synth_cells,76929
+fwd_engine_eco2,timed_endpoints,30960
+fwd_engine_eco2,wire_length_um,484795
 fwd_engine_fast,bench_cells_per_cycle,3.5795
 fwd_engine_fast,bench_cycles,173906
 fwd_engine_fast,bench_workload_end_ns,192994

@@ -558,6 +558,38 @@ into ``build/eco2/views``. The sign-off adds the list of spares left,
 ``fwd_engine_spares.txt``, from which a later fix starts, and the mask list,
 ``fwd_engine_masks.txt``.
 
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - ``core_clk``, ``pclk``, scan shift, port budgets
+     - 1.111 ns, 5 ns, 100 MHz, west 500 ps, east 625 ps, APB 2.25 ns
+     - unchanged
+   * - abstract, constraints views
+     - ``fwd_engine.lef``, ``fwd_engine_func.sdc``, ``fwd_engine_shift.sdc``
+     - byte-equal to release 1.5's
+   * - Liberty views, netlist, parasitics, GDS
+     - release 1.5's
+     - new, to be used at the chip
+   * - workload power, one engine, of it leakage
+     - 83.18 mW, 1.036 mW
+     - 83.18 mW, 1.036 mW
+   * - static IR drop at TT, VDD / VSS
+     - 1.02% / 1.42%
+     - 1.02% / 1.42%
+   * - setup at SS, hold at FF
+     - +10.8 ps, +3.9 ps
+     - +10.8 ps, +4.1 ps
+   * - masks
+     - -
+     - M1 to M6 and V1 to V5 change; every layer below M1 is release 1.5's
+
+Figures are those of run ``signoff-eco2-1``. The Liberty views differ from
+1.5's by the new paths and the rerouted nets, so the chip's timing must use
+1.6's.
+
 Software sees two changes (interface specification, APB registers): ``ID``
 reads 0x46570102, and ``STATUS`` bit 4 is ``PROFILE_VALID``. After sending a
 profile, software reads ``STATUS`` until busy is 0 and then takes

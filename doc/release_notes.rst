@@ -55,7 +55,8 @@ Changes
   ``make signoff-eco2``, and each new failure was shown on a bad input
   (``tests/spares/fix_faults.sh``, ``tests/masks/faults.sh``,
   ``tests/eco2/fix_faults.sh``).
-- CI runs revision 1.2's bench on its RTL.
+- CI runs revision 1.2's bench on its RTL, and passed in 15 min 20 s beside
+  the release run (``ci-14``).
 
 Results
 ~~~~~~~
@@ -123,8 +124,13 @@ were all caught by the bench (``tests/eco2/mutants.sh``).
 Open
 ~~~~
 
-- The sign-off's drawn sample of mutants did not fall on the new logic; the
-  hand-made mutants cover it.
+- The sign-off's drawn sample of mutants did not fall on the new logic, nor
+  did three review draws (``--seed 1`` to ``3``); the 12 hand-made mutants of
+  ``tests/eco2/mutants.sh`` cover it. The review draw of seed 1 caught 23 of
+  30 mutants over all modules, under the 85% bar. Its survivors, and those
+  of seeds 2 and 3, lie in revision 1.1's unchanged floating-point corners,
+  clock gates, a lane, row and macro data bit, and four control terms of the
+  sequencer and loader; no test was written for them (``eco2-trial-1``).
 - Chain 1 now passes its data without inversion (integration notes,
   release 1.6).
 - The fix's one long net, ``~PROFILE_VALID`` (110 um), is beyond the spare

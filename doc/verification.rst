@@ -549,6 +549,53 @@ pass. No drawn mutant lies on the new bit. The bench does not model the exact
 edge at which the core takes a request, so a bit 3 taken one edge early or
 late within the access is not caught.
 
+Revision 1.2 (ECO 2)
+--------------------
+
+Revision 1.2's bench is a patch too (``eco/eco2-bench.patch``), applied after
+ECO 1's patches and the revision 1.2 RTL patch by ``make eco2-src``. It keeps
+the twelve runs. The model gives ``profile_valid``, and the bench works the
+bit's value out from the profile beats that it sends: a load starts after its
+header is taken and no later than its first data beat, ends no earlier than
+its last beat, has ended once busy reads 0, and ``W - 1`` changes at its
+start. Each ``STATUS`` read is then classed as one that must read 0, one that
+must read 1, or one that may read either (not checked), and read data and
+``ID`` (0x46570102) are checked as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - added checks
+   * - ``edges``
+     - Reads aimed at the exact ``core_clk`` edge where a load starts (old
+       ``W - 1`` with the old bit, then the new ``W - 1`` with 0) and where
+       one ends (0 with busy 1, then 1 with busy 1, then 1 with busy 0), in
+       five trials. Then short, long and header-only packets, opcode errors
+       and ``CONTROL`` clears in turn, each against its exact ``STATUS``.
+   * - ``batches``
+     - The batches case again after a core reset, under 30% input gaps and
+       30% output backpressure, with ``STATUS`` read back to back and scores
+       bit-exact: reads before the first load, in loads, after them and
+       while a reload waits behind sequences must all occur.
+   * - ``resets``
+     - Three core resets after complete loads, each with a read at the first
+       edge that the core allows (0x00000000), and three APB resets alone
+       while results flow, each first access waiting 8 or 7 states and
+       reading the bit as 1.
+   * - every run
+     - ``ID`` and bit 4 of every ``STATUS`` read, as above.
+
+The twelve runs take 9.2 s together, against 8.4 s for ECO 1's bench. Twelve
+hand-made mutants of the new logic (``tests/eco2/mutants.sh``: the reset
+lost, each branch changed, the load mask removed, the bit moved to 3 or 5,
+stuck at 0 or 1, cleared by ``CONTROL`` or an APB reset, the old ``ID``) were
+each caught. No mutant of the sign-off's drawn samples lies on the new logic
+(``eco2-trial-1``). The exact end edge is aimed only for complete loads, the
+exact start edge only on an idle engine, and reads that may read either value
+are not checked.
+
 Own checks
 ----------
 
@@ -675,6 +722,25 @@ once on a deliberately broken input and failed.
        estimates
      - the clock tree database of run ``route-3``, whose memories hung on
        register leaves (113.4 ps at ``u_unpack.tr_addr[1]/CLK``)
+   * - ``scripts/check_spares.tcl`` with ``CHECK_TAKEN``
+     - after a fix, every spare not taken held to the plan, the taken ones to
+       their places; the spares left and their reach listed
+     - a spare taken but not listed, a listed spare still tied off, a tie
+       net driving outside its group with its tie cell unlisted, a listed
+       name that is no spare, an unreadable line and a missing list
+       (``tests/spares/fix_faults.sh``)
+   * - ``scripts/mask_list.py``
+     - two GDS files compared by XOR, layer by layer; every layer named by
+       the kit's map, none below M1 different
+     - release 1.4's GDS against 1.5's (Gate, GCut, Active, LIG, LISD, V0,
+       SDT, SLVT and LVT differ), a gate shape added, an unnamed layer, two
+       top cells, renamed tops and a cut file (``tests/masks/faults.sh``)
+   * - ``flow/eco2/terms.py`` and the fix stage's guards
+     - the functions of the nets that ECO 2 taps and the patched next states
+       on the base's netlist; the base's sha256 against release 1.5's; each
+       patch line's old net; the taken list against the patch
+     - the ``~setup`` inverter made a buffer, a base changed by one byte, a
+       wrong old net and a short taken list (``tests/eco2/fix_faults.sh``)
 
 Continuous integration runs ``make check`` on a clean checkout, and
 ``make signoff`` runs on a full build. The table gives where each check runs.

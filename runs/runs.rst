@@ -686,6 +686,42 @@ and macros over the core. A stage not reached is marked with a dash.
      - -
      - -
      - -
+   * - ``eco2-trial-1``
+     - ba7e442 and f1c3919, on a copy of release 1.5
+     - ECO 2 planned by estimated wires, tried, then ``make signoff-eco2``: every check passed but ``record``, all 10 own checks passed; fix outputs byte-equal to ``signoff-eco2-1``'s; review draws of mutants
+     - +10.8
+     - 0
+     - +4.1
+     - -
+     - 0 in the routing check and in the deck's judged rules
+     - 53.3% routed
+   * - ``signoff-eco2-1``
+     - 6b8e7b4 then f1c3919, empty build folder
+     - release 1.5 from an empty build folder (11 of 11 sha256 equal to ``release-7``), then the fix and ``make signoff-eco2`` with ``--record``: SIGNOFF PASS, 29 passed; 10 own checks passed
+     - +10.8
+     - 0
+     - +4.1
+     - -
+     - 0 in the routing check and in the deck's judged rules
+     - 53.3% routed
+   * - ``release-8``
+     - 7e52041, build of ``signoff-eco2-1``
+     - ``signoff run signoff/fwd_engine_eco2.toml --release``: SIGNOFF PASS, 30 passed, record 19 of 19
+     - +10.8
+     - 0
+     - +4.1
+     - -
+     - 0 in the routing check and in the deck's judged rules
+     - 53.3% routed
+   * - ``ci-14``
+     - 7e52041
+     - ``.ci/run`` on a clean clone beside ``release-8``: 20 passed in 15 min 20 s, revision 1.2's bench among them
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.

@@ -61,3 +61,53 @@ max = 0
 [[goal]]
 figure = "drc_violations"
 max = 0
+
+# the hand-made mutants of revision 1.2's new logic (tests/eco2/mutants.py), as patches of its RTL in build/eco2/src
+# written by tests/eco2/make_faults.py: each must turn the bench from passing to failing
+[[fault]]
+patch = "tests/eco2/faults/reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/eco2/faults/start_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/eco2/faults/error_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/eco2/faults/no_mask.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/eco2/faults/mask_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/eco2/faults/bit3.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/eco2/faults/bit5.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/eco2/faults/stuck0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/eco2/faults/stuck1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/eco2/faults/clear_clears.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/eco2/faults/apb_reset_clears.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/eco2/faults/id_old.patch"
+fails = "bench"

@@ -25,8 +25,11 @@ the chip as a drop-in; its abstract and constraints views are 1.5's byte for
 byte. In a clean checkout with an empty build folder, release 1.5 was built
 first to its released sha256 (11 of 11 equal to ``release-7``), then the fix
 and ``make signoff-eco2`` ran to SIGNOFF PASS with every own check passing
-(run ``signoff-eco2-1``), and the release run ``release-8`` ended in SIGNOFF
-PASS under ``--release``.
+(run ``signoff-eco2-1``). Release 1.6 is commit f424789, on which the release
+run ``release-9`` ended in SIGNOFF PASS under ``--release`` on the same
+databases, with the hand-made mutants of the new logic among its faults;
+that run lists the views' sha256. The release run ``release-8`` at 7e52041,
+without those faults, passed too.
 
 Changes
 ~~~~~~~
@@ -119,14 +122,15 @@ equal to ``release-7``); the run record has the full table.
 The equivalence and RTL checks proved every register, the new flip-flop
 among them, which the equivalence check paired with ``u_apb.profile_good``
 although it keeps its spare name. The 12 hand-made mutants of the new logic
-were all caught by the bench (``tests/eco2/mutants.sh``).
+(``tests/eco2/mutants.py``) are the sign-off's faults, and the bench caught
+each of them in the release run.
 
 Open
 ~~~~
 
 - The sign-off's drawn sample of mutants did not fall on the new logic, nor
-  did three review draws (``--seed 1`` to ``3``); the 12 hand-made mutants of
-  ``tests/eco2/mutants.sh`` cover it. The review draw of seed 1 caught 23 of
+  did three review draws (``--seed 1`` to ``3``); the 12 hand-made mutants,
+  the sign-off's faults, cover it. The review draw of seed 1 caught 23 of
   30 mutants over all modules, under the 85% bar. Its survivors, and those
   of seeds 2 and 3, lie in revision 1.1's unchanged floating-point corners,
   clock gates, a lane, row and macro data bit, and four control terms of the

@@ -588,10 +588,12 @@ must read 1, or one that may read either (not checked), and read data and
      - ``ID`` and bit 4 of every ``STATUS`` read, as above.
 
 The twelve runs take 9.2 s together, against 8.4 s for ECO 1's bench. Twelve
-hand-made mutants of the new logic (``tests/eco2/mutants.sh``: the reset
+hand-made mutants of the new logic (``tests/eco2/mutants.py``: the reset
 lost, each branch changed, the load mask removed, the bit moved to 3 or 5,
 stuck at 0 or 1, cleared by ``CONTROL`` or an APB reset, the old ``ID``) were
-each caught. No mutant of the sign-off's drawn samples lies on the new logic
+each caught, both by ``tests/eco2/mutants.sh`` and as the sign-off's faults,
+patches of the RTL in ``tests/eco2/faults`` that ``tests/eco2/make_faults.py``
+writes. No mutant of the sign-off's drawn samples lies on the new logic
 (``eco2-trial-1``). The exact end edge is aimed only for complete loads, the
 exact start edge only on an idle engine, and reads that may read either value
 are not checked.

@@ -89,4 +89,7 @@ those of seeds 2 and 3, lie in revision 1.1's unchanged logic:
 
 No test was added for them in this release; they stay open (release notes,
 1.6). The 12 hand-made mutants of the new logic (``tests/eco2/mutants.sh``)
-were all caught.
+were all caught. Written as the sign-off's faults, ``signoff run ... --only
+faults`` on the copy caught 12 of 12 in 5 min 12 s, for example ``reset_lost
+| caught by bench:run/test=batches,seed=5: ... STATUS reads 00000010 at core
+cycle 7122, PROFILE_VALID must be 0``.

@@ -1,5 +1,8 @@
-release-8: release 1.6
-======================
+release-8: release run of 1.6 without the mutant faults
+=======================================================
+
+``release-9`` replaces this run as release 1.6's, on the same databases, once
+the hand-made mutants of the new logic were added as the sign-off's faults.
 
 ``signoff run signoff/fwd_engine_eco2.toml --release --out build/release-8``
 ran in the clean clone of ``signoff-eco2-1``, moved to 7e52041, on the

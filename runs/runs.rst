@@ -722,6 +722,15 @@ and macros over the core. A stage not reached is marked with a dash.
      - -
      - -
      - -
+   * - ``release-9``
+     - f424789, build of ``signoff-eco2-1``
+     - ``signoff run signoff/fwd_engine_eco2.toml --release`` with the 12 mutant faults: SIGNOFF PASS, 31 passed, faults 12 of 12, record 19 of 19; release 1.6
+     - +10.8
+     - 0
+     - +4.1
+     - -
+     - 0 in the routing check and in the deck's judged rules
+     - 53.3% routed
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.

@@ -174,4 +174,5 @@ The mask list is ``runs/release-8-masks.txt`` and the list of spares left
 ``runs/release-8-spares.txt``.
 
 Not checked: the fix's metal at the chip level, and the drawn mutants on the
-new logic (the hand-made ones are in ``tests/eco2/mutants.sh``).
+new logic. The hand-made mutants of the new logic became the sign-off's
+faults after this run, at f424789, and ``release-9`` ran them.

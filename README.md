@@ -44,7 +44,7 @@ macros are estimates (integration notes, Estimates).
 | Vt mix | SLVT at most 28% of cells | 26.7% placed, 23.1% final | 23.1% | 26.1% placed, 3.1% final | 26.8% placed, 3.6% final | 26.6% placed, 7.1% final | 26.6% placed, 7.2% final | 7.2% final | floorplan check |
 | scan | eight chains | 7 x 879 and 1 x 880 flip-flops, one lockup latch; handover 4.54 ns setup slack at SS in `shift` | unchanged, shifted through | 877 and 878 flip-flops, one lockup latch; shifted through | 877 and 878 flip-flops, one lockup latch; shifted through | 877 and 878 flip-flops, one lockup latch; shifted through | 877 and 878 flip-flops, one lockup latch; shifted through; 76 spare flip-flops off the chains | as 1.5, chain 1 now 878 flip-flops and non-inverting; shifted through; 75 spare flip-flops off the chains | all |
 | coverage | 90% of lines and branches | 98.8%, 98.9% | 98.8%, 98.9% | 98.8%, 98.9% | 98.8%, 98.9% | 98.8%, 98.9% | 98.8%, 98.9% | 99.2%, 99.1% | all, and CI |
-| mutants | 85% of all, 70% of control | 100%, 100% of the drawn sample | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100%; 12 of 12 hand-made on the new logic | all |
+| mutants | 85% of all, 70% of control | 100%, 100% of the drawn sample | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100%; 12 of 12 hand-made on the new logic, as the sign-off's faults | all |
 | operators | bit-exact | all 2^32 pairs of each operator | unchanged units | unchanged units | unchanged units | unchanged units | unchanged units | unchanged units | `make -C tests/arith` |
 | routing | M1-M7 signals, no DRC marker | 0 markers after seven router passes; 0 routing violations, opens and shorts; DRC deck clean in its judged rules | 0 router markers, 0 routing and DRC deck violations | as 1.1 | as 1.1 | 0 router markers, DRC deck clean in its judged rules | 0 router markers, DRC deck clean in its judged rules | 0 router markers, DRC deck clean in its judged rules | `closure-2`, `eco1-1`, sign-offs |
 | clock tree | clock pins at most 60 ps at TT; port registers near the mean | 0 of 7,042 pins over, worst 30.6 ps; port registers within 21.9 ps of the mean at SS (limit 62.5) | 1.0's tree and figures | 0 over, worst 35.2 ps; port registers within 37.6 ps of the mean at SS | 0 over, worst 38.3 ps; port registers within 21.7 ps of the mean at SS | 0 over, worst 32.3 ps; port registers within 18.2 ps of the mean at SS (limit 55.6) | 0 over, worst 31.9 ps; port registers within 18.2 ps of the mean at SS (limit 55.6) | 1.5's tree: worst 31.9 ps; port registers within 18.1 ps | all |
@@ -78,8 +78,8 @@ A release is signed off only by a `signoff` run that ends in SIGNOFF PASS.
 ## Closed and open
 
 Releases 1.0 to 1.6 are signed off, each by a release run ending in
-SIGNOFF PASS; 1.6 is released by `release-8` (SIGNOFF PASS under
-`--release`) at 7e52041, on the databases that `signoff-eco2-1` built
+SIGNOFF PASS; 1.6 is released by `release-9` (SIGNOFF PASS under
+`--release`) at f424789, on the databases that `signoff-eco2-1` built
 from an empty build folder, release 1.5 first to its released sha256 (11
 of 11). Releases 1.0 to 1.3 were rebuilt from clean checkouts to their
 released sha256 (`closure-6`, `closure-7`), and 1.4 from an empty build
@@ -94,7 +94,8 @@ full. Open:
   bit on another gated branch needs an AO22 as its enable.
 - 1.6's one long net (110 um) is beyond the spare plan's 50 um reach, with
   about 600 ps of slack. No drawn mutant of the sign-off fell on revision
-  1.2's new logic; 12 hand-made ones did and were caught. A review draw
+  1.2's new logic; 12 hand-made ones, the sign-off's faults, did and were
+  caught. A review draw
   (`--seed 1`) caught 23 of 30 mutants over all modules, under the 85% bar,
   with eight survivors in 1.1's unchanged arithmetic and control logic that
   no test was written for (`eco2-trial-1`).
@@ -124,7 +125,7 @@ Figures come from commits fb3f990 (1.0, build `closure-2`), a59038e (1.1,
 `closure-3`), 1d5465d (1.2, `closure-4`), 1e3fcee (1.3, `closure-5`),
 19d3821 (1.4, `signoff-fast-1`), 492e7fa (1.5, `signoff-spare-1`) and
 f1c3919 (1.6, `signoff-eco2-1`); 1.0 to 1.6 were released as 125b4b1,
-cfa19be, 3bd9486, 89bbabd, 2bfe218, ba1b179 and 7e52041.
+cfa19be, 3bd9486, 89bbabd, 2bfe218, ba1b179 and f424789.
 
 Documents, the release notes among them, are in `doc/`, run records in
 `runs/`.

@@ -65,6 +65,19 @@ the APB setup decode``). The same proof on release 1.4's netlist passes,
 because 1.4 and 1.5 share their synthesis and those nets, so the sha256 of
 the base is what ties the fix to release 1.5.
 
+The two new own checks were shown failing in the same way. On release 1.5's
+database, ``tests/spares/fix_faults.sh`` (1 min 57 s) passed a stitched
+spare that is listed and failed each bad list: ``spare_g07_sdfh_0 is connected
+off its plan but not listed``, ``spare_g07_nand2_1 is listed ... but still
+tied off as planned``, a tie net driving outside its group with its tie cell
+unlisted, a listed name that is no spare, an unreadable line and a missing
+list. Release 1.5's mode gave a report and spare list byte-equal to those of
+the script before the change. ``tests/masks/faults.sh`` (17 min 11 s, 11
+cases) passed release 1.5 against itself (0 layers differ) and an added or
+removed M2 shape, and failed release 1.4 against 1.5 (``layers below M1 differ
+(Gate, GCut, Active, LIG, LISD, V0, SDT, SLVT, LVT)``), an added gate shape,
+an unnamed layer, two top cells, renamed tops and a cut file.
+
 Mutant draws for review
 -----------------------
 

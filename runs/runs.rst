@@ -731,6 +731,15 @@ and macros over the core. A stage not reached is marked with a dash.
      - -
      - 0 in the routing check and in the deck's judged rules
      - 53.3% routed
+   * - ``ci-15``
+     - 706e9b7
+     - ``.ci/run`` on a clean clone, nothing beside it: 20 passed in 11 min 57 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.

@@ -104,10 +104,10 @@ full. Open:
   copies for its operand selects (`fast-2`) gained 13 ps at global route
   and stopped at the route stage's clock pin slew limit; a tree with a leaf
   on each side of the register-file column was not tried.
-- CI's 20-minute aim held in the last runs, 12 min 31 s on a quiet
-  machine (`ci-13`) and 15 min 20 s beside a release run with revision
-  1.2's bench added (`ci-14`), but the machine's rate varies: the same
-  chain took 23 min 56 s in `ci-10`.
+- CI's 20-minute aim held in the last runs, 11 min 57 s on a quiet
+  machine (`ci-15`) and 15 min 20 s beside a release run (`ci-14`), both
+  with revision 1.2's bench, but the machine's rate varies: the same chain
+  took 23 min 56 s in `ci-10`.
   The spare build's chain of synthesis, power grid, global placement and
   early sign-off sets it.
 - A sign-off run needs about 19 GB and a detailed route 17.5 GB, so a

@@ -47,8 +47,13 @@ reason = "the registers are 32-bit words, so the byte offset within a word is ig
 
 [[allow]]
 what = "unread_input"
-names = ["s_apb_pwdata"]
-reason = "CONTROL, the only writable register, has bit 0 alone"
+names = ["s_apb_pwdata[1]", "s_apb_pwdata[2]", "s_apb_pwdata[3]", "s_apb_pwdata[4]", "s_apb_pwdata[5]",
+  "s_apb_pwdata[6]", "s_apb_pwdata[7]", "s_apb_pwdata[8]", "s_apb_pwdata[9]", "s_apb_pwdata[10]", "s_apb_pwdata[11]",
+  "s_apb_pwdata[12]", "s_apb_pwdata[13]", "s_apb_pwdata[14]", "s_apb_pwdata[15]", "s_apb_pwdata[16]",
+  "s_apb_pwdata[17]", "s_apb_pwdata[18]", "s_apb_pwdata[19]", "s_apb_pwdata[20]", "s_apb_pwdata[21]",
+  "s_apb_pwdata[22]", "s_apb_pwdata[23]", "s_apb_pwdata[24]", "s_apb_pwdata[25]", "s_apb_pwdata[26]",
+  "s_apb_pwdata[27]", "s_apb_pwdata[28]", "s_apb_pwdata[29]", "s_apb_pwdata[30]", "s_apb_pwdata[31]"]
+reason = "CONTROL, the only writable register, has bit 0 alone, so bits 31 to 1 are never read"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -269,3 +269,36 @@ eco2-views: eco2-fix
 # the fix's sign-off, whose frozen start is release 1.5's final database, and the project's own checks on it
 signoff-eco2: eco2-views
 	SIGNOFF_NAME=fwd_engine_eco2 SIGNOFF_BUILD=$(ECO2) SIGNOFF_BASE=$(SPARE) scripts/signoff.sh
+
+# release 1.7: functional ECO 3 (revision 1.3, the APB completion of a crossing kept to its own transfer) on release
+# 1.6's final database by a change of metal alone, in a build of its own (specification, ECO 3). Revision 1.3's
+# sources are revision 1.2's with ECO 3's patches, and their synthesis alone is the reference netlist.
+ECO3 ?= build/eco3
+ECO3_VARS = BUILD=$(ECO3) RTL="$(addprefix $(ECO3)/src/,$(RTL))" SETTINGS="$(SPARE_SETTINGS)" CONSTRAINTS=constraints/fast
+
+.PHONY: eco3-src eco3-synth
+
+# revision 1.2's sources, then ECO 3's
+eco3-src:
+	$(call eco1_sources,$(ECO3))
+	@for patch in $(sort $(wildcard eco/fast-*.patch)) $(sort $(wildcard eco/eco2-*.patch)) $(sort $(wildcard eco/eco3-*.patch)); do patch -s -d $(ECO3)/src -p1 < $$patch || exit 1; done
+	@echo "$(ECO3)/src patched with $(sort $(wildcard eco/fast-*.patch)) $(sort $(wildcard eco/eco2-*.patch)) $(sort $(wildcard eco/eco3-*.patch))"
+
+eco3-synth: eco3-src
+	@$(MAKE) --no-print-directory synth $(ECO3_VARS)
+
+.PHONY: eco3-fix eco3-views signoff-eco3
+
+# the fix on release 1.6's final database by ECO 2's stage script, with ECO 3's patch, taken list and term proof
+ECO3_ENV = BUILD_DIR=$(ECO3) FLOW_SETTINGS=flow/eco2/settings.tcl FLOW_CONSTRAINTS=constraints/fast ECO=eco3 \
+	ECO_BASE_TAKEN=flow/eco2/taken.txt
+eco3-fix eco3-views: SETTINGS = $(ECO2_SETTINGS)
+eco3-fix: eco2-fix eco3-synth
+	$(call stage,fix,6_final.odb,$(ECO2)/6_final.odb flow/eco2/settings.tcl flow/eco2/fix.sh flow/eco2/connect.tcl flow/eco2/route.tcl flow/eco2/check.tcl flow/eco2/picture.py flow/eco2/terms.py flow/eco2/taken.txt flow/eco3/terms.py flow/eco3/base.sha256 flow/eco3/patch.txt flow/eco3/taken.txt flow/scripts/eco_route.tcl flow/scripts/eco_place.tcl flow/scripts/finish.tcl flow/scripts/stream.py flow/scripts/names.tcl flow/scripts/open.tcl flow/scripts/load.tcl constraints/fast/func.sdc constraints/fast/shift.sdc,place route finish eco2,$(ECO3_ENV) ECO_BASE=$(ECO2) flow/eco2/fix.sh,$(ECO3))
+
+eco3-views: eco3-fix
+	$(call stage,views,views/fwd_engine_fast.lib,$(ECO3)/6_final.odb $(ECO3)/6_final.spef $(ECO3)/6_final.v $(ECO3)/6_final.gds flow/scripts/views.tcl flow/scripts/views_sdc.tcl flow/scripts/layout_picture.py constraints/fast/func.sdc constraints/fast/shift.sdc,finish,export $(ECO3_ENV); $(VIEWS_COMMAND),$(ECO3))
+
+# the fix's sign-off, whose frozen start is release 1.6's final database, and the project's own checks on it
+signoff-eco3: eco3-views
+	SIGNOFF_NAME=fwd_engine_eco3 SIGNOFF_BUILD=$(ECO3) SIGNOFF_BASE=$(ECO2) scripts/signoff.sh

@@ -38,12 +38,13 @@ succeeded() {
     [ "$(cut -d' ' -f1 "$logs/$1.status")" = 0 ]
 }
 
-# the patched sources of releases 1.2 to 1.6 first, since the spare flow and the function checks read them
+# the patched sources of releases 1.2 to 1.7 first, since the spare flow and the function checks read them
 step lp-source make --no-print-directory lp-src
 step dense-source make --no-print-directory dense-src
 step fast-source make --no-print-directory fast-src
 step spare-source make --no-print-directory spare-src
 step eco2-source make --no-print-directory eco2-src
+step eco3-source make --no-print-directory eco3-src
 
 # the fast build's constraints against its configuration, and the generator against the released constraints
 step sdc scripts/sdc.py --check
@@ -52,11 +53,12 @@ step sdc scripts/sdc.py --check
 step model python3 model/check_model.py &
 step formal sh -c 'cd tests/formal && sby -f --prefix ../../build/check/formal/score_depth score_depth.sby' &
 
-# release 1.0, then ECO 1 on its patched copy of the sources, one after the other on the same cores. Releases 1.2
-# and 1.3 have the same patched sources and bench as ECO 1, and releases 1.4 and 1.5 the same bench, so their lock
-# and design alone are checked. Revision 1.2 (release 1.6) has a bench of its own, which runs on its RTL. They start when the spare build's synthesis has ended (its checksum file is written on
-# success) or the flow step has stopped: synthesis maps in one ABC process whose time follows the machine's load,
-# and it sets the length of the flow step, while these checks have room beside floorplan to global placement.
+# release 1.0, then ECO 1 on its patched copy of the sources, one after the other on the same cores. Releases 1.2 and
+# 1.3 have the same patched sources and bench as ECO 1, and releases 1.4 and 1.5 the same bench, so their lock and
+# design alone are checked. Revisions 1.2 and 1.3 (releases 1.6 and 1.7) each have a bench of their own, which runs on
+# their RTL. They start when the spare build's synthesis has ended (its checksum file is written on success) or the
+# flow step has stopped: synthesis maps in one ABC process whose time follows the machine's load, and it sets the
+# length of the flow step, while these checks have room beside floorplan to global placement.
 (
     waited=$SECONDS
     until [ -f build/spare/synth.sha256 ] || [ -f "$logs/place.status" ]; do
@@ -95,6 +97,11 @@ step formal sh -c 'cd tests/formal && sby -f --prefix ../../build/check/formal/s
     else
         not_run eco2-function "the revision 1.2 sources could not be made"
     fi
+    if succeeded eco3-source; then
+        step eco3-function signoff run signoff/fwd_engine_eco3.toml -j "$function_cores" --only lock,design,bench --out build/signoff-function-eco3
+    else
+        not_run eco3-function "the revision 1.3 sources could not be made"
+    fi
 ) &
 
 # the flow of release 1.5, the implementation under work, through global placement, then the three checks of its
@@ -119,7 +126,7 @@ wait
 passed=0
 failed=0
 names=()
-for name in model formal sdc function eco1-source eco1-function lp-source lp-function dense-source dense-function fast-source fast-function spare-source spare-function eco2-source eco2-function place floorplan early spares; do
+for name in model formal sdc function eco1-source eco1-function lp-source lp-function dense-source dense-function fast-source fast-function spare-source spare-function eco2-source eco2-function eco3-source eco3-function place floorplan early spares; do
     status=1
     seconds=0
     if [ -f "$logs/$name.status" ]; then

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # the sign-off command on the built design, then the project's own checks beyond it.
 # SIGNOFF_NAME picks the configuration (fwd_engine, fwd_engine_eco1, fwd_engine_lp, fwd_engine_dense, fwd_engine_fast,
-# fwd_engine_spare or fwd_engine_eco2) and SIGNOFF_BUILD its build folder.
+# fwd_engine_spare, fwd_engine_eco2 or fwd_engine_eco3) and SIGNOFF_BUILD its build folder.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -39,6 +39,17 @@ if [ "$config" = fwd_engine_eco2 ]; then
     spares=1
     taken=flow/eco2/taken.txt
     base=${SIGNOFF_BASE:-build/spare}
+    base_sums=flow/eco2/base.sha256
+    masks=$base/6_final.gds
+fi
+# release 1.7: the same for the fix on release 1.6's final database
+if [ "$config" = fwd_engine_eco3 ]; then
+    export FLOW_SETTINGS=flow/eco2/settings.tcl FLOW_CONSTRAINTS=constraints/fast
+    hold_limit=3000
+    spares=1
+    taken=flow/eco3/taken.txt
+    base=${SIGNOFF_BASE:-build/eco2}
+    base_sums=flow/eco3/base.sha256
     masks=$base/6_final.gds
 fi
 
@@ -80,7 +91,7 @@ if [ -n "$spares" ]; then
         CHECK_TAKEN=$taken openroad -no_init -no_splash -exit scripts/check_spares.tcl
 fi
 if [ -n "$masks" ]; then
-    step base sh -c "cd $base && sha256sum --check --strict" < flow/eco2/base.sha256
+    step base sh -c "cd $base && sha256sum --check --strict" < $base_sums
     step masks klayout -zz -r scripts/mask_list.py -rd before=$masks -rd after=$build/6_final.gds \
         -rd out=$build/views/fwd_engine_masks.txt -rd threads=4
 fi

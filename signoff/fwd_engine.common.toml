@@ -37,11 +37,6 @@ reason = "lockup latch on pclk where chain 0 passes from its pclk flip-flops to 
 
 [[allow]]
 what = "unread_input"
-names = ["s_apb_penable"]
-reason = "a transfer is decoded from s_apb_psel in its setup cycle, and s_apb_pready is registered, so it is first seen in the access cycle"
-
-[[allow]]
-what = "unread_input"
 names = ["s_apb_paddr[0]", "s_apb_paddr[1]"]
 reason = "the registers are 32-bit words, so the byte offset within a word is ignored"
 

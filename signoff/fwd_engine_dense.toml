@@ -1,4 +1,4 @@
-include = ["signoff/fwd_engine_dense.limits.toml", "signoff/fwd_engine_dense.sources.toml", "signoff/fwd_engine.common.toml", "signoff/fwd_engine.modes.toml"]
+include = ["signoff/fwd_engine_dense.limits.toml", "signoff/fwd_engine_dense.sources.toml", "signoff/fwd_engine.common.toml", "signoff/fwd_engine.penable.toml", "signoff/fwd_engine.modes.toml"]
 design = "designs/fwd_engine_dense.json"
 
 # revision 1.1 synthesized alone with release 1.2's settings, laid out in the dense outline

@@ -1,4 +1,4 @@
-include = ["signoff/fwd_engine_eco2.limits.toml", "signoff/fwd_engine.sources.toml", "signoff/fwd_engine.common.toml"]
+include = ["signoff/fwd_engine_eco2.limits.toml", "signoff/fwd_engine.sources.toml", "signoff/fwd_engine.common.toml", "signoff/fwd_engine.penable.toml"]
 design = "designs/fwd_engine_eco2.json"
 
 # the two modes on release 1.4's constraints, which scripts/sdc.py writes from the same limits

@@ -1,4 +1,4 @@
-include = ["signoff/fwd_engine_fast.limits.toml", "signoff/fwd_engine.sources.toml", "signoff/fwd_engine.common.toml"]
+include = ["signoff/fwd_engine_fast.limits.toml", "signoff/fwd_engine.sources.toml", "signoff/fwd_engine.common.toml", "signoff/fwd_engine.penable.toml"]
 design = "designs/fwd_engine_fast.json"
 
 # the two modes on the constraints that scripts/sdc.py writes from this configuration's limits

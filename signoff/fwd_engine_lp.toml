@@ -1,4 +1,4 @@
-include = ["signoff/fwd_engine_lp.limits.toml", "signoff/fwd_engine.sources.toml", "signoff/fwd_engine.common.toml", "signoff/fwd_engine.modes.toml"]
+include = ["signoff/fwd_engine_lp.limits.toml", "signoff/fwd_engine.sources.toml", "signoff/fwd_engine.common.toml", "signoff/fwd_engine.penable.toml", "signoff/fwd_engine.modes.toml"]
 design = "designs/fwd_engine_lp.json"
 
 # revision 1.1 synthesized alone with this implementation's settings

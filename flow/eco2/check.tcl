@@ -1,10 +1,12 @@
-# the ECO database on its own extracted wires in one mode (ECO_CHECK_MODE), both corners, as the sign-off times it
+# the ECO database (ECO, eco2 by default) on its own extracted wires in one mode (ECO_CHECK_MODE), both corners, as
+# the sign-off times it
 set ::clock_tree_built 1
 set ::constraints_later 1
 set input $::env(BUILD_DIR)/6_final.odb
 source flow/scripts/open.tcl
 set_thread_count $eco2(threads)
 set mode $::env(ECO_CHECK_MODE)
+set eco_name [expr {[info exists ::env(ECO)] ? $::env(ECO) : "eco2"}]
 set reports $build/reports
 
 foreach corner {slow fast} {
@@ -25,12 +27,12 @@ foreach corner {slow fast} {
       lappend misses [format "%s %s %.1f ps" $corner $check $slack]
     }
   }
-  report_checks -path_delay max -scenes $corner -group_path_count 5 -sort_by_slack -digits 1 > $reports/eco2_${mode}_setup_$corner.txt
-  report_checks -path_delay min -scenes $corner -group_path_count 5 -sort_by_slack -digits 1 > $reports/eco2_${mode}_hold_$corner.txt
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -sort_by_slack -digits 1 > $reports/${eco_name}_${mode}_setup_$corner.txt
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -sort_by_slack -digits 1 > $reports/${eco_name}_${mode}_hold_$corner.txt
 }
 
 # the worst paths through each taken spare
-set file [open flow/eco2/taken.txt]
+set file [open flow/$eco_name/taken.txt]
 set taken {}
 foreach line [split [read $file] \n] {
   set line [string trim [lindex [split $line #] 0]]
@@ -39,7 +41,7 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
-set spare_report [open $reports/eco2_${mode}_spares.txt w]
+set spare_report [open $reports/${eco_name}_${mode}_spares.txt w]
 foreach name $taken {
   set cell [get_cells $name]
   foreach {corner side} {slow max fast min} {
@@ -54,11 +56,11 @@ foreach name $taken {
   }
 }
 close $spare_report
-puts [exec cat $reports/eco2_${mode}_spares.txt]
-report_checks -path_delay max -scenes slow -through [get_cells $taken] -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/eco2_${mode}_setup_slow_spares.txt
-report_checks -path_delay min -scenes fast -through [get_cells $taken] -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/eco2_${mode}_hold_fast_spares.txt
+puts [exec cat $reports/${eco_name}_${mode}_spares.txt]
+report_checks -path_delay max -scenes slow -through [get_cells $taken] -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/${eco_name}_${mode}_setup_slow_spares.txt
+report_checks -path_delay min -scenes fast -through [get_cells $taken] -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/${eco_name}_${mode}_hold_fast_spares.txt
 
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco2_${mode}_electrical.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${eco_name}_${mode}_electrical.txt
 set slew [sta::max_slew_violation_count]
 set capacitance [sta::max_capacitance_violation_count]
 set fanout [sta::max_fanout_violation_count]

@@ -1,9 +1,10 @@
-# ECO 2's connections on release 1.5's final database: ECO_BASE/6_final.odb in, ECO_CONNECTED (a database) and
-# ECO_NETS (the nets to route) out. No cell is added, moved, resized or removed. ECO_PATCH and ECO_TAKEN replace
-# the patch and the taken list for the fault tests.
+# the connections of a metal-only ECO (ECO, eco2 by default) on the final database before it: ECO_BASE/6_final.odb in,
+# ECO_CONNECTED (a database) and ECO_NETS (the nets to route) out. No cell is added, moved, resized or removed.
+# ECO_PATCH and ECO_TAKEN replace the patch and the taken list for the fault tests.
 source $::env(FLOW_SETTINGS)
-set patch_file [expr {[info exists ::env(ECO_PATCH)] ? $::env(ECO_PATCH) : "flow/eco2/patch.txt"}]
-set taken_file [expr {[info exists ::env(ECO_TAKEN)] ? $::env(ECO_TAKEN) : "flow/eco2/taken.txt"}]
+set eco_name [expr {[info exists ::env(ECO)] ? $::env(ECO) : "eco2"}]
+set patch_file [expr {[info exists ::env(ECO_PATCH)] ? $::env(ECO_PATCH) : "flow/$eco_name/patch.txt"}]
+set taken_file [expr {[info exists ::env(ECO_TAKEN)] ? $::env(ECO_TAKEN) : "flow/$eco_name/taken.txt"}]
 read_db $::env(ECO_BASE)/6_final.odb
 set block [ord::get_db_block]
 
@@ -25,23 +26,42 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
-# the taken list names exactly the spares of the patch
-set patched {}
-foreach edit $edits {
-  if {[string match spare_* [lindex $edit 0]]} {
-    lappend patched [lindex $edit 0]
+# the taken list names exactly the spares taken after the patch: those of the release before (ECO_BASE_TAKEN) and
+# those that the patch connects, less those that it gives back to their tie nets
+set connected {}
+set returned {}
+foreach spare [lsort -unique [lmap edit $edits {lindex $edit 0}]] {
+  if {![string match spare_* $spare]} continue
+  set back 1
+  foreach edit $edits {
+    if {[lindex $edit 0] eq $spare && [lindex $edit 3] ne "-" && ![string match spare_net_* [lindex $edit 3]]} {
+      set back 0
+    }
+  }
+  lappend [expr {$back ? "returned" : "connected"}] $spare
+}
+proc read_list {name} {
+  set items {}
+  set file [open $name]
+  foreach line [split [read $file] \n] {
+    set line [string trim [lindex [split $line #] 0]]
+    if {$line ne ""} {
+      lappend items $line
+    }
+  }
+  close $file
+  return $items
+}
+set patched $connected
+if {[info exists ::env(ECO_BASE_TAKEN)]} {
+  foreach spare [read_list $::env(ECO_BASE_TAKEN)] {
+    if {$spare ni $returned} {
+      lappend patched $spare
+    }
   }
 }
 set patched [lsort -unique $patched]
-set listed {}
-set file [open $taken_file]
-foreach line [split [read $file] \n] {
-  set line [string trim [lindex [split $line #] 0]]
-  if {$line ne ""} {
-    lappend listed $line
-  }
-}
-close $file
+set listed [read_list $taken_file]
 if {[lsort $listed] ne $patched} {
   error "$taken_file lists [lsort $listed], and the patch takes $patched"
 }
@@ -63,11 +83,15 @@ foreach edit $edits {
   if {$found ne $from_name} {
     error "$inst_name/$pin_name is on $found, and the patch expects $from_name"
   }
+  if {$net_name eq "-"} {
+    lappend moves [list $inst $iterm -]
+    continue
+  }
   set net [$block findNet [db_name $net_name]]
-  if {$net eq "NULL" && ![string match eco2_* $net_name]} {
+  if {$net eq "NULL" && ![string match ${eco_name}_* $net_name]} {
     error "no net $net_name"
   }
-  if {$net ne "NULL" && [string match eco2_* $net_name]} {
+  if {$net ne "NULL" && [string match ${eco_name}_* $net_name]} {
     error "net $net_name is in the start database already"
   }
   if {$net ne "NULL" && [$net isSpecial]} {
@@ -81,10 +105,6 @@ set touched {}
 set flagged {}
 foreach move $moves {
   lassign $move inst iterm net_name
-  set net [$block findNet [db_name $net_name]]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $net_name]
-  }
   set old [$iterm getNet]
   foreach item [list $inst $old] {
     if {$item ne "NULL" && [$item isDoNotTouch]} {
@@ -96,6 +116,13 @@ foreach move $moves {
     lappend touched [$old getName]
     $iterm disconnect
   }
+  if {$net_name eq "-"} {
+    continue
+  }
+  set net [$block findNet [db_name $net_name]]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $net_name]
+  }
   $iterm connect $net
   lappend touched [$net getName]
 }
@@ -103,13 +130,19 @@ foreach item $flagged {
   $item setDoNotTouch 1
 }
 
-# each net that the patch touched is routed again. A net left with fewer than two pins would need its wire cut back to
-# a stub, which this fix does not do, so it stops the stage.
+# each net that the patch touched is routed again, and one that it leaves without pins is removed with its wire. A net
+# left with one pin would need its wire cut back to a stub, which the fix does not do, so it stops the stage.
 set routed {}
+set removed {}
 set file [open $::env(ECO_NETS) w]
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
   set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins == 0} {
+    odb::dbNet_destroy $net
+    lappend removed $name
+    continue
+  }
   if {$pins < 2} {
     error "net $name is left with $pins pins"
   }
@@ -117,5 +150,8 @@ foreach name [lsort -unique $touched] {
   lappend routed $name
 }
 close $file
-puts "eco2: [llength $edits] pins changed on [llength $patched] spares and [llength [lsort -unique [lmap move $moves {[lindex $move 0] getName}]]] cells, [llength $routed] nets to route"
+puts "$eco_name: [llength $edits] pins changed on [llength [concat $connected $returned]] spares and [llength [lsort -unique [lmap move $moves {[lindex $move 0] getName}]]] cells, [llength $routed] nets to route"
+if {[llength $removed]} {
+  puts "$eco_name: [llength $removed] nets left without pins and removed: [join $removed {, }]"
+}
 write_db $::env(ECO_CONNECTED)

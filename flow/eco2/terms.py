@@ -95,12 +95,12 @@ class Netlist:
 class Cone:
     """truth tables, as integers, over every combination of the leaves of some nets"""
 
-    def __init__(self, netlist, nets):
+    def __init__(self, netlist, nets, extra=()):
         self.netlist = netlist
         for net in nets:
             if net not in netlist.driver:
                 raise KeyError(f"no driver of {net}")
-        leaves = sorted(set().union(*(netlist.leaves(net) for net in nets)))
+        leaves = sorted(set().union(*(netlist.leaves(net) for net in nets)) | set(extra))
         if len(leaves) > 24:
             raise KeyError(f"{len(leaves)} leaves under {', '.join(nets)}, more than the tables hold")
         size = 1 << len(leaves)
@@ -108,8 +108,11 @@ class Cone:
         self.values = {"mask": self.mask}
         for index, leaf in enumerate(leaves):
             block = 1 << index
-            unit = ((1 << block) - 1) << block
-            self.values[leaf] = sum(unit << (2 * block * repeat) for repeat in range(size // (2 * block)))
+            pattern, width = ((1 << block) - 1) << block, 2 * block
+            while width < size:
+                pattern |= pattern << width
+                width *= 2
+            self.values[leaf] = pattern
         self.cache = {}
         print(f"cone of {len(nets)} nets: {len(leaves)} leaves")
 

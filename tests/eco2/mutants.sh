@@ -1,33 +1,46 @@
 #!/usr/bin/env bash
-# hand-made mutants of revision 1.2's PROFILE_VALID logic, each put through every sign-off bench run; exits 1 if a
-# mutant survives and 2 if the unmutated sources fail or a step cannot run. usage: tests/eco2/mutants.sh [NAME...]
+# hand-made mutants of a revision's new logic, each put through every sign-off bench run; exits 1 if a mutant
+# survives and 2 if the unmutated sources fail or a step cannot run. REVISION is eco2 (revision 1.2's PROFILE_VALID
+# logic, the default) or eco3 (revision 1.3's completion of a crossing). usage: [REVISION=eco3] tests/eco2/mutants.sh
+# [NAME...]
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 root=$(pwd)
-work=${MUTANT_DIR:-build/eco2-mutants}
-mkdir -p "$work" && work=$(cd "$work" && pwd)
+revision=${REVISION:-eco2}
+work=${MUTANT_DIR:-build/$revision-mutants}
 jobs=4
 
 fail() { echo "mutants: $*" >&2; exit 2; }
 
+# the revision's patches, design file and mutant list
+case $revision in
+    eco2) patches=(eco/eco1-bench.patch eco/eco1-rtl.patch eco/eco2-rtl.patch eco/eco2-bench.patch) ;;
+    eco3) patches=(eco/eco1-bench.patch eco/eco1-rtl.patch eco/eco2-rtl.patch eco/eco2-bench.patch eco/eco3-bench.patch
+                   eco/eco3-rtl.patch) ;;
+    *) fail "unknown REVISION $revision" ;;
+esac
+design=designs/fwd_engine_$revision.json
+mutants=tests/$revision/mutants.py
+mkdir -p "$work" && work=$(cd "$work" && pwd)
+
 command -v verilator > /dev/null || fail "verilator not found"
 command -v python3 > /dev/null || fail "python3 not found"
 
-# revision 1.2 sources with the bench patch
+# the revision's sources with the bench patches
 rm -rf "$work/src"
 mkdir -p "$work/src"
 cp -r --parents rtl tb model tests/cases "$work/src" || fail "cannot copy the sources"
-for patch in eco/eco1-bench.patch eco/eco1-rtl.patch eco/eco2-rtl.patch eco/eco2-bench.patch; do
+for patch in "${patches[@]}"; do
     [ -s "$patch" ] || fail "$patch missing"
     patch -s -d "$work/src" -p1 < "$patch" || fail "$patch does not apply"
 done
 
-# files, bench runs and period from the design file, with its build/eco2/src paths read as the scratch copy
-python3 - designs/fwd_engine_eco2.json "$work" << 'END' || fail "designs/fwd_engine_eco2.json unreadable"
+# files, bench runs and period from the design file, with its build/REVISION/src paths read as the scratch copy
+python3 - "$design" "$work" "$revision" << 'END' || fail "$design unreadable"
 import json, sys
 design = json.load(open(sys.argv[1]))
 work = sys.argv[2]
-prefix = "build/eco2/src/"
+prefix = f"build/{sys.argv[3]}/src/"
 def local(path):
     if not path.startswith(prefix):
         raise SystemExit(f"{path} is not under {prefix}")
@@ -43,7 +56,7 @@ with open(f"{work}/period", "w") as handle:
 END
 period=$(cat "$work/period")
 mapfile -t runs < "$work/runs.list"
-[ ${#runs[@]} -gt 0 ] || fail "no bench runs in designs/fwd_engine_eco2.json"
+[ ${#runs[@]} -gt 0 ] || fail "no bench runs in $design"
 
 # macro models, and the clock gate, which Liberty gives no function
 {
@@ -60,7 +73,7 @@ END
 } > "$work/models.sv"
 
 # the mutant list
-cp tests/eco2/mutants.py "$work/mutants.py" || fail "tests/eco2/mutants.py missing"
+cp "$mutants" "$work/mutants.py" || fail "$mutants missing"
 
 # the C++ is compiled without optimisation, so a build per mutant takes under a minute instead of several and the
 # twelve runs take about 40 s instead of 9

@@ -18,7 +18,12 @@ from the review of revision 1.2's function and ECO 2's plan (interface
 specification, APB registers; specification, ECO 2), by a reviewer who had
 no part in them, read the RTL, the plan and its scripts, and ran the term
 proof, the scan shift check and the mask list on a trial of the fix, before
-the fix was built for release.
+the fix was built for release. Rows 45 to 50 come from the review of revision
+1.3's function and ECO 3's plan (interface specification, Requests that meet;
+specification, ECO 3), by a reviewer who had no part in them, read the RTL,
+the patch, the term proof and the documents, ran the term proof, the
+connection script and timing of the connected database before routing, and
+worked the drop cases by hand, before the fix was built for release.
 
 .. list-table::
    :header-rows: 1
@@ -403,3 +408,48 @@ the fix was built for release.
      - The release build runs the fix and every check from an empty build
        folder.
      - the release run
+   * - 45
+     - An ``ID`` read whose setup cycle ends at the edge that abandons a
+       crossing is taken up one edge later and has one wait state, which the
+       wait-state table and rule 1 did not give.
+     - low
+     - Rule 1 says that an abandoning edge takes nothing up and that such a
+       transfer has one more wait state.
+     - the bench's checker, which follows the RTL edge by edge
+   * - 46
+     - The text said that a crossing is abandoned at any edge that sees
+       ``s_apb_penable`` low, which includes its own setup edge.
+     - low
+     - It says any edge after its take-up.
+     - none
+   * - 47
+     - The ``ID`` paragraph said that 1.3 differs from 1.2 only at an APB
+       reset, but a master that drops a waiting transfer without a reset
+       meets the new rule too.
+     - low
+     - It says a crossing access that the master leaves before it completes.
+     - none
+   * - 48
+     - The patch adds loads to ``u_apb._2365_`` and ``_2366_``, which also
+       drive the scan path (``apb_state[0]`` SI and the lockup latch).
+     - low
+     - None needed. The fix stage times ``shift`` at both corners and fails
+       on a miss.
+     - the fix stage's ``shift`` timing and the scan shift check in
+       ``make signoff-eco3``
+   * - 49
+     - Release 1.6's final files were rebuilt while the review read them, and
+       one read of its parasitics failed part-way.
+     - medium
+     - None in the flow. The ECO 3 stage checks release 1.6's sha256 before
+       it reads anything, and the release build runs from an empty build
+       folder.
+     - the fix stage's first step
+   * - 50
+     - The penable waiver moved into a file that the seven earlier
+       configurations now include, so their text differs from that of their
+       release runs.
+     - low
+     - None. Their checks are the same, and the structure check passed on
+       release 1.5's final netlist with the new files.
+     - the structure runs of ``structure-1``

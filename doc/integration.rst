@@ -208,7 +208,7 @@ Clocks and resets
      - 10 ns
      - 40 ps and 10 ps
    * - ``pclk``
-     - 5 ns
+     - 5 ns, and two to eight ``core_clk`` periods
      - 10 ns
      - 150 ps and 10 ps
 
@@ -222,7 +222,9 @@ Test, and the uncertainty of a path between them grows by 500 ps.
 inside the block for assertion and release. Each must be held low for at
 least four cycles of its own clock, which is 5 ns of ``core_clk`` and 20 ns of
 ``pclk`` in ``func``. The constraints bound each reset input to one period of
-its clock, without the clock latency and without a hold check.
+its clock, without the clock latency and without a hold check. Either clock
+may stop once both resets have taken hold. A snapshot read or ``CONTROL``
+write then waits until ``core_clk`` runs.
 
 Test
 ----
@@ -609,6 +611,60 @@ Scan stays eight chains with one lockup latch. The new flip-flop joins chain
 and passes its data without inversion. In release 1.6 chains 0 and 2 hold 877
 flip-flops and invert their data, and chains 1 and 3 to 7 hold 878 and do
 not. A tester's patterns for chain 1 change with it.
+
+
+Revision 1.3 by metal alone (release 1.7)
+-----------------------------------------
+
+Release 1.7 (``fwd_engine_eco3``) is revision 1.3 made on release 1.6's final
+database by rewiring six more spare cells and returning one (specification,
+ECO 3). It replaces release 1.6 at the chip as a drop-in, with release 1.6's
+ports, pin places, pin order, outline, supply straps, keep-out, cells, places
+and fill cells, and ``make eco3-views`` writes its views into
+``build/eco3/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.6
+     - release 1.7
+   * - ``core_clk``, ``pclk``, scan shift, port budgets
+     - 1.111 ns, 5 ns, 100 MHz, west 500 ps, east 625 ps, APB 2.25 ns
+     - unchanged
+   * - abstract, constraints views
+     - ``fwd_engine.lef``, ``fwd_engine_func.sdc``, ``fwd_engine_shift.sdc``
+     - @VIEWSAME@
+   * - Liberty views, netlist, parasitics, GDS
+     - release 1.6's
+     - new, to be used at the chip
+   * - workload power, one engine, of it leakage
+     - 83.18 mW, 1.036 mW
+     - @POWER@
+   * - static IR drop at TT, VDD / VSS
+     - 1.02% / 1.42%
+     - @IR@
+   * - setup at SS, hold at FF
+     - +10.8 ps, +4.1 ps
+     - @SETUPHOLD@
+   * - masks
+     - M1 to M6 and V1 to V5 against release 1.5
+     - @MASKS@ against release 1.6; every layer below M1 is release 1.6's
+
+Figures are those of run ``signoff-eco3-1``. ``s_apb_penable`` now has a load,
+a spare buffer 18.5 um from its pin.
+
+Software sees ``ID`` read 0x46570103, and nothing else from a compliant APB
+master. A master that drops a snapshot read or ``CONTROL`` write while
+``presetn`` falls and at once starts another transfer now gets that transfer
+completed by the rules with its own data, where releases 1.0 to 1.6 could
+complete it at once with the dropped transfer's data (interface
+specification, Requests that meet). A dropped ``CONTROL`` clear takes effect
+only if its request rose before the drop, so software that drops transfers at
+a reset repeats them.
+
+Scan is release 1.6's: eight chains with one lockup latch, chains 0 and 2 of
+877 flip-flops inverting and chains 1 and 3 to 7 of 878 not.
 
 
 Estimates

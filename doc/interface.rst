@@ -144,7 +144,8 @@ Input stream
 ------------
 
 The input carries packets of two classes. ``s_axis_tuser`` on the first beat of
-a packet sets its class, and ``s_axis_tlast`` ends it.
+a packet sets its class, and ``s_axis_tlast`` ends it. The opcode of a
+profile-class packet is bits 7:0 of its first beat.
 
 Profile packet
 ~~~~~~~~~~~~~~
@@ -161,7 +162,7 @@ nodes, ``W`` from 1 to 64. Its beats are, in order:
      - bits 47:32
      - bits 63:48
    * - header
-     - opcode 0x01 (bits 7:0), ``W - 1`` (bits 13:8)
+     - opcode 0x01 (bits 7:0), ``W - 1`` (bits 13:8), bits 15:14 ignored
      - ignored
      - ignored
      - ignored
@@ -200,9 +201,11 @@ nodes, ``W`` from 1 to 64. Its beats are, in order:
 Node ``j`` of lane ``l`` is profile node ``lW + j``. Emission values of nodes at
 or past ``W`` within a lane are stored and never used. A profile packet has
 ``3 + 8W + 160 x ceil(W/8)`` beats (1,795 at M = 256). A profile packet with
-another beat count sets the sticky ``PROFILE_ERROR`` status bit. Its beats
-past the expected count are discarded, a short packet leaves the words it did
-not reach unchanged, and scores stay undefined until the next complete load.
+another beat count sets the sticky ``PROFILE_ERROR`` status bit. A longer
+packet sets it and ends its load at its expected count, and its later beats are
+discarded as they arrive, so busy can fall while they are still to come. A
+short packet leaves the words it did not reach unchanged. Scores stay undefined
+until the next complete load.
 
 A profile header waits in the packet queue until both slots are free and every
 earlier result has entered the score buffer. Until then the engine does not
@@ -213,7 +216,7 @@ End-of-batch word
 ~~~~~~~~~~~~~~~~~
 
 A one-beat packet with ``tuser`` 1 and opcode 0x02 ends a batch. Bits 63:32 are
-a tag. Once every sequence before it has finished, the engine sends the
+a tag, and bits 31:8 are ignored. Once every sequence before it has finished, the engine sends the
 end-of-batch word on the output with ``m_axis_tlast`` 1 and the tag in bits
 31:0. A batch must end with this word, because a free slot holds the engine
 until its next packet arrives. Beats after the first up to ``tlast`` are
@@ -241,8 +244,9 @@ A sequence packet (``tuser`` 0) is an ID header followed by residue beats.
      - as a residue beat, holding as many residues (from byte 0 up) as
        ``s_axis_tkeep`` has bits set
 
-``s_axis_tkeep`` is read only on the last beat of a sequence packet. A header
-beat with ``tlast`` 1 is a sequence of length 0. A last beat with ``tkeep``
+``s_axis_tkeep`` is read only on the last beat of a sequence packet. It must
+mark bytes from 0 up without gaps, because the engine reads only its count of
+set bits. A header beat with ``tlast`` 1 is a sequence of length 0. A last beat with ``tkeep``
 0x00 adds no residue.
 
 Residue codes 0 to 19 index the profile's emission table. A code from 20 to 255
@@ -287,8 +291,11 @@ bits 1:0 are ignored. Registers marked "snapshot" live on ``core_clk``, so a
 read of one of them, like a write to ``CONTROL``, crosses to the core and back
 and has wait states. Every other access completes without a wait state
 outside a reset. The engine decodes a transfer from ``s_apb_psel`` in its
-setup cycle and never reads ``s_apb_penable``. Because ``s_apb_pready`` is
-registered, it is first asserted in the access cycle.
+setup cycle. Because ``s_apb_pready`` is registered, it is first asserted in the
+access cycle. From revision 1.3 a crossing access completes only in its access
+cycle, and is abandoned at any ``pclk`` edge after its take-up that sees
+``s_apb_psel`` or ``s_apb_penable`` low before it completes. Earlier revisions never read
+``s_apb_penable``.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +308,7 @@ registered, it is first asserted in the access cycle.
    * - 0x000
      - ``ID``
      - read
-     - 0x46570100 (1.0), 0x46570101 (1.1), 0x46570102 (1.2)
+     - 0x46570100 (1.0), 0x46570101 (1.1), 0x46570102 (1.2), 0x46570103 (1.3)
      - block identifier and revision
    * - 0x004
      - ``STATUS``
@@ -310,7 +317,8 @@ registered, it is first asserted in the access cycle.
      - bit 0 busy (a slot running, a packet queued or a load in progress),
        bit 1 ``PROFILE_ERROR``, bit 2 ``OPCODE_ERROR``, bit 3
        ``OUTPUT_VALID`` (from 1.1, 0 in 1.0), bit 4 ``PROFILE_VALID``
-       (1.2, 0 before), bits 22:16 ``W - 1`` of the loaded profile
+       (1.2, 0 before), bits 22:16 ``W - 1`` of the loaded profile, other
+       bits read 0
    * - 0x008
      - ``CONTROL``
      - write
@@ -354,9 +362,10 @@ registered, it is first asserted in the access cycle.
      - end-of-batch words sent
 
 The ``ID`` register gives the revision in its low byte (0x00 for 1.0, 0x01
-for 1.1, 0x02 for 1.2). Revision 1.1 differs from 1.0 in ``ID`` and in
-``STATUS`` bit 3 alone, and revision 1.2 from 1.1 in ``ID`` and in ``STATUS``
-bit 4 alone. ``OUTPUT_VALID`` is the value of ``m_axis_tvalid`` at the ``core_clk``
+for 1.1, 0x02 for 1.2, 0x03 for 1.3). Revision 1.1 differs from 1.0 in ``ID``
+and in ``STATUS`` bit 3 alone, revision 1.2 from 1.1 in ``ID`` and in
+``STATUS`` bit 4 alone, and revision 1.3 from 1.2 in ``ID`` and in a crossing
+access that the master leaves before it completes alone (Requests that meet). ``OUTPUT_VALID`` is the value of ``m_axis_tvalid`` at the ``core_clk``
 edge at which the core takes the request, like the other ``STATUS`` bits, so a
 word that leaves at that edge reads as 1. It is 0 after a core reset. Read
 together with busy, it tells an engine that waits on its collector
@@ -409,6 +418,14 @@ are two instants. A read of any other address returns 0 with
 ``s_apb_pslverr`` 1, and so does a write to any register but ``CONTROL``,
 which then has no effect.
 
+``RESIDUE_COUNT``, ``CODE_COUNT``, ``LONG_COUNT`` and ``OPCODE_ERROR`` take a
+beat's event at the second ``core_clk`` edge after its transfer, or later while
+the beat waits in the input registers (at most two beats) for room in the
+packet queue or the ring. ``PROFILE_ERROR`` is set as the load takes the
+packet's last beat, or as the load starts for a header alone. After a core
+reset ``RUN_COUNT`` and ``HOLD_COUNT`` count from the third edge that sees
+``core_rst_n`` high, and the engine holds until its first packet.
+
 APB wait states
 ~~~~~~~~~~~~~~~
 
@@ -438,10 +455,13 @@ up to the second edge that sees it high, and the core likewise on
    * - snapshot read or ``CONTROL`` write that meets a core reset
      - 4 or more, from rule 4 below
 
-These counts follow from five rules, which hold at any clock ratio:
+These counts follow from five rules, which hold for a ``pclk`` period of two
+to eight ``core_clk`` periods:
 
 1. The APB side takes a transfer up at edge ``S``, or at the first later edge
-   at which it is out of reset.
+   at which it is out of reset. From revision 1.3 an edge at which it abandons
+   a crossing takes nothing up, so a transfer whose setup cycle ends there is
+   taken up at the next edge, with one more wait state than the table gives.
 2. An access that does not cross raises ``s_apb_pready`` at that edge.
 3. A snapshot read or ``CONTROL`` write raises a request at the first edge
    after the take-up at which the APB side has been out of reset for three
@@ -454,13 +474,15 @@ These counts follow from five rules, which hold at any clock ratio:
    edge that sees ``core_rst_n`` high. At that edge it copies the register or
    clears the counters, and raises the acknowledge.
 5. ``s_apb_pready`` rises at the third ``pclk`` edge after the acknowledge
-   rises, and the request falls at the same edge. The acknowledge falls at the
-   third ``core_clk`` edge after the request falls, or in a core reset.
+   rises, and the request falls at the same edge. From revision 1.3 that edge
+   must also find the transfer in its access cycle, which it always does
+   outside an APB reset. The acknowledge falls at the third ``core_clk`` edge
+   after the request falls, or in a core reset.
 
 At the rated clocks the core takes a request and drops its acknowledge within
 one ``pclk`` cycle, so a crossing access with no reset nearby has exactly four
 wait states, back-to-back accesses included. With ``core_clk`` at half rate
-(2.5 ns) it has four to six. The wait after an APB reset in rule 3 lets the
+(2.5 ns), the end of that range, it has four to six. The wait after an APB reset in rule 3 lets the
 acknowledge of a request cut by the reset fall first. The wait after a core
 reset in rule 4 lets an acknowledge cut short by the reset leave the APB side
 before the next one rises.
@@ -497,6 +519,11 @@ A beat transferred before the reset takes effect is discarded with the rest of
 the engine's contents. After a core reset the profile size reads as ``W - 1``
 of 0 and a profile must be loaded before the next sequence. The first accesses
 after either reset wait as given under APB wait states.
+
+At power-up the APB reset must take hold at least three ``core_clk`` cycles
+before the eighteenth ``core_clk`` edge that sees ``core_rst_n`` high, because
+until then the core can take the APB side's start state as a request. Both
+resets falling together at their minimum lengths meet this at the rated clocks.
 
 Requests that meet
 ------------------
@@ -585,14 +612,24 @@ user must not rely on one.
        the value from before the reset or one from after it, and a clear acts
        on the old counters or on the zeroed ones.
    * - APB reset during a snapshot read or ``CONTROL`` write
-     - The transfer never completes and the APB master must repeat it. The
-       core and both streams go on unchanged. A ``CONTROL`` clear whose
-       request rose before the reset took hold on the APB side (the third
-       ``pclk`` edge that sees ``presetn`` low) still takes effect, unless
-       the core is in reset or in its first 15 cycles after one, and one
-       whose request had not risen has none. For a transfer that started
-       with the handshake idle and the APB side settled, the request rises at
-       the edge after the setup cycle, so such a clear takes effect.
+     - A transfer whose ``s_apb_pready`` rises before the reset takes hold
+       completes then. One that the master still drives is taken up again at
+       the first edge out of reset and completes by the rules, and one that it
+       drops must be repeated (1.3). A dropped transfer is seen at the first
+       ``pclk`` edge with ``s_apb_psel`` or ``s_apb_penable`` low, where its
+       crossing is abandoned, so a transfer that the master starts after it is
+       taken up on its own, one edge after its setup cycle if that cycle ends
+       at the same edge. In revisions 1.0 to 1.2 such a transfer can
+       complete at once with the dropped transfer's data. The core and both
+       streams go on unchanged. A ``CONTROL`` clear whose request rose before
+       the reset took hold on the APB side (the third ``pclk`` edge that sees
+       ``presetn`` low) and, from 1.3, before the master dropped it still
+       takes effect, unless the core is in reset or in its first 15 cycles
+       after one, and one whose request had not risen has none. For a
+       transfer that started with the handshake idle and the APB side
+       settled, the request rises at the edge after the setup cycle if the
+       transfer is still in its access cycle there, so such a clear takes
+       effect.
    * - both resets together during a read
      - Both domains reset. The next access completes by the rules of APB wait
        states.

@@ -1699,14 +1699,27 @@ Revisions
      - ``STATUS`` bit 4, ``PROFILE_VALID``
      - ECO 2 on release 1.5's final database by a change of metal alone
        (release 1.6)
+   * - 1.3
+     - 0x46570103
+     - a crossing access completes only in its access cycle, and one that
+       leaves it is abandoned
+     - ECO 3 on release 1.6's final database by a change of metal alone
+       (release 1.7)
 
 Each revision's function is given in the interface specification (APB
-registers). The RTL of 1.1 and 1.2 is the released RTL with the patches
-``eco/eco1-rtl.patch`` and then ``eco/eco2-rtl.patch``, which make applies to
-a copy, so the released RTL stays as it is. Revision 1.2 adds one register,
+registers). The RTL of 1.1 to 1.3 is the released RTL with the patches
+``eco/eco1-rtl.patch``, ``eco/eco2-rtl.patch`` and ``eco/eco3-rtl.patch`` in
+turn, which make applies to a copy, so the released RTL stays as it is. Revision 1.2 adds one register,
 ``u_apb.profile_good``, set at the start of a profile load and cleared by a
 profile error or a core reset, and ``PROFILE_VALID`` is ``profile_good`` while
 no load is in progress.
+Revision 1.3 changes the APB side's state machine alone. A crossing completes
+only while ``s_apb_psel`` and ``s_apb_penable`` are both high, and at any
+``pclk`` edge at which the APB side waits on a crossing with either low,
+``request`` falls and ``apb_state`` returns to idle without completing. A
+compliant master holds both high until ``s_apb_pready``, so the rule acts only
+on a transfer that the master drops while ``presetn`` falls, in the two edges
+before the APB reset takes hold.
 
 ECO 2
 -----
@@ -1897,3 +1910,88 @@ for the spares left. It writes the list of spares left with the views, from
 which a later fix starts. The mask list (``scripts/mask_list.py``) compares
 release 1.5's and release 1.6's GDS by XOR, one layer at a time, and fails if a
 layer below the first metal differs.
+
+ECO 3
+-----
+
+Release 1.7 (``fwd_engine_eco3``) is revision 1.3 made on release 1.6's final
+database by rewiring spare cells, in the same way as ECO 2 and with its stage
+script, connection script and router. Every cell, fill cell and place of
+release 1.6 stays, and so do its clock tree and boundary, which the frozen keys
+``base_layers``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and
+``outline`` hold against that database. The limits are release 1.6's. The plan
+was reviewed before the fix was built for release (design review, rows 45 and
+on).
+
+Registers that change
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1.3 synthesized alone with release 1.5's settings
+(``build/eco3/1_synth.v``) is the reference netlist. Against revision 1.2 the
+next states of ``u_apb.apb_state``, ``request``, ``s_apb_pready``,
+``s_apb_prdata`` and ``s_apb_pslverr`` change, all on ``pclk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - next state in revision 1.3
+   * - ``apb_state``, ``request``
+     - 0 while the state is not idle and ``access`` (``s_apb_psel &
+       s_apb_penable``) is 0, otherwise as in 1.2 with ``ack_pclk & access``
+       as the acknowledge of the completion
+   * - ``s_apb_pready``, ``s_apb_prdata``, ``s_apb_pslverr``
+     - as in 1.2 with ``ack_pclk & access`` as the acknowledge of the
+       completion, and ``s_apb_prdata[0]`` 1 at an immediate read of address 0
+       (``ID`` 0x46570103)
+
+Terms on release 1.6's netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6's netlist has the completion as one gate, ``u_apb._4809_``
+(NAND2 of ``apb_state[1]`` and ``ack_pclk``, net ``u_apb._336_``), whose output
+gates every register that a completion loads. The next states of
+``apb_state[0]`` and ``request`` take the inverted APB reset from ``net4506``
+and that of ``apb_state[1]`` takes the reset ``_3_`` directly. The fix moves
+those four pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - release 1.6 nets tapped
+     - spare cells (group)
+   * - ``s_apb_penable`` buffered, the port's first load (it had none)
+     - ``s_apb_penable``
+     - BUFx4 (6), about 18 um from the pin
+   * - ``~access``: NAND2 of ``s_apb_psel`` and ``s_apb_penable``
+     - ``net5983`` (``s_apb_psel`` after its input buffer)
+     - NAND2 (34)
+   * - the acknowledge in the access cycle: NOR2 of ``~access`` and
+       ``~ack_pclk``, onto the B input of ``u_apb._4809_``
+     - ``u_apb.u_ack_sync._1_`` (the synchronizer's QN)
+     - NOR2 (34)
+   * - ``busy``: NAND2 of ``~apb_state[0]`` and ``~apb_state[1]``
+     - ``u_apb._2366_``, ``u_apb._2365_``
+     - NAND2 (34)
+   * - ``run = ~(reset | (~access & busy))``, onto ``u_apb._4813_`` B
+       (``request``) and ``u_apb._4828_`` A (``apb_state[0]``) in place of
+       ``net4506``; its complement onto ``u_apb._4833_`` C (``apb_state[1]``)
+       in place of ``_3_``
+     - ``_3_``
+     - AOI21, INV (34)
+   * - ``s_apb_prdata[0]``: its D back on release 1.5's next state
+       ``u_apb._1811_``, which is 1 at an ``ID`` read
+     - ``u_apb._1811_``
+     - ECO 2's AND2 (34) goes back to its tie net
+
+That is six spare cells taken and one given back, so release 1.7 has 18
+spares taken and the rest left (``flow/eco3/taken.txt``). ``flow/eco3/patch.txt``
+lists every pin's net before and after. ``flow/eco3/terms.py`` applies the
+patch to release 1.6's netlist and, for every register that a moved pin
+reaches (``apb_state``, ``request``, ``settle_count``, the request fields,
+``s_apb_pready``, ``s_apb_pslverr`` and ``s_apb_prdata``), evaluates the old
+and new next states over every combination of their flip-flop outputs and
+ports with the cells' Liberty functions and proves the new one equal to
+revision 1.3's. The ECO stage runs it on the database that it starts from.
+

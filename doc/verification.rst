@@ -598,6 +598,79 @@ writes. No mutant of the sign-off's drawn samples lies on the new logic
 exact start edge only on an idle engine, and reads that may read either value
 are not checked.
 
+Revision 1.3 (ECO 3)
+--------------------
+
+Revision 1.3's bench is ``eco/eco3-bench.patch``, applied after revision 1.2's
+patches and before the revision 1.3 RTL patch by ``make eco3-src``. It keeps
+the twelve runs and expects ``ID`` 0x46570103. Its handshake checker, which
+predicts ``s_apb_pready`` edge by edge, applies the new rule: at any edge that
+finds a waiting transfer without ``s_apb_psel`` and ``s_apb_penable``, the
+expected request falls and the handshake is idle, and a completion needs the
+access cycle.
+
+The ``resets`` run adds the dropped-transfer case on an idle engine.
+``presetn`` falls in the middle of each of the 16 quarter ``pclk`` cycles from
+the setup end ``S`` of a crossing access to its expected ``s_apb_pready`` at
+``S + 4``, for a ``HOLD_COUNT`` read and for a ``CONTROL`` clear, and the
+master does one of four things at the fall: it drops the transfer with
+``s_apb_psel`` and ``s_apb_penable`` and starts a read of another register at
+the next edge, drops it by ``s_apb_psel`` alone with ``s_apb_penable``
+lagging a cycle, starts the next read's setup cycle at the fall itself so that
+no edge sees ``s_apb_psel`` low, or keeps the transfer. The expected wait
+states come from the rules of APB wait states, and the values from the known
+counter state (``SEQ_COUNT``, and ``HOLD_COUNT`` from the cycles since the
+counters were zeroed less ``RUN_COUNT``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - master at the fall
+     - quarters 0 to 3
+     - 4 to 7
+     - 8 to 11
+     - 12 to 15
+   * - drops, next read at the next edge (both ways)
+     - 11
+     - 11
+     - 11
+     - 11
+   * - drops, next setup cycle at the fall
+     - 12
+     - 12
+     - 12
+     - 12
+   * - keeps the transfer
+     - 13
+     - 14
+     - 4
+     - 4
+   * - dropped ``CONTROL`` clear takes effect
+     - no
+     - yes
+     - yes
+     - yes
+
+The table gives the wait states of the next read (or of the kept transfer),
+counted from its own setup cycle, the same on seeds 1 and 3. A kept clear takes
+effect in every quarter. Revision 1.2's RTL fails the case: a dropped read's
+successor completes with 0 or 1 wait states and ``HOLD_COUNT``'s value, and a
+clear dropped in quarters 0 to 3 takes effect. The ``resets`` runs grew by
+about 2.6% in simulated cycles.
+
+Thirteen hand-made mutants of the new logic (``tests/eco3/mutants.py``: the
+abandon rule removed, acting on ``s_apb_psel`` alone, on ``s_apb_penable``
+alone or only with both low, leaving the request up, not returning to idle,
+acting in idle as well, acting only while waiting for the acknowledge or
+only before the request rises, the completion without the access term, the
+access cycle decoded from one of the two signals alone, and the old ``ID``) are each caught, by
+``REVISION=eco3 tests/eco2/mutants.sh`` and as the sign-off's faults in
+``tests/eco3/faults``, which ``tests/eco3/make_faults.py`` writes. The
+abandon acting on ``s_apb_penable`` alone is caught only by the clear dropped
+by ``s_apb_psel`` alone in quarters 2 and 3, because an abandon one edge late
+is hidden by the reset that follows it. A master that drops a transfer without
+a reset is not tested, because the interface specification does not allow it.
+
 Own checks
 ----------
 

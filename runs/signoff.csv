@@ -67,6 +67,23 @@ fwd_engine_eco2,setup_slack_ns,0.010768
 fwd_engine_eco2,synth_cells,76929
 fwd_engine_eco2,timed_endpoints,30960
 fwd_engine_eco2,wire_length_um,484795
+fwd_engine_eco3,bench_cells_per_cycle,3.5795
+fwd_engine_eco3,bench_cycles,173906
+fwd_engine_eco3,bench_workload_end_ns,192994
+fwd_engine_eco3,bench_workload_start_ns,2043.3
+fwd_engine_eco3,cell_area_um2,10000.1
+fwd_engine_eco3,core_area_um2,36960.6
+fwd_engine_eco3,die_area_um2,37807.5
+fwd_engine_eco3,excepted_endpoints,886
+fwd_engine_eco3,exceptions,18
+fwd_engine_eco3,hold_slack_ns,0.004064
+fwd_engine_eco3,max_delays_ns,16.111
+fwd_engine_eco3,period_ns,1.111
+fwd_engine_eco3,power_mw,83.1761
+fwd_engine_eco3,setup_slack_ns,0.010768
+fwd_engine_eco3,synth_cells,76815
+fwd_engine_eco3,timed_endpoints,30960
+fwd_engine_eco3,wire_length_um,484901
 fwd_engine_fast,bench_cells_per_cycle,3.5795
 fwd_engine_fast,bench_cycles,173906
 fwd_engine_fast,bench_workload_end_ns,192994

@@ -9,18 +9,22 @@ routed 1.0 database, 1.2 (`fwd_engine_lp`) lays 1.1 out again for power and
 area, 1.3 (`fwd_engine_dense`) puts 1.1's logic with 1.2's flow settings
 in a die a quarter smaller, 1.4 (`fwd_engine_fast`) closes 1.1 at
 900 MHz in 1.0's outline, 1.5 (`fwd_engine_spare`) is 1.4 with 38
-groups of spare cells in its base layers, and 1.6 (`fwd_engine_eco2`) adds
+groups of spare cells in its base layers, 1.6 (`fwd_engine_eco2`) adds
 `STATUS.PROFILE_VALID` (revision 1.2) to 1.5 by rewiring 13 spares, a change
-of metal alone.
+of metal alone, and 1.7 (`fwd_engine_eco3`) mends the completion of an APB
+crossing whose transfer the master drops at an APB reset (revision 1.3) on
+1.6 by rewiring six more spares.
 
-![routed engine](runs/layout-1.6-eco2.png)
+![routed engine](runs/layout-1.7-eco3.png)
 
-The picture is release 1.6's GDS (run `signoff-eco2-1`), drawn faint by
-`flow/eco2/picture.py` with a red ring round each taken spare and the 37
-rerouted nets in blue, reduced to 800 pixels with ImageMagick
+The picture is release 1.7's GDS (run `signoff-eco3-1`), drawn faint by
+`flow/eco2/picture.py` with a red ring round each of the 18 taken spares and
+ECO 3's 19 rerouted nets in blue, reduced to 800 pixels with ImageMagick
 (`convert -resize 800x -colors 64`): release 1.0's floorplan, with the four
 large macros in the corners, the previous-row register files in the centre
-and the monitor keep-out west of them. Release 1.5's spare groups are in
+and the monitor keep-out west of them. The long blue net on the south edge is
+`s_apb_penable` from its buffer to the APB registers. Release 1.6's picture is
+`runs/layout-1.6-eco2.png`, and release 1.5's spare groups are in
 `runs/layout-1.5-spares.png`.
 
 ## Targets and results
@@ -69,9 +73,10 @@ A release is signed off only by a `signoff` run that ends in SIGNOFF PASS.
 | `make lp-STAGE`, `make dense-STAGE` | a stage of release 1.2 in `build/lp`, or of 1.3 in `build/dense` |
 | `make fast-STAGE`, `make spare-STAGE` | a stage of release 1.4 in `build/fast`, or of 1.5 in `build/spare` |
 | `make eco2-src`, `eco2-synth`, `eco2-fix`, `eco2-views` | release 1.6 in `build/eco2`, on release 1.5's final database |
-| `make signoff`, `signoff-eco1`, `signoff-lp`, `signoff-dense`, `signoff-fast`, `signoff-spare`, `signoff-eco2` | builds 1.0 to 1.6, then runs `signoff run` on its configuration in `signoff/` and the own checks |
+| `make eco3-src`, `eco3-synth`, `eco3-fix`, `eco3-views` | release 1.7 in `build/eco3`, on release 1.6's final database |
+| `make signoff`, `signoff-eco1`, `signoff-lp`, `signoff-dense`, `signoff-fast`, `signoff-spare`, `signoff-eco2`, `signoff-eco3` | builds 1.0 to 1.7, then runs `signoff run` on its configuration in `signoff/` and the own checks |
 | `make check-spares`, `tests/spares/faults.sh`, `tests/spares/fix_faults.sh` | the spare check on a database of the spare build, and on faulty copies of one before and after a fix |
-| `tests/masks/faults.sh`, `tests/eco2/fix_faults.sh`, `tests/eco2/mutants.sh` | the mask list, the fix stage's guards, and hand-made mutants of revision 1.2 |
+| `tests/masks/faults.sh`, `tests/eco2/fix_faults.sh`, `[REVISION=eco3] tests/eco2/mutants.sh` | the mask list, the fix stage's guards, and hand-made mutants of revision 1.2 or 1.3 |
 | `scripts/sdc.py --check` | the generated constraints of 1.4 against its configuration |
 | `make -C tests/arith` | all operator pairs, about 20 minutes on four threads |
 

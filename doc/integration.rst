@@ -634,22 +634,22 @@ and fill cells, and ``make eco3-views`` writes its views into
      - unchanged
    * - abstract, constraints views
      - ``fwd_engine.lef``, ``fwd_engine_func.sdc``, ``fwd_engine_shift.sdc``
-     - @VIEWSAME@
+     - byte-equal to release 1.6's
    * - Liberty views, netlist, parasitics, GDS
      - release 1.6's
      - new, to be used at the chip
    * - workload power, one engine, of it leakage
      - 83.18 mW, 1.036 mW
-     - @POWER@
+     - 83.18 mW, 1.036 mW
    * - static IR drop at TT, VDD / VSS
      - 1.02% / 1.42%
-     - @IR@
+     - 1.02% / 1.42%
    * - setup at SS, hold at FF
      - +10.8 ps, +4.1 ps
-     - @SETUPHOLD@
+     - +10.8 ps, +4.1 ps
    * - masks
      - M1 to M6 and V1 to V5 against release 1.5
-     - @MASKS@ against release 1.6; every layer below M1 is release 1.6's
+     - M1 to M6 and V1 to V5 against release 1.6; every layer below M1 is release 1.6's
 
 Figures are those of run ``signoff-eco3-1``. ``s_apb_penable`` now has a load,
 a spare buffer 18.5 um from its pin.

@@ -216,11 +216,11 @@ End-of-batch word
 ~~~~~~~~~~~~~~~~~
 
 A one-beat packet with ``tuser`` 1 and opcode 0x02 ends a batch. Bits 63:32 are
-a tag, and bits 31:8 are ignored. Once every sequence before it has finished, the engine sends the
-end-of-batch word on the output with ``m_axis_tlast`` 1 and the tag in bits
-31:0. A batch must end with this word, because a free slot holds the engine
-until its next packet arrives. Beats after the first up to ``tlast`` are
-discarded.
+a tag, and bits 31:8 are ignored. Once every sequence before it has finished,
+the engine sends the end-of-batch word on the output with ``m_axis_tlast`` 1
+and the tag in bits 31:0. A batch must end with this word, because a free slot
+holds the engine until its next packet arrives. Beats after the first up to
+``tlast`` are discarded.
 
 A profile-class packet with any other opcode is discarded up to its ``tlast``
 and sets the sticky ``OPCODE_ERROR`` status bit.
@@ -246,8 +246,8 @@ A sequence packet (``tuser`` 0) is an ID header followed by residue beats.
 
 ``s_axis_tkeep`` is read only on the last beat of a sequence packet. It must
 mark bytes from 0 up without gaps, because the engine reads only its count of
-set bits. A header beat with ``tlast`` 1 is a sequence of length 0. A last beat with ``tkeep``
-0x00 adds no residue.
+set bits. A header beat with ``tlast`` 1 is a sequence of length 0. A last beat
+with ``tkeep`` 0x00 adds no residue.
 
 Residue codes 0 to 19 index the profile's emission table. A code from 20 to 255
 is scored with an emission odds of exactly one and is counted in
@@ -286,16 +286,16 @@ sequence of length 0 gives ``S`` 0 and ``C`` 0x0000.
 APB registers
 -------------
 
-The APB port follows AMBA APB with wait states. Addresses are byte addresses and
-bits 1:0 are ignored. Registers marked "snapshot" live on ``core_clk``, so a
-read of one of them, like a write to ``CONTROL``, crosses to the core and back
-and has wait states. Every other access completes without a wait state
-outside a reset. The engine decodes a transfer from ``s_apb_psel`` in its
-setup cycle. Because ``s_apb_pready`` is registered, it is first asserted in the
+The APB port follows AMBA APB with wait states. Addresses are byte addresses
+and bits 1:0 are ignored. Registers marked "snapshot" live on ``core_clk``, so
+a read of one of them, like a write to ``CONTROL``, crosses to the core and
+back and has wait states. Every other access completes without a wait state
+outside a reset. The engine decodes a transfer from ``s_apb_psel`` in its setup
+cycle. Because ``s_apb_pready`` is registered, it is first asserted in the
 access cycle. From revision 1.3 a crossing access completes only in its access
 cycle, and is abandoned at any ``pclk`` edge after its take-up that sees
-``s_apb_psel`` or ``s_apb_penable`` low before it completes. Earlier revisions never read
-``s_apb_penable``.
+``s_apb_psel`` or ``s_apb_penable`` low before it completes. Earlier revisions
+never read ``s_apb_penable``.
 
 .. list-table::
    :header-rows: 1
@@ -361,16 +361,17 @@ cycle, and is abandoned at any ``pclk`` edge after its take-up that sees
      - 0
      - end-of-batch words sent
 
-The ``ID`` register gives the revision in its low byte (0x00 for 1.0, 0x01
-for 1.1, 0x02 for 1.2, 0x03 for 1.3). Revision 1.1 differs from 1.0 in ``ID``
-and in ``STATUS`` bit 3 alone, revision 1.2 from 1.1 in ``ID`` and in
-``STATUS`` bit 4 alone, and revision 1.3 from 1.2 in ``ID`` and in a crossing
-access that the master leaves before it completes alone (Requests that meet). ``OUTPUT_VALID`` is the value of ``m_axis_tvalid`` at the ``core_clk``
-edge at which the core takes the request, like the other ``STATUS`` bits, so a
-word that leaves at that edge reads as 1. It is 0 after a core reset. Read
-together with busy, it tells an engine that waits on its collector
-(``OUTPUT_VALID`` 1 over successive reads) from one that computes (busy 1,
-``OUTPUT_VALID`` 0).
+The ``ID`` register gives the revision in its low byte (0x00 for 1.0, 0x01 for
+1.1, 0x02 for 1.2, 0x03 for 1.3). Revision 1.1 differs from 1.0 in ``ID`` and
+in ``STATUS`` bit 3 alone, revision 1.2 from 1.1 in ``ID`` and in ``STATUS``
+bit 4 alone, and revision 1.3 from 1.2 in ``ID`` and in what happens to a
+crossing access that the master leaves before it completes (Requests that
+meet).
+``OUTPUT_VALID`` is the value of ``m_axis_tvalid`` at the ``core_clk`` edge at
+which the core takes the request, like the other ``STATUS`` bits, so a word
+that leaves at that edge reads as 1. It is 0 after a core reset. Read together
+with busy, it tells an engine that waits on its collector (``OUTPUT_VALID`` 1
+over successive reads) from one that computes (busy 1, ``OUTPUT_VALID`` 0).
 
 ``PROFILE_VALID`` (1.2) is 1 while the profile in use is complete, so that
 scores are defined. A load starts at the ``core_clk`` edge at which the loader
@@ -396,20 +397,20 @@ holds it, falls one edge after the end of the load.
    * - ``CONTROL`` clear, APB reset, opcode error, sequences and batches
      - unchanged
 
-``PROFILE_VALID`` is read as a snapshot with the other ``STATUS`` bits, at
-the edge at which the core takes the request (rule 4 of APB wait states). A
-read that the core takes at the edge where a load starts returns the value
-from before the load together with the old ``W - 1``, and one taken at any
-later edge of the load returns 0 with the new ``W - 1``. A read taken at the
-edge where a load ends returns 0, and one taken at the next edge returns 1
-after a load with the exact beat count. Software that has sent a profile
-reads ``STATUS`` until busy is 0, and then takes ``PROFILE_VALID`` 1 as a
-complete load and 0 as a load to repeat. The sequences that follow a load
-that ended with the bit at 1, up to the next profile header in the stream,
-have defined scores. A bit that reads 1 while a later profile header is still
-queued belongs to the earlier load. Unlike the sticky ``PROFILE_ERROR``, the bit needs
-neither a ``CONTROL`` clear nor a reset after a bad load, because the next
-complete load sets it.
+``PROFILE_VALID`` is read as a snapshot with the other ``STATUS`` bits, at the
+edge at which the core takes the request (rule 4 of APB wait states). A read
+that the core takes at the edge where a load starts returns the value from
+before the load together with the old ``W - 1``, and one taken at any later
+edge of the load returns 0 with the new ``W - 1``. A read taken at the edge
+where a load ends returns 0, and one taken at the next edge returns 1 after a
+load with the exact beat count. Software that has sent a profile reads
+``STATUS`` until busy is 0, and then takes ``PROFILE_VALID`` 1 as a complete
+load and 0 as a load to repeat. The sequences that follow a load that ended
+with the bit at 1, up to the next profile header in the stream, have defined
+scores. A bit that reads 1 while a later profile header is still queued belongs
+to the earlier load. Unlike the sticky ``PROFILE_ERROR``, the bit needs neither
+a ``CONTROL`` clear nor a reset after a bad load, because the next complete
+load sets it.
 
 Counters are 32 bits wide and wrap. A snapshot read copies the addressed
 register alone, at the ``core_clk`` edge at which the core takes the request,
@@ -482,10 +483,10 @@ to eight ``core_clk`` periods:
 At the rated clocks the core takes a request and drops its acknowledge within
 one ``pclk`` cycle, so a crossing access with no reset nearby has exactly four
 wait states, back-to-back accesses included. With ``core_clk`` at half rate
-(2.5 ns), the end of that range, it has four to six. The wait after an APB reset in rule 3 lets the
-acknowledge of a request cut by the reset fall first. The wait after a core
-reset in rule 4 lets an acknowledge cut short by the reset leave the APB side
-before the next one rises.
+(2.5 ns), the end of that range, it has four to six. The wait after an APB
+reset in rule 3 lets the acknowledge of a request cut by the reset fall first.
+The wait after a core reset in rule 4 lets an acknowledge cut short by the
+reset leave the APB side before the next one rises.
 
 Resets at the ports
 -------------------

@@ -11,6 +11,143 @@ have a typical view only and a 10% cell derate stands in for the missing
 corners (integration notes, Estimates). Every figure below names the run that
 made it.
 
+Release 1.7
+-----------
+
+Release 1.7 is ``fwd_engine_eco3``: revision 1.3, which reads ``ID`` as
+0x46570103 and mends the completion of a crossing access whose transfer the
+master leaves before it completes (interface specification, Requests that
+meet), made on release 1.6's final database by rewiring six more spare cells
+and returning one, a change of metal and vias alone (specification, ECO 3).
+In releases 1.0 to 1.6 a master that dropped a snapshot read or ``CONTROL``
+write while ``presetn`` fell and at once started another transfer could get
+that transfer completed with 0 or 1 wait states and the dropped transfer's
+data, because the APB reset takes hold only at the third ``pclk`` edge that
+sees ``presetn`` low. Every cell, fill cell and place of release 1.6 stays,
+as do its clock tree, ports, pins, pin order and outline, which the frozen
+keys hold against release 1.6's final database with 0 changes each. Its
+abstract and constraints views are release 1.6's byte for byte. In a build
+folder emptied at the start of the session, release 1.5 was built to its
+released final database, layout netlist and GDS (``base.sha256`` of ECO 2),
+release 1.6 on it to ``release-9``'s sha256, then the fix and
+``make signoff-eco3`` ran to SIGNOFF PASS with every own check passing (run
+``signoff-eco3-1``). Release 1.7 is commit 1d69337, on which the release run
+``release-10`` ended in SIGNOFF PASS under ``--release`` (31 passed,
+faults 13 of 13, record 19 of 19).
+
+Changes
+~~~~~~~
+
+- Revision 1.3's RTL and bench are ``eco/eco3-rtl.patch`` and
+  ``eco/eco3-bench.patch``, which make applies after revision 1.2's to a copy
+  in ``build/eco3/src``. The bench's ``resets`` run drops a ``HOLD_COUNT``
+  read and a ``CONTROL`` clear in each quarter ``pclk`` cycle from the setup
+  end to the expected ``s_apb_pready``, in three ways and kept, and checks
+  wait states, values and the clear's effect (test plan, Revision 1.3).
+- A configuration of its own (``signoff/fwd_engine_eco3.toml``, on the locked
+  ``fwd_engine_eco2`` limits), a build in ``build/eco3`` (``make eco3-src``,
+  ``eco3-synth``, ``eco3-fix``, ``eco3-views``, ``signoff-eco3``) and the
+  fix's files in ``flow/eco3``. The fix runs ECO 2's stage script, connection
+  script and router with ``ECO=eco3``. The connection script now leaves a pin
+  open where the patch says ``-`` and removes a net left without pins, and
+  the term proof builds its tables in far less time. Release 1.6 rebuilt with
+  these scripts to the same sha256. ``tests/eco2/fix_faults.sh``, given
+  release 1.6's folder as well, shows the taken-list rule failing on a list
+  that still names the returned AND2 and the term proof failing on a patch
+  without the move of ``apb_state[1]``'s reset pin.
+- The unread-input waiver of ``s_apb_pwdata`` names bits 31 to 1 alone, so
+  the structure check fails on any configuration whose netlist leaves bit 0,
+  the ``CONTROL`` clear, unread (``structure-1``). The ``s_apb_penable``
+  waiver moved into ``signoff/fwd_engine.penable.toml``, which the
+  configurations of releases 1.0 to 1.6 include.
+- CI runs revision 1.3's bench on its RTL, and passed in 15 min 37 s beside
+  the sign-off run (``ci-16``).
+
+Results
+~~~~~~~
+
+Figures of ``signoff-eco3-1`` against release 1.6 (``signoff-eco2-1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.6
+     - 1.7
+     - target
+   * - setup at SS
+     - +10.8 ps
+     - +10.8 ps
+     - at least 0
+   * - hold at SS, TT and FF, both modes
+     - +13.9, +8.6, +4.1 ps
+     - +13.9, +8.6, +4.1 ps
+     - at least 0
+   * - new paths at SS setup, FF hold (the fix stage's timing)
+     - -
+     - +2188.1 ps, +33.2 ps
+     - at least 0
+   * - workload power, leakage
+     - 83.18 mW, 1.036 mW
+     - 83.18 mW, 1.036 mW
+     - at most 85.5 mW
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+     - 0 each
+   * - nets rerouted against the release before
+     - 37
+     - 20
+     - at most 500
+   * - wire length
+     - 484,795 um
+     - 484,901 um
+     - -
+   * - spares taken, left
+     - 13, 1,055
+     - 18, 1,050
+     - -
+   * - farthest flip-flop from a spare flip-flop left on its clock
+     - 28.7 um
+     - 28.7 um
+     - at most 50 um
+   * - static IR drop, VDD / VSS
+     - 1.02% / 1.42%
+     - 1.02% / 1.42%
+     - at most 2% per rail
+   * - masks changed against the release before
+     - M1 to M6 and V1 to V5
+     - M1 to M6 and V1 to V5
+     - none below M1
+   * - coverage, lines and branches
+     - 99.2%, 99.1%
+     - 99.2%, 99.1%
+     - at least 90%
+
+The fix stage routed 19 nets and removed one, ECO 2's AND2 output, which the
+sign-off counts among the 20 rerouted. The equivalence and RTL checks proved
+every register against revision 1.3, and the term proof proved the next
+state of every register that a moved pin reaches before routing. The 13
+hand-made mutants of the new logic are the sign-off's faults, and the bench
+caught each of them.
+
+Open
+~~~~
+
+- A transfer whose setup cycle ends at the edge that abandons a crossing is
+  taken up one edge later, with one more wait state. Only a master that drops
+  a transfer can meet it, and the interface specification states it.
+- The fix's one long net is ``eco3_penable`` (about 57 um from the buffer
+  beside the pin to the APB registers), with over 2 ns of setup slack.
+- The abandon rule acting on ``s_apb_penable`` alone, a hand-made mutant, is
+  caught by one stimulus only (the clear dropped by ``s_apb_psel`` alone in
+  two quarters), because an abandon one edge late is hidden by the reset that
+  follows it.
+- The structure check with the narrowed waiver ran on the final netlists of
+  releases 1.5 to 1.7 and on the synthesized netlists of releases 1.0 to 1.4,
+  whose final databases were not rebuilt (``structure-1``).
+- The open items of release 1.6 stand.
+
 Release 1.6
 -----------
 

@@ -1995,3 +1995,17 @@ and new next states over every combination of their flip-flop outputs and
 ports with the cells' Liberty functions and proves the new one equal to
 revision 1.3's. The ECO stage runs it on the database that it starts from.
 
+
+Timing and routing
+~~~~~~~~~~~~~~~~~~
+
+Every new path runs on ``pclk`` (5 ns) from a port with a 2.25 ns budget or
+from a ``pclk`` flip-flop, so the fix leaves wide setup margins. The one long
+net is ``eco3_penable`` (about 57 um), from group 6's buffer beside the
+``s_apb_penable`` pin to group 34, because the pins of ``s_apb_penable`` and
+``s_apb_psel`` lie 54 um apart and no group lies between them. The fix stage
+routes the 19 nets whose pins change with every other wire held, removes ECO
+2's AND2 output net, which the patch leaves without pins, and times both modes
+on the extracted wires. Through the new cells the worst setup slack at SS is
++2188.1 ps and the worst hold slack at FF +33.2 ps (run ``signoff-eco3-1``).
+The fix changes the masks of M1 to M6 and V1 to V5 against release 1.6.

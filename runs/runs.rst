@@ -740,6 +740,42 @@ and macros over the core. A stage not reached is marked with a dash.
      - -
      - -
      - -
+   * - ``structure-1``
+     - 46d9775 (synthesized netlists of 1.0 to 1.4), 83296af (final netlists of 1.5 to 1.7)
+     - the structure check with the ``s_apb_pwdata`` waiver narrowed to bits 31 to 1: PASS on 1.5 to 1.7; on 1.0 to 1.4 only scan ports and the lockup latch found, ``s_apb_pwdata[0]`` read
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``signoff-eco3-1``
+     - 18ab0fc then 83296af, emptied build folder
+     - releases 1.5 and 1.6 rebuilt (1.6 to ``release-9``'s sha256), then the fix and ``make signoff-eco3`` with ``--record``: SIGNOFF PASS, 30 passed, faults 13 of 13; 10 own checks passed
+     - +10.8
+     - 0
+     - +4.1
+     - -
+     - 0 in the routing check and in the deck's judged rules
+     - 53.3% routed
+   * - ``ci-16``
+     - 83296af
+     - ``.ci/run`` on a clean clone beside ``signoff-eco3-1``: 22 passed in 15 min 37 s, revision 1.3's bench among them
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``release-10``
+     - 1d69337, build of ``signoff-eco3-1``
+     - ``signoff run signoff/fwd_engine_eco3.toml --release`` with the 13 mutant faults: SIGNOFF PASS, 31 passed, faults 13 of 13, record 19 of 19; release 1.7
+     - +10.8
+     - 0
+     - +4.1
+     - -
+     - 0 in the routing check and in the deck's judged rules
+     - 53.3% routed
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.

@@ -1,11 +1,14 @@
 #!/usr/bin/env bash
 # the fix stage's guards on bad inputs: a base that is not release 1.5, a patch line whose old net is wrong, a taken
-# list that differs from the patch, and the term proof on a netlist whose ~setup inverter is a buffer. Every case must
-# fail, naming its fault. usage: tests/eco2/fix_faults.sh BASE_FOLDER
+# list that differs from the patch, and the term proof on a netlist whose ~setup inverter is a buffer. With release
+# 1.6's folder as well, ECO 3's: a taken list that still names the spare that ECO 3 gives back, and the term proof on a
+# patch that leaves apb_state[1]'s reset pin in place. Every case must fail, naming its fault.
+# usage: tests/eco2/fix_faults.sh BASE_FOLDER [ECO3_BASE_FOLDER]
 set -uo pipefail
 cd "$(dirname "$0")/../.."
-[ $# -eq 1 ] || { echo "usage: tests/eco2/fix_faults.sh BASE_FOLDER"; exit 1; }
+[ $# -eq 1 ] || [ $# -eq 2 ] || { echo "usage: tests/eco2/fix_faults.sh BASE_FOLDER [ECO3_BASE_FOLDER]"; exit 1; }
 base=$1
+eco3_base=${2:-}
 work=${FAULT_DIR:-build/eco2/faults}
 rm -rf "$work"
 mkdir -p "$work/base"
@@ -46,6 +49,20 @@ sed 's/^ INVx1_ASAP7_75t_L \\u_apb._4831_ / BUFx2_ASAP7_75t_L \\u_apb._4831_ /' 
 cmp -s "$base/6_final.v" "$work/changed-gate.v" && { echo "fix_faults: the gate to change is not in $base/6_final.v"; exit 1; }
 python3 flow/eco2/terms.py "$work/changed-gate.v" > "$work/changed-gate.log" 2>&1
 expect changed-gate "FAILS: u_apb._1728_ is the complement of the APB setup decode" $?
+
+if [ -n "$eco3_base" ]; then
+    # ECO 3's taken list with the AND2 that its patch gives back
+    { cat flow/eco3/taken.txt; echo spare_g34_and2; } > "$work/given-back.txt"
+    ECO=eco3 ECO_BASE=$eco3_base ECO_BASE_TAKEN=flow/eco2/taken.txt ECO_TAKEN=$work/given-back.txt \
+        ECO_CONNECTED=$work/given-back.odb ECO_NETS=$work/given-back.nets \
+        openroad -no_init -no_splash -exit flow/eco2/connect.tcl > "$work/given-back.log" 2>&1
+    expect given-back "given-back.txt lists" $?
+
+    # ECO 3's term proof on a patch without the move of apb_state[1]'s reset pin
+    grep -v '^u_apb._4833_ ' flow/eco3/patch.txt > "$work/reset-kept.txt"
+    python3 flow/eco3/terms.py "$eco3_base/6_final.v" "$work/reset-kept.txt" > "$work/reset-kept.log" 2>&1
+    expect reset-kept "FAILS: u_apb.apb_state\[1\] takes revision 1.3's next state" $?
+fi
 
 [ $failed -eq 0 ] || { echo "fix_faults: FAIL, $failed faults not caught"; exit 1; }
 echo "fix_faults: PASS, every fault caught"

@@ -146,6 +146,10 @@ Open
 - The structure check with the narrowed waiver ran on the final netlists of
   releases 1.5 to 1.7 and on the synthesized netlists of releases 1.0 to 1.4,
   whose final databases were not rebuilt (``structure-1``).
+- ``tests/eco3/make_faults.py`` and ``tests/eco3/mutants.py`` repeat about 15
+  lines each of their ECO 2 counterparts, and ``flow/eco3/terms.py`` 12 lines of
+  ``flow/eco2/terms.py``. The fault patches that the release run read name
+  their generator, so they were left as released.
 - The open items of release 1.6 stand.
 
 Release 1.6

@@ -776,6 +776,15 @@ and macros over the core. A stage not reached is marked with a dash.
      - -
      - 0 in the routing check and in the deck's judged rules
      - 53.3% routed
+   * - ``ci-17``
+     - 90d6f33
+     - ``.ci/run`` on a clean clone, nothing heavy beside it: 22 passed in 10 min 21 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Slack and hold of ``cts-1``, ``route-1`` and ``route-2`` are after repair at
 global route, with propagated clocks, and their hold is the worse of SS and FF.

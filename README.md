@@ -118,10 +118,10 @@ full. Open:
   copies for its operand selects (`fast-2`) gained 13 ps at global route
   and stopped at the route stage's clock pin slew limit; a tree with a leaf
   on each side of the register-file column was not tried.
-- CI's 20-minute aim held in the last runs, 15 min 37 s beside a sign-off
-  run with revision 1.3's bench added (`ci-16`, 22 steps) and 11 min 57 s on
-  a quiet machine before it (`ci-15`), but the machine's rate varies: the
-  same chain took 23 min 56 s in `ci-10`.
+- CI's 20-minute aim held in the last runs, with revision 1.3's bench added
+  (22 steps): 10 min 21 s on a quiet machine (`ci-17`) and 15 min 37 s beside
+  a sign-off run (`ci-16`), but the machine's rate varies: the same chain
+  took 23 min 56 s in `ci-10`.
   The spare build's chain of synthesis, power grid, global placement and
   early sign-off sets it.
 - A sign-off run needs about 19 GB and a detailed route 17.5 GB, so a
